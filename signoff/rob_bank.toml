@@ -1,0 +1,25 @@
+include = "signoff/rob_bank.limits.toml"
+design = "designs/rob_bank.json"
+
+[files]
+synth = "build/rob_bank/results/asap7/rob_bank/base/1_2_yosys.v"
+odb = "build/rob_bank/results/asap7/rob_bank/base/6_final.odb"
+gds = "build/rob_bank/results/asap7/rob_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by our own scripts after synthesis"

@@ -1,0 +1,32 @@
+include = "signoff/rob_top.limits.toml"
+design = "designs/rob_top.json"
+patience = 4
+
+[files]
+synth = "build/rob_top/results/asap7/rob_top/base/1_2_yosys.v"
+odb = "build/rob_top/results/asap7/rob_top/base/6_final.odb"
+gds = "build/rob_top/results/asap7/rob_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "rob_bank"
+lef = "build/views/rob_bank.lef"
+gds = "build/views/rob_bank.gds"
+lib = { slow = "build/views/rob_bank_ss.lib", typical = "build/views/rob_bank_tt.lib", fast = "build/views/rob_bank_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by our own scripts after synthesis"
