@@ -262,11 +262,17 @@ Where requests meet
      - The acquire's younger loads still become ready within five cycles of its release, and none is granted a port before the acquire.
    * - APB access while ``core_rst_n`` is asserted, or before the core side is ready after it
      - Completes with ``apb_pslverr`` high and no effect; see Resets.
+   * - A write to ``MON_COUNT[b]`` in the cycle in which bank *b* returns a sector
+     - The clear wins, and that sector is not counted.
+   * - A write that clears a ``STATUS`` bit in the cycle of a new error of that kind
+     - The new error sets the bit again and is recorded as the first error.
+   * - Two errors in one cycle
+     - The lower bank is recorded as the first, and a parity error before a fill error of the same bank.
 
 Registers
 ---------
 
-APB3 with wait states: ``apb_pready`` is low in the access phase until the register answers. ``ID`` and ``PARAMS`` answer in the first access cycle. The other registers are held in the ``core_clk`` domain, and an access to them takes a handshake of a few cycles of both clocks (at most 12 APB cycles). An access to an address not listed, a write to a read-only register, or an access to a core-domain register while the core side is not ready completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. Addresses are byte addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored.
+APB3 with wait states: ``apb_pready`` is low in the access phase until the register answers. ``ID`` and ``PARAMS`` answer in the first access cycle, or the second for an access whose setup cycle falls within the APB reset synchronizer's two cycles. The other registers are held in the ``core_clk`` domain, and an access to them takes a handshake of a few cycles of both clocks (at most 12 APB cycles). An access to an address not listed, a write to a read-only register, or an access to a core-domain register while the core side is not ready completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. Addresses are byte addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +327,7 @@ Each reset asserts at any time, and the unit takes it as asynchronous. While a d
 
 Core reset alone (``core_rst_n`` low, ``apb_rst_n`` high):
 
-- ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the cycle in which the reset asserts, and no transfer completes at any later edge until the reset has ended. They stay low for at least two cycles after ``core_rst_n`` rises.
+- ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the cycle in which the reset asserts, and no transfer completes at any later edge until the reset has ended, nor at the first two edges after ``core_rst_n`` rises.
 - Every entry, queue, miss and fill buffer, acquire count and free vector is emptied. Each port's credit count is set to ``RET_CREDITS``. ``retN_credit`` is ignored while in reset.
 - The core-domain registers (``STATUS``, ``PARITY_INJECT`` and the monitors) return to their reset values.
 - A fill or credit that was in flight is lost, so the L2 interface and the register file's return side must be reset with the core, or drained first (integration notes).
@@ -462,6 +468,10 @@ Alignment at the partition boundary:
 - ``queue_pop`` high in cycle *c* removes the head at edge *c*. The bank releases an entry only while its output queue, with the entry in its read stage and less a pop in the same cycle, holds at most two.
 - A ``queue_aheadN`` output in cycle *c* reflects every ``grant_vector`` bit sampled at edge *c* - 2 or earlier.
 - ``head_age`` in cycle *c* is *c* less the head's release cycle, so an uncontended head popped in cycle 3 shows 3.
+- ``queue_wave1``, ``queue_acquire1`` and ``queue_ahead1`` mean something only while ``queue_count`` is 2 or more, and the ``head_*`` and ``queue_*0`` outputs only while it is 1 or more. A ``queue_pop`` on an empty queue is ignored.
+- ``parity_error_valid`` is reported with ``free_valid``, in cycle 2 of the release. ``fill_error_valid`` is reported in cycle *f* + 2 for a fill sampled at edge *f*.
+- An ``alloc_entry`` of ``ENTRIES`` or more writes nothing. The top never sends one.
+- ``scan_en`` reaches the clock gates' test enables directly, so it is the second input that is not registered at the bank edge. ``rst_n`` is registered, so the bank enters and leaves reset one edge after its pin changes.
 
 Wrappers
 --------

@@ -1,0 +1,102 @@
+Digenite-ROB design review
+==========================
+
+The plan was reviewed before any design work by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Each finding was then fixed in the plan, which is now the specification. A second reading of the fixed plan found R2-1 and R2-2, and their fixes changed the acquire ordering and the core-ready flag.
+
+No covering run has been made yet, so each row's coverage is marked planned until that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A same-line load is allocated in the cycle in which its predecessor in entry 5 is picked, so the dependency bit on entry 5 is set on the edge that clears column 5. If the set wins, the load waits for a later occupant of entry 5, two reused entries can wait on each other, and entry 5 can be picked twice.
+     - serious
+     - The pick clears valid, the set leaves out the entry picked in that cycle, the clear wins, and allocating entry j clears column j.
+     - ``+test=same_line`` (allocation in the pick cycle, then reuse of the entry) and the pipeline model, planned
+   * - DR-2
+     - A plain load of wave 0 with a wait count of zero is followed by an acquire in another bank whose fill lands first. The acquire's release decrements every wave-0 count, the load's count wraps to 7, and it never returns.
+     - serious
+     - Only counts that are not zero are decremented, and the tracker decrements its count on the edge that loads the vector.
+     - ``+test=acquire_order`` (older load filled after the younger acquire's release) and the pipeline model, planned
+   * - DR-3
+     - A registered ``miss_ready`` reaches the miss buffer a cycle late, so L2 takes one miss twice, or misses leave only every other cycle (0.5 sectors a cycle).
+     - serious
+     - ``miss_ready`` pops the miss buffer in its own cycle, with about 490 ps left after its 650 ps budget.
+     - ``+test=backpressure`` (L2 model flags a tag issued twice while outstanding) and ``+test=workload`` at 1000 sectors per 1000 cycles, planned
+   * - DR-4
+     - With an acquire reported at its grant, an acquire that loses the ports for three cycles makes its younger loads ready only six cycles after its release, and never while credits are out, against the limit of five.
+     - serious
+     - The release is reported at the pick, so younger loads are ready in cycle 4 in every bank. Port order is kept at the arbiter, first by epochs and now by the ahead count (R2-1).
+     - ``+test=contention`` (eight banks contending while an acquire waits) and the pipeline model for deadlock, planned
+   * - DR-5
+     - A core reset alone clears the return credits. The register file, not reset and empty, never returns a credit, and both ports stop for good.
+     - serious
+     - A core reset loads each credit count with ``RET_CREDITS``, and the integration notes require the register file's return side to be reset with the core or drained.
+     - ``+test=core_reset`` (idle and in mid-traffic, then returns in the first cycles after), planned
+   * - DR-6
+     - An APB write to a core-domain register is in flight when a 10 ns core reset pulse arrives. The APB side completes it with ``apb_pslverr``, but the core side leaves reset with the request still high and performs the write.
+     - moderate
+     - A core-ready flag cleared by the core reset gates new requests, a request that a reset meets is withdrawn and its acknowledge awaited, and the core side ignores a request still high when its reset ends. R2-2 reworks the flag.
+     - ``+test=apb`` (write and read during a short core reset pulse), planned
+   * - DR-7
+     - ``alloc_ready`` is a flop with a synchronous reset. When ``core_rst_n`` falls mid-cycle the ready stays high to the next edge, and the L1 hands over a load that the skid buffer drops as it resets. ``fillN_ready`` and ``miss_valid`` behave alike.
+     - moderate
+     - Every port ready and valid is gated by the reset synchronizer's output, which asserts asynchronously. The path is bounded by ``set_max_delay`` with a written reason.
+     - ``+test=core_reset`` (reset at a random point within a cycle, no handshake after it) and the timing run, planned
+   * - DR-8
+     - Arbitration, the distributed mux and the first register in one cycle need about 1,240 ps at the west end against 1,141 ps, and the west half of the centre would carry about 2,050 wires.
+     - serious
+     - The arbiter decides one cycle ahead from registered occupancy and registers the grant. The next cycle pops, muxes and registers at the west end in about 700 ps.
+     - placed timing of the top at SS, and ``+test=uncontended`` (6 cycles, spread 0), planned
+   * - DR-9
+     - The band's worst cut carries about 1,450 horizontal wires. A band of 55 to 60 um gives 1,394 to 1,521 usable tracks on M4 and M6, 95% to 104% full before local wiring.
+     - serious
+     - The band starts at about 70 um (70.2 um in the flow) and is then set from the global-route congestion map.
+     - global route of the top with no overflow, and its congestion map in the run record, planned
+   * - DR-10
+     - One tap per column drives both banks and the column's top registers. The top registers are clocked about 120 ps after the tap and the bank flops about 285 ps after it, 165 ps of skew against 100, and some 3,200 top-to-bank inputs miss hold at FF by about 100 ps.
+     - serious
+     - A delay branch below each tap brings the top registers to the bank flops, with budgets by sink (bank clock pins 265 ps, flops and top registers 515 ps, SRAM clock pins 470 ps).
+     - the insertion and skew script across both levels, and flat hold timing at FF, planned
+   * - DR-11
+     - About 130 mW over about 0.105 mm\ :sup:`2` scales the published ASAP7 drop to about 2.1% with one source point for each tap at 50 um, against the top's 2%.
+     - moderate
+     - The power estimate is stated, and each M9 tap is modelled as the straps under a tap at least 16 um wide at a pitch of at most 45 um.
+     - the top's ``ir`` check with those sources, planned
+   * - DR-12
+     - The west edge needs about 790 pins plus scan within the band's height. M4 alone at two-track spacing has 572 to 625 slots, so pin placement fails.
+     - moderate
+     - West pins go on M4 and M6, about 1,000 to 1,100 slots for a 55 to 60 um band and 1,200 in the flow's band.
+     - the floorplan check in CI (pin sides and layers), planned
+   * - R2-1
+     - An old plain load with a late fill is passed by nine younger acquires of its wave, never more than seven of them ungranted at once. Its epoch less the granted count is then -9, read as 7 modulo 16, so the load is never granted and its bank hangs once nine or more have been granted.
+     - serious
+     - The epoch is replaced by a 3-bit ahead count per load, the older acquires of its wave not yet granted. A broadcast grant vector decrements it in the entries, the read stage and the output queue, and a head is granted only when the count, corrected for grants not yet in the registered report, is zero.
+     - ``+test=acquire_order`` and the pipeline model, planned
+   * - R2-2
+     - The core-ready flag, cleared asynchronously by a core reset, feeds running APB logic. The state flop and the request flop can sample it differently in one cycle, which leaves a request high that nothing withdraws and hangs the APB port.
+     - serious
+     - The APB side reads the flag only through two ``apb_clk`` synchronizer flops, and the core-side access logic is held in reset until the APB side has seen the reset and lowered its request.
+     - ``+test=apb`` and the ``crossings`` check, planned
+
+Found sound
+-----------
+
+The review also worked the following cases through the plan, on paper, and found no fault:
+
+- Same-line order holds through one bank's in-order output queue.
+- A fill cannot reach an entry before its allocation.
+- An entry is reused only after its SRAM read.
+- Three output queue entries sustain one release a cycle.
+- There is no deadlock, since every wait points at an older, allocated entry.
+- The SRAM's 218 ps read fits cycle 1, and the release loop (about 760 ps) and the acquire broadcast fit the slow corner.
+- Clock insertion of about 515 ps stays under 595 ps.
+- The bank fills about 54% of 124 by 62 um before scan. The first synthesis of ``rob_bank`` gives 53.9% of its 128.52 by 64.26 um outline.
+- The bank's pins fit its north edge on M5. The review counted about 730 against about 1,290 slots, and with the grant vector and ahead counts there are now 791 against 1,338 on the synthesized outline.
+- Bank IR drop is about 0.2%, cell counts are within the limits, and no path needs SLVT.

@@ -1,0 +1,568 @@
+Digenite-ROB specification
+==========================
+
+Digenite-ROB is the load return reorder buffer of one shader multiprocessor's texture-memory pipeline. Texture L1 misses come back from L2 in any order. The unit gives every miss an entry, forwards it to L2 with a tag, and returns the filled 32-byte sector to the register file as soon as the ordering rules allow. It is built in ASAP7 at 850 MHz as a top level, ``rob_top``, around eight copies of one hardened partition, ``rob_bank`` (instances ``u_bank0`` to ``u_bank7``).
+
+Ports, protocols, registers and the outcome wherever two requests meet are binding as given in the interface document (Interface of Digenite-ROB) and are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``core_clk``
+     - 1176 ps (850 MHz), closed at SS, 0.63 V, 100 C, with hold also closed at FF
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``core_clk``
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 10 ns and ``scan_en`` high
+   * - banks
+     - 8, each with ``ENTRIES`` = 32 and seven ``fakeregfile_32x46`` (56 macros in all)
+   * - sectors in flight
+     - 256
+   * - throughput
+     - one sector per cycle sustained, with bursts of two fills in and two returns out per cycle across banks
+   * - cells
+     - about 22,000 per bank and 16,000 in the top's own logic, 192,000 in all (plan's estimate). The first synthesis of ``rob_bank`` gave 22,651 without ABC buffers.
+   * - outlines
+     - bank 128.52 x 64.26 um, top 551.7 x 203.0 um (from the first synthesis of ``rob_bank``, see Sizes)
+   * - power
+     - about 130 mW (estimate, see Power)
+
+Function
+--------
+
+Each accepted load is written into the lowest free entry of the bank that its line hashes to, and exactly one miss goes to L2 with the tag ``{bank, entry}``. The fill writes the sector into that bank's SRAMs. The bank releases the entry once the ordering rules allow, and the top returns the sector on whichever return port is granted.
+
+The ordering rules are those of the interface document, section Ordering rules. Loads of one wave to one line return in allocation order, and no load returns in or before the cycle of an older acquire of its wave. Everything else returns as soon as its data lands.
+
+Two mechanisms keep these rules:
+
+- Same-line order stays inside one bank, because a line always hashes to the same bank. The dependency matrix holds a younger same-line load until its predecessor is released, and the bank's output queue keeps release order.
+- Acquire order spans the banks. A wait count per entry holds a younger load until every older acquire of its wave has been released, and an ahead count holds it at the ports until every such acquire has been granted a return port (see Acquire ordering).
+
+``ENTRIES`` is 32, the largest value that the architecture accepts (24 to 32), kept after the first synthesis of ``rob_bank`` (see Sizes). ``RET_CREDITS`` defaults to 8 and must equal the register file's buffer depth.
+
+Units
+-----
+
+Top
+~~~
+
+The top's own logic is estimated at 16,000 cells. Its units sit in the central band between the two rows of banks.
+
+- Allocation. A two-entry skid buffer at the west edge behind a registered ``alloc_ready``, one register to the centre of the band, then the allocation stage (``rob_alloc_stage``). The stage hashes the line to a bank (bit *k* is the XOR of every line bit *j* with *j* mod 3 equal to *k*), takes the lowest free entry from that bank's free vector, snapshots the wave's wait count and ahead count, and issues the entry to the bank and the miss to the miss buffer. It stalls when the bank has no free entry, when the miss buffer is full, or when an acquire's wave already has seven acquires allocated and not yet granted.
+- Miss buffer (``rob_miss_buffer``) at the east edge. ``miss_ready`` pops it in its own cycle. A miss is offered no earlier than the cycle in which its bank writes the entry.
+- Fill crossbar (``rob_fill_crossbar``). Both channels enter skid buffers at the east edge. A conflict stage issues at most one fill per bank per cycle (channel 0 first, then the channel that waited last time), and both channels run west along the band, each bank selecting its own.
+- Return arbiter (``rob_return_arbiter``) at the centre. It works one cycle ahead from each bank's registered report (queue occupancy, and wave, acquire flag and ahead count of the first two queue entries). It grants up to two banks a cycle, round robin, each against a credit of its port, and registers the grant. It counts grants that the occupancy does not show yet, so one bank can be granted every cycle. The same grants, where the head is an acquire, form the grant vector that is broadcast to every bank.
+- Return crossbar (``rob_return_crossbar``). The registered grant pops the bank's head and selects it through a distributed 8-to-2 mux along the band into a register at the west end, followed by a return register and the port register. The path is the same number of cycles for every bank.
+- Acquire tracker (``rob_acquire_tracker``). It keeps per wave the number of acquires allocated and not yet released, folds the banks' release reports into a 32-bit release vector, decrements the counts on the edge that loads the vector, and broadcasts the vector to all eight banks every cycle. The per-wave count of acquires allocated and not yet granted sits beside it and is decremented by the grant vector in the same way.
+- Configuration. APB3 registers in the ``apb_clk`` domain, the core-domain registers (``STATUS``, ``PARITY_INJECT`` and the monitors) behind a request and acknowledge handshake, and one release monitor per bank (``rob_release_monitor``). A sector's release-to-return latency is the head's ``head_age`` at its pop plus three.
+- Reset control (``rob_reset_control``). Reset synchronizers for both domains and one registered bank reset per column.
+
+Bank
+~~~~
+
+The bank has 32 entries, and its first synthesis gave 22,651 cells without ABC buffers.
+
+- Input registers along the north edge. Every bank input except ``queue_pop`` is registered there before use, and every bank output is driven from a register.
+- Entry state and line CAM (``rob_bank_entries``). Per entry: valid, filled, wave, destination, lane mask, acquire flag, wait count and ahead count (3 bits each), and the 46-bit line. Line and wave are compared once, at allocation. A fill to an entry that is not waiting for one is dropped and reported.
+- Dependency matrix (``rob_bank_dependency``), ``ENTRIES`` by ``ENTRIES``. Bit (i, j) is set when entry i is allocated while j is valid, of the same wave and line, and not picked in that cycle. The pick clears valid and column j, and the clear wins over a set on the same edge. Allocation of entry j also clears column j.
+- Age matrix and picker (``rob_bank_picker``). An entry is ready when it is valid and filled, has no dependency bit set and has a wait count of zero. The picker releases the oldest ready entry, at most one a cycle, when the output queue has room.
+- Storage (``rob_bank_storage``). Seven ``rob_sram_32x46`` addressed by entry. The fill writes 256 data bits, 32 byte-parity bits generated at the write, and the lane mask, which use 320 of the 322 columns. Parity is checked at the read and an error is reported, and the sector is returned all the same.
+- Read stage and output queue (``rob_bank_queue``). Three queue entries, enough for one return a cycle against the grant loop. Each holds the payload, the acquire flag, the ahead count and the release cycle.
+- Per-entry clock gates (``rob_clock_gate``) cover the state written only at allocation.
+
+Pipelines
+---------
+
+Release to return
+~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the pick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - step
+   * - 0
+     - bank
+     - pick, clear valid and the dependency column, drive the SRAM read address, report an acquire's release
+   * - 1
+     - bank
+     - SRAM read, parity check, write the output queue and its occupancy
+   * - 2
+     - top
+     - arbitrate from the registered report, register the grant
+   * - 3
+     - top
+     - pop, distributed mux, register at the west end
+   * - 4, 5
+     - top
+     - return register, then the port register, loaded at the end of cycle 5
+   * - 6
+     - port
+     - ``retN_valid`` high
+
+Without port contention a release reaches ``retN_valid`` in exactly six cycles from every bank, because the crossbar has the same register count for all banks and the arbiter sits one cycle ahead of the mux. Arbitration, mux and the first register in one cycle would need about 1,240 ps at the west end, against 1,141 ps (period less setup uncertainty).
+
+Release loop
+~~~~~~~~~~~~
+
+A same-line successor in the same bank is ready in the cycle after its predecessor's release. The loop from the dependency rows through ready and the age picker to the valid and column flops and the SRAM read address closes in one cycle, at about 760 ps at the slow corner (plan's estimate). It is the bank's critical path and sits between the SRAMs. Because the SRAM clock pins are clocked about 45 ps early (see Clocks), the read address has 1,141 - 45 - 55 = 1,041 ps, where 55 ps is the SRAM's 50 ps setup with the 10% derate of a typical-only view.
+
+Acquire release to younger loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An acquire's release is reported at its pick. The bank registers it on ``release_valid`` at the end of cycle 0, the tracker registers it in the release vector at the end of cycle 1, the banks register the vector at the end of cycle 2 and apply it to the wait counts at the end of cycle 3. A younger filled load of the wave can therefore be picked in cycle 4 in every bank, whatever the ports are doing, against the limit of five. The ahead count keeps that load behind the acquire at the ports.
+
+Allocation
+~~~~~~~~~~
+
+A load passes the port skid buffer, one register to the centre, the allocation stage and one register into the bank, and the entry is written at the following edge. The miss leaves the east edge no earlier than that write, so a fill can never reach an entry before its allocation, whatever the L2 latency. The wait and ahead snapshots and the two vectors reach the entries through the same number of registers, so a vector bit that arrives in the entry's write cycle is already left out of the snapshot and is not applied to it. An entry is reported free only after its SRAM read, and the top sets the free bit from that report. The alignment of each bank port is given in the interface document, section Partition ports.
+
+Acquire ordering
+----------------
+
+Every load carries two 3-bit counts of older acquires of its wave, both taken at allocation.
+
+- The wait count is the number not yet released. The release vector decrements every non-zero wait count of the wave. This is exact because acquires of one wave are released in order, so a released acquire is always older than every load whose count is not zero.
+- The ahead count is the number not yet granted a return port. The grant vector (one bit per wave, set when an acquire of that wave is granted) decrements every non-zero ahead count of the wave in the entries, in the read stage and in the output queue. A head is granted only when its ahead count, less the grants of its wave that the registered report does not reflect yet, is zero.
+
+Acquires of one wave are granted in order, and a grant always belongs to the oldest ungranted acquire of the wave, so the ahead count is exact for the same reason as the wait count. A younger acquire cannot be granted in the cycle of an older one, because its corrected count is still one, so one bit per wave is enough. A younger load is granted at least one cycle after its acquire and returns at least one cycle after it, since every grant reaches its port after the same four cycles.
+
+At most seven acquires of a wave lie between allocation and grant, and an eighth waits at allocation. Both counts therefore stay within 0 to 7, and a wait count never exceeds its ahead count.
+
+The ahead count replaces a 4-bit acquire epoch that each load used to carry and compare with a per-wave count of granted acquires. That comparison wraps. An old plain load whose fill is late can be passed by nine younger acquires of its wave, never more than seven of them ungranted at once. Its epoch less the granted count is then -9, which reads as 7 modulo 16, so the load is never granted and its bank's queue stops. A count that only ever decrements down to zero cannot wrap.
+
+No head waits in a cycle of waits. A head with a non-zero ahead count waits for an older acquire of its wave, and its own wait count kept it from being picked until that acquire had been picked. In each queue the entries ahead of a head were picked before it. Every wait therefore points at an entry picked earlier, and the entry picked earliest among all queued entries is a head with nothing left to wait for.
+
+Ordering models
+---------------
+
+The ordering rules are model-checked in Murphi before the RTL, at the smallest size at which requests collide. ``make model`` runs the models outside CI.
+
+.. include:: ordering_models.rst
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` passes through a ``rob_sync`` reset synchronizer on ``core_clk``, whose output asserts asynchronously and releases on a clock edge. Core logic uses synchronous resets behind it, because the ASAP7 scan flop has no asynchronous reset. Each bank gets its own registered copy, placed by its column, so the banks leave reset one cycle after the top.
+
+The ready and valid outputs (``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid``, ``ret1_valid``) are each gated by the synchronizer output. A reset that asserts mid-cycle would otherwise leave a ready loaded at the last edge high for one more edge, and the L1 would hand over a load that the skid buffer drops as it resets. The path from ``core_rst_n`` through the synchronizer's clear to these outputs is bounded to one period with ``set_max_delay``.
+
+A core reset empties every entry, queue, buffer, acquire count and free vector, and loads each port's credit count with ``RET_CREDITS``. A fill or credit in flight across the reset is lost, so the L2 interface and the register file's return side must be reset with the core or drained first (integration notes, section Resets).
+
+Core-ready flag
+~~~~~~~~~~~~~~~
+
+An APB access to a core-domain register crosses to ``core_clk`` by a four-phase request and acknowledge handshake. A core reset must end such an access with ``apb_pslverr`` and no effect, and must leave no request behind. The scheme is as follows:
+
+- A core-ready flag in the core domain is cleared asynchronously by the core reset. It is a flop with an asynchronous clear and is kept off the scan chains.
+- The APB side reads the flag only through two ``apb_clk`` synchronizer flops, so the access state machine and the request flop always see the same value.
+- While the synchronized flag is low, the APB side starts no core-domain access. A request that is already high is withdrawn, the APB side waits for the acknowledge to fall, and the access completes with ``apb_pslverr``.
+- After its own reset ends, the core side holds its access logic in reset until it sees, through two ``core_clk`` synchronizer flops, that the APB side has seen the flag low and has lowered its request. Only then does it set the flag again.
+
+The last rule keeps the flag low long enough for the APB synchronizer to see even the shortest core reset pulse, and it keeps a request left from before the reset from being performed afterwards. An earlier form of the scheme fed the asynchronously cleared flag straight into the APB logic. The state flop and the request flop could then sample it differently in one cycle and leave a request high that nothing withdraws, which hangs the APB port.
+
+The bound on when the core side is ready again is given in the interface document, section Resets.
+
+APB reset
+~~~~~~~~~
+
+``apb_rst_n`` passes through a ``rob_sync`` on ``apb_clk`` for the APB logic, and through a second ``rob_sync`` on ``core_clk`` that resets the core-domain registers and the core-side access logic. No traffic state is reset, and the core-ready flag is not cleared. The flag's APB synchronizer is not reset by ``apb_rst_n``, so an access offered in the first cycle after an APB reset alone finds the core side ready and completes normally. The core side leaves the APB reset about two core cycles after ``apb_rst_n`` rises, well before the APB side, which takes two APB cycles.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``core_rst_n``, ``apb_rst_n`` (ports)
+     - both domains
+     - reset synchronizer, asserted asynchronously
+   * - APB request
+     - ``core_clk``
+     - two-flop synchronizer
+   * - core acknowledge
+     - ``apb_clk``
+     - two-flop synchronizer
+   * - core-ready flag
+     - ``apb_clk``
+     - two-flop synchronizer
+   * - APB reset-seen indication
+     - ``core_clk``
+     - two-flop synchronizer
+   * - address, write data, read data
+     - either
+     - held stable by the handshake while sampled
+
+Each crossing path is bounded to one ``core_clk`` period, so its skew stays well inside the handshake.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at the band's mid-height. A designed trunk on M6, at double width and spacing, runs to the centre of the band and splits into four column taps. Each tap drives the north bank, the south bank and the column's top registers. A delay branch below each tap brings the top registers to the arrival of the bank flops, since the top registers are reached about 120 ps after the tap and the bank flops about 285 ps after it, which alone would leave 165 ps of skew.
+
+The SRAM clock pins are taken off the macro tree that the tree builder would make and hung on the register tree at a shallower point, so they are clocked slightly early. The SRAM inputs need 50 ps of hold at every corner (55 ps with the derate), and clocking the macros about 45 ps early covers most of it without buffering several thousand inputs.
+
+Insertion is capped at 595 ps to every flop and SRAM clock pin across both levels, with skew within 100 ps, so that the unit lands on the multiprocessor's spine tap together with its neighbours. The budgets by sink are the plan's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - insertion
+     - window
+     - made of
+   * - column tap
+     - 230 ps
+     -
+     - port buffer and trunk to the centre and out to the column
+   * - bank clock pin
+     - 265 ps
+     -
+     - tap plus 35 ps
+   * - bank flops
+     - 515 ps
+     - 490 to 540 ps
+     - bank pin plus 250 ps inside the bank
+   * - top registers
+     - 515 ps
+     - 490 to 540 ps
+     - tap plus about 120 ps, plus the delay branch (about 165 ps)
+   * - SRAM clock pins
+     - 470 ps
+     - 455 to 485 ps
+     - bank pin plus 205 ps
+
+Every sink then lies between 455 and 540 ps. Skew is 85 ps against 100, and the latest sink has 55 ps to spare under the cap. The top's tree uses the latency that the bank's timing model gives, measured on the routed bank.
+
+``apb_clk`` enters on the west edge and drives only the configuration block and its synchronizers there. Its tree is short and has only the 595 ps cap.
+
+In the ``shift`` mode both clocks run at 10 ns through the same trees and ``scan_en`` is high.
+
+Sizes
+-----
+
+Bank cells and ENTRIES
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan sized the bank from its flop count. With *N* entries:
+
+- entry state and CAM, 100 bits an entry (54 of state and 46 of line): 100 *N*
+- dependency and age matrices: 2 *N*\ :sup:`2`
+- input registers (about 440) and the read stage with three queue entries (about 1,260): 1,700
+
+At 32 entries this gives 6,950 flops, and at about 3.2 cells a flop the estimate of 22,000 cells. The first synthesis of ``rob_bank`` (ORFS Yosys, WC corner, RVT and LVT, ``ENTRIES`` = 32) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan's estimate
+     - first synthesis of ``rob_bank``
+   * - cells
+     - 22,000
+     - 26,029
+   * - of which ABC buffers
+     -
+     - 3,378
+   * - flops
+     - 6,950
+     - 6,119
+   * - clock gates
+     -
+     - 32
+   * - standard-cell area
+     - 3,370 um\ :sup:`2`
+     - 3,733 um\ :sup:`2`
+   * - SRAM area (7 x 6.08 x 16.8 um)
+     - 715 um\ :sup:`2`
+     - 715 um\ :sup:`2`
+
+Global placement removes the ABC buffers before timing repair, so the count to hold against 22,000 is 22,651, 3% over. Scaling that count with the flop formula above gives about 21,900 cells at 31 entries, 19,800 at 28 and 17,100 at 24. One entry thus moves the count by about 3%, which is as close as a count before placement can be read. We keep ``ENTRIES`` = 32, the planned value, and check the count again after placement.
+
+The locked limits plan 44,000 cells for a bank and 32,000 for the top, and a synthesized netlist may reach 1.5 times that. The first synthesis of ``rob_bank`` is at 0.59 times.
+
+Bank outline
+~~~~~~~~~~~~
+
+From the first synthesis of ``rob_bank``:
+
+- cells and SRAMs: 3,733 + 715 = 4,448 um\ :sup:`2`
+- core area at 54%: 4,448 / 0.54 = 8,237 um\ :sup:`2`
+- 2:1 outline: height = sqrt(8,237 / 2) = 64.2 um, so 128.52 x 64.26 um (2,380 sites by 238 rows), 53.9% used
+
+The plan's estimate had been 124 x 62 um. Swapping every flop to ``SDFHx1`` adds about 446 um\ :sup:`2` and takes utilization to about 59% before the tree and timing repair.
+
+Top outline
+~~~~~~~~~~~
+
+The top takes the bank's size from its LEF, rounded up to 0.432 um in x (128.74 um) and to the 0.27 um row in y.
+
+- width: 4 banks of 128.74 um, 3 channels of 10.8 um and 2 edges of 2.16 um = 551.7 um
+- height: 2 banks of 64.26 um, the band of 70.2 um and 2 edges of 2.16 um = 203.0 um
+- aspect 2.7:1 and area 0.112 mm\ :sup:`2`
+
+Band height
+~~~~~~~~~~~
+
+The banks block M1 to M6, M7 runs vertically and M8 carries power, so every horizontal bus runs in the band on M4 and M6. The worst cut, west of the centre, carries about 1,450 wires: the return trunk (604), the fill channels (538), allocation to and from the centre (about 200), and the release vector, bank reports and status (about 120). The grant vector adds 32 more, for about 1,480.
+
+- tracks: M4 at 48 nm gives 20.8 per um, M6 at 64 nm gives 15.6 per um
+- M6 power straps of the top's grid take about 6% of M6, leaving 35.5 tracks per um
+- the global router's 0.25 layer adjustment leaves 26.6 usable tracks per um
+- height for 80% use: 1,480 / (0.8 x 26.6) = 70 um, set to 70.2 um (260 rows)
+
+The band is then set from the global-route congestion map of the placed top.
+
+West-edge pins
+~~~~~~~~~~~~~~
+
+The west edge holds allocation (96), both return ports (606), APB (81) and the clocks and resets (4), 787 pins, and 21 scan pins, 808 in all. They must lie within the band's height because the banks block the layers above and below it. Pins are kept 2.16 um off the band's outer tracks, which leaves 65.9 um.
+
+- M4 alone, at two-track spacing (96 nm): 686 slots, too few for 808
+- M4 and M6 (128 nm): 686 + 514 = 1,200 slots, 67% used
+
+The east edge holds fill (532) and miss (58), 590 pins in the same 1,200 slots.
+
+Bank pins
+~~~~~~~~~
+
+The bank has 791 signal pins, all on its north edge, which faces the band. At two-track spacing on M5 the 128.52 um edge has 1,338 slots, so 59% are used.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank is a 2:1 rectangle, 128.52 by 64.26 um, routed on M1 to M6 with its supply pins on its M6 straps. The seven SRAMs stand in one row along the south edge, flush with it. Each has its pin edge on a standard-cell channel of 8 to 10 um, and two macros face each other across one channel where that saves a channel. The row takes about 80 um of the width and 16.8 um of the height. The matrices, CAM and picker sit in the middle above the macros. Fill data runs from the port edge down to the SRAMs, and read data runs back up to the output queue by the port edge.
+
+Top
+~~~
+
+The top is 551.7 by 203.0 um. Four columns of two banks sit on either side of the central band, the south row at R0 and the north row mirrored (MX), so that every bank's port edge faces the band. Channels between columns are 10.8 um wide, within the 12 um limit. The allocation stage, acquire tracker and return arbiter sit at the centre of the band, about equally far from every bank. The west edge holds allocation, return, APB, clock, reset and scan pins on M4 and M6 within the band's height, with ``core_clk`` at its mid-height. The east edge holds the fill and miss pins. Signals route up to M7, and M8 and M9 carry power.
+
+Port budgets
+------------
+
+Budgets are output and input delays outside the block, counted from the mean clock arrival at the port registers, so the clock insertion is not taken from them. The setup uncertainty of 35 ps is counted once, inside.
+
+Top
+~~~
+
+The top budgets follow from the neighbours. The L1 tag stage and the register file are adjacent on the west edge, and the L2 interface lies across the multiprocessor on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside
+     - register at the port
+   * - allocation inputs, ``alloc_ready``
+     - 470 ps
+     - 671 ps
+     - skid buffer, west edge
+   * - return outputs, ``retN_credit``
+     - 530 ps
+     - 611 ps
+     - port register, west end of the band
+   * - fill inputs, ``fillN_ready``
+     - 650 ps
+     - 491 ps
+     - skid buffers, east edge
+   * - miss outputs
+     - 650 ps
+     - 491 ps
+     - miss buffer, east edge
+   * - ``miss_ready``
+     - 650 ps
+     - 491 ps
+     - miss buffer pop, used in its own cycle
+   * - APB
+     - 5,000 ps (50%)
+     - 4,965 ps
+     - configuration block, west edge
+
+No path runs from an input port to an output port, since every output is driven from a register.
+
+Bank
+~~~~
+
+One set of budgets holds for all eight instances, so it is sized for the farthest bank pin. The top launches from a register at the centre of the band and crosses at most about 300 um of band: about 70 ps clock to output and about 1 ps per um of buffered wire at SS give 370 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - outside (top)
+     - inside (bank)
+     - reason
+   * - registered inputs
+     - 650 ps
+     - 491 ps
+     - 280 ps of margin on the top's 370 ps
+   * - ``queue_pop``
+     - 450 ps
+     - 691 ps
+     - straight from the grant register, used without a bank register for the pop fanout and the release enable
+   * - outputs
+     - 800 ps
+     - 341 ps
+     - the top needs up to about 700 ps after the pin for the distributed return mux or the arbiter
+
+Minimum delays are zero on both sides. Hold across the boundary depends on the skew between the levels, which the budgets cannot see, so it is closed in flat timing at FF. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse in flat timing than alone. Flat timing on extracted parasitics across both levels confirms the budgets.
+
+Power
+-----
+
+Grid
+~~~~
+
+The bank's grid runs M1 and M2 rails, M5 and M6 straps and a macro grid over the SRAMs, and its supply pins are its M6 straps. The top has its own rails and M5 and M6 straps in the band, M7 straps that join the banks' M6 pins, and an M8 and M9 mesh over the whole top. Its supply pins are its M9 straps.
+
+Estimate
+~~~~~~~~
+
+These are the plan's estimates at the typical corner. The SRAM figure is assumed, because the SRAM's Liberty is a single typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - SRAMs, 56 at 1.2 mW
+     - 67
+   * - flops
+     - 23
+   * - clock tree
+     - 12
+   * - band buses
+     - 9
+   * - other logic and leakage
+     - 20
+   * - total
+     - 131
+
+About 130 mW over 0.112 mm\ :sup:`2` is 1.2 W/mm\ :sup:`2`, or 186 mA at 0.7 V.
+
+IR drop
+~~~~~~~
+
+The 3% static drop per rail is shared out between the levels, since a bank cell sees the top's drop at the bank pins plus the bank's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - at 0.7 V
+     - fed at
+     - estimate
+   * - ``rob_bank``
+     - 1%
+     - 7 mV
+     - its M6 supply pins
+     - 0.2%
+   * - ``rob_top``
+     - 2%
+     - 14 mV
+     - the M9 straps under each multiprocessor grid tap
+     - 0.8%
+
+The multiprocessor grid's taps on M9 are modelled as the top's M9 straps under a tap at least 16 um wide, at a pitch of at most 45 um. The M9 straps repeat every 10.8 um, so each tap covers at least one strap of each net. The ASAP7 figures in the sign-off command's help (closing, section asap7 at 20,000 cells and more) give 2.7% at 1.6 W/mm\ :sup:`2` with one source point for each bump at a 50 um pitch, and 1.3% with the points on the straps under a 16 um pad. The first scales to about 2.1% at our power density, over the top's 2%, which is why the sources are modelled as straps. Scaled by power density and by the square of the pitch, 1.3% x (1.2 / 1.6) x (45 / 50)\ :sup:`2` gives the 0.8% above. Both estimates rest on the SRAM's assumed power.
+
+Threshold voltages
+------------------
+
+At most 32% of the cells of each level may be SLVT, which is about 7,200 of a bank's 22,651 cells and 5,120 of the top's 16,000 planned cells. Synthesis maps to LVT and RVT only, and the first synthesis of ``rob_bank`` has 20,092 RVT and 5,930 LVT cells and no SLVT. SLVT can enter only through timing repair, and no path in the plan needs it. The share is counted on the final netlist of each level by the project's own check, since the sign-off command does not measure it.
+
+Scan
+----
+
+Every flop outside the synchronizers is swapped to ``SDFH`` by the flow's own script and stitched by location. ``SDFH`` has only an inverted output and no asynchronous reset, so chains may invert, and the core logic uses synchronous resets. Chains do not mix clocks and never end on a synchronizer's first stage. The bank has four chains, and each top chain 0 to 7 runs through the four chains of one bank in series, so the longest holds about 6,100 flops (first synthesis of ``rob_bank``), 61 us a load at 100 MHz. The chain map is in the interface document, section Scan.
+
+The ``shift`` mode is timed at 10 ns with ``scan_en`` high. The flow leaves ``scan_en`` free, so shift paths get hold repair.
+
+Verification
+------------
+
+A reference model of the ports and the two Murphi models (see Ordering models) come before the RTL. The self-checking testbench of ``rob_top`` is written from this specification and the interface document, independently of the RTL, and checks every returned sector against the reference model. Each run prints its figures and ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it exercises
+     - figures and limits
+   * - ``+test=workload``
+     - sustained traffic spread over the banks, with L2 taking every miss and credits returned at once. It gives the activity for power.
+     - ``sectors_per_kcycle`` at least 1000, and each bank's release-to-return latency
+   * - ``+test=uncontended``
+     - one release at a time in each bank, both ports free
+     - ``release_to_return_max`` 6, ``release_to_return_spread`` 0
+   * - ``+test=same_line``
+     - same-line chains in one bank, allocation in the predecessor's pick cycle, reuse of the freed entry
+     - ``same_line_return_gap_max`` 1
+   * - ``+test=acquire_order``
+     - an older plain load filled after a younger acquire's release, an old plain load passed by nine and more younger acquires of its wave, and seven acquires ungranted with an eighth held at allocation
+     - ``acquire_return_gap_max`` 5
+   * - ``+test=contention``
+     - all eight banks contending for the ports while an acquire waits, both fill channels on one bank, and every credit spent
+     - five-cycle bound and return order
+   * - ``+test=core_reset``
+     - core reset alone while idle and in mid-traffic, asserted at a random point within a cycle, and transfers in the first cycle after it ends
+     - no handshake after the reset, credits restored
+   * - ``+test=apb``
+     - every register, APB reset alone in mid-traffic, APB accesses during a short core reset pulse, and an access in the first cycle after each reset
+     - error and no effect where stated
+   * - ``+test=errors``
+     - fill to an entry that is not waiting, two fills for one tag, parity injection, ``STATUS`` first-error capture and clearing
+     -
+   * - ``+test=backpressure``
+     - ``miss_ready`` low for long stretches and then high every cycle, credits withheld, fill gaps
+     - no miss taken twice
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - random traffic, resets and register accesses against the reference model
+     -
+
+The limits on the figures are the specification's and stand as goals in the top's sign-off configuration. Every counterexample found by the Murphi models becomes a directed case in one of these runs.
+
+The sign-off command also runs the testbench on the synthesized and final netlists, measures line and branch coverage over all runs, and injects mutants, which the runs must catch. The project's own scripts cover a scan shift simulation through every chain, a short four-state simulation (Icarus) in which no control output is unknown after reset, and flat timing across both levels.
+
+Sign-off
+--------
+
+``signoff/rob_bank.toml`` and ``signoff/rob_top.toml`` configure the command for the two levels, each including its locked limits. The bank is run whole first, then the top, whose ``levels`` check needs the bank's pass on the same GDS and RTL. Both modes are timed at SS with maximum RC and FF with minimum RC, with 5% derates and 10% on the SRAM, whose view is typical only.
+
+CI runs ``signoff run --only lock,design,bench`` with mutants, the bank flow through global placement, ``signoff run --early`` on each level, and the floorplan check, which holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides and layers, macro orientation, chains, routing layers). ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the command and the project's own scripts:
+
+- flat timing in both modes and at both corners, on both final netlists with each bank's parasitics
+- clock insertion and skew over every flop and SRAM clock pin of both levels, against 595 and 100 ps
+- the SLVT share of each level
+- the scan shift simulation and the four-state simulation
+- the per-bank latency table from the workload run
+
+The design is signed off when one such run gives ``SIGNOFF PASS`` at both levels and these scripts pass. Until then every miss is listed in ``signoff/pending`` with its figure. The hand-off views are listed in the integration notes.
+
+Figures that wait for a run
+---------------------------
+
+The only run behind this specification so far is the first synthesis of ``rob_bank``, which set the bank's cell count, area and outline and with them the top outline. No placement, routing or sign-off run has been made at the time of writing. The following are still the plan's estimates and are replaced by measured figures as the runs come in:
+
+- cells, flops and area of the top's own logic
+- the release loop at about 760 ps, the return path at about 700 ps and the 370 ps top launch on which the bank budgets rest
+- the clock budgets by sink
+- the band height, which is set from the first global-route congestion map
+- power and IR drop, which also rest on the SRAM's typical-only model and the assumed 1.2 mW per macro
