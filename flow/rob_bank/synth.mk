@@ -1,0 +1,5 @@
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
