@@ -115,6 +115,7 @@ module rob_bank #(
   logic [ENTRIES-1:0]      allocate;
   logic [ENTRIES-1:0]      line_hit;
   logic [ENTRIES-1:0]      eligible_next;
+  wire  [ENTRIES-1:0]      entry_valid;
   logic [ENTRIES-1:0]      blocked_next;
   logic [ENTRIES-1:0]      pick;
   logic [ENTRIES-1:0]      release_select;
@@ -156,6 +157,7 @@ module rob_bank #(
     .allocate         (allocate),
     .line_hit         (line_hit),
     .eligible_next    (eligible_next),
+    .entry_valid      (entry_valid),
     .entry_wave       (entry_wave),
     .entry_dest       (entry_dest),
     .entry_acquire    (entry_acquire),
@@ -169,7 +171,7 @@ module rob_bank #(
     .clk            (clk),
     .allocate       (allocate),
     .line_hit       (line_hit),
-    .release_select (release_select),
+    .pick           (pick),
     .blocked_next   (blocked_next)
   );
 
@@ -180,6 +182,7 @@ module rob_bank #(
     .reset           (reset),
     .allocate        (allocate),
     .eligible_next   (eligible_next),
+    .entry_valid     (entry_valid),
     .blocked_next    (blocked_next),
     .room            (room),
     .pick            (pick),

@@ -28,7 +28,8 @@ module rob_bank_entries #(
 
   output logic [ENTRIES-1:0]        allocate,
   output logic [ENTRIES-1:0]        line_hit,       // valid entry of the allocated load's wave and line
-  output logic [ENTRIES-1:0]        eligible_next,  // valid, filled, no older acquire unreleased after this edge
+  output logic [ENTRIES-1:0]        eligible_next,  // valid, filled, no older acquire unreleased after this edge, ignoring a release
+  output wire  [ENTRIES-1:0]        entry_valid,
   output wire  [ENTRIES-1:0][4:0]   entry_wave,
   output wire  [ENTRIES-1:0][7:0]   entry_dest,
   output wire  [ENTRIES-1:0]        entry_acquire,
@@ -135,11 +136,14 @@ module rob_bank_entries #(
     end
   end
 
+  assign entry_valid = valid;
+
   // ELIGIBLE FLAGS
   // An allocated entry is unfilled, so it is never eligible in its first cycle.
+  // The release is left out here and applied through valid after the edge.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible_next[i] = valid[i] & ~release_select[i] & ~allocate[i] & (filled[i] | fill_set[i]) & (wait_next[i] == 3'd0);
+      eligible_next[i] = valid[i] & ~allocate[i] & (filled[i] | fill_set[i]) & (wait_next[i] == 3'd0);
     end
   end
 

@@ -6,6 +6,7 @@ module rob_bank_picker #(
   input  logic               reset,
   input  logic [ENTRIES-1:0] allocate,
   input  logic [ENTRIES-1:0] eligible_next,
+  input  logic [ENTRIES-1:0] entry_valid,
   input  logic [ENTRIES-1:0] blocked_next,
   input  logic               room,            // the output queue can take a release
   output logic [ENTRIES-1:0] pick,            // oldest ready entry, before the room check
@@ -41,16 +42,22 @@ module rob_bank_picker #(
   // Ready flags are formed from the next state and registered, so that the
   // release loop starts from a flop. Entry i is picked when it is ready and no
   // older entry is. Each row is one wide AND, which keeps the loop shallow.
+  // The late room check is kept out of the registered flags. The dependency
+  // matrix clears on the pick alone, and the release of the entry itself is
+  // applied through its valid flop after the edge.
+  logic [ENTRIES-1:0]              ready_state;  // ready unless released at the last edge
   logic [ENTRIES-1:0]              ready;
   wire  [ENTRIES-1:0][ENTRIES-1:0] older_idle;   // bit (i, j): j is not a ready entry older than i
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ready <= '0;
+      ready_state <= '0;
     end else begin
-      ready <= eligible_next & ~blocked_next;
+      ready_state <= eligible_next & ~blocked_next;
     end
   end
+
+  assign ready = ready_state & entry_valid;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_pick_row
     for (genvar j = 0; j < ENTRIES; j++) begin : g_pick_column

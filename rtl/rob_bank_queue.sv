@@ -119,6 +119,7 @@ module rob_bank_queue #(
   localparam int PAYLOAD = 5 + 8 + 32 + 256;
 
   logic [1:0]                     count;
+  logic                           nonempty;
   logic                           pop;
   logic [PAYLOAD-1:0]             incoming;
   logic [DEPTH-1:0]               load_hold;
@@ -141,7 +142,8 @@ module rob_bank_queue #(
   // one in the read stage.
   assign room = ~((count == 2'd3) | ((count == 2'd2) & read_valid)) | queue_pop;
 
-  assign pop = queue_pop & (count != 2'd0);
+  assign nonempty = count != 2'd0;
+  assign pop = queue_pop & nonempty;
   assign incoming = {read_wave, read_dest, read_lanes, read_data};
 
   always_comb begin
@@ -183,17 +185,23 @@ module rob_bank_queue #(
 
   // SLOT SELECTS
   // Each slot takes the incoming entry, the slot above or its own state. The
-  // pop picks between two precomputed select sets, so it drives only the
-  // select fanout and not the slot logic.
+  // select set for a pop already allows for an empty queue, so the pop input
+  // itself picks between two precomputed sets just ahead of the select fanout.
+  logic [DEPTH-1:0] incoming_on_pop;
+  logic [DEPTH-1:0] above_on_pop;
+  logic [DEPTH-1:0] own_on_pop;
   logic [DEPTH-1:0] take_incoming;
   logic [DEPTH-1:0] take_above;
   logic [DEPTH-1:0] take_own;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      take_incoming[k] = pop ? load_pop[k] : load_hold[k];
-      take_above[k] = pop & ~load_pop[k];
-      take_own[k] = ~pop & ~load_hold[k];
+      incoming_on_pop[k] = nonempty ? load_pop[k] : load_hold[k];
+      above_on_pop[k] = nonempty & ~load_pop[k];
+      own_on_pop[k] = ~nonempty & ~load_hold[k];
+      take_incoming[k] = queue_pop ? incoming_on_pop[k] : load_hold[k];
+      take_above[k] = queue_pop & above_on_pop[k];
+      take_own[k] = queue_pop ? own_on_pop[k] : ~load_hold[k];
     end
   end
 
