@@ -1,6 +1,6 @@
 // Bank partition of the load return reorder buffer.
 module rob_bank #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 29
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -66,7 +66,7 @@ module rob_top #(
 
   // Must match the default of rob_bank, which is instantiated without an
   // override.
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 29;
   localparam int MISS_DEPTH = 4;
 
   // RESETS
