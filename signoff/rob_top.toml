@@ -37,3 +37,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# In the functional mode the scan ports carry no data; each gets half the
+# period of the clock of its chain.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]

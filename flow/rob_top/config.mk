@@ -1,0 +1,80 @@
+export DESIGN_NAME     = rob_top
+export DESIGN_NICKNAME = rob_top
+export PLATFORM        = asap7
+
+TOP_FLOW    := $(PROJECT_ROOT)/flow/rob_top
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+
+# SOURCES
+# The banks come in as macros, so their RTL stays out and read_slang takes rob_bank
+# from its Liberty view.
+BANK_SOURCES := $(wildcard $(PROJECT_ROOT)/rtl/rob_bank*.sv) $(PROJECT_ROOT)/rtl/rob_sram_32x46.sv
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(sort $(filter-out $(BANK_SOURCES),$(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+# The flow times the functional mode with scan_en free (flow/common/flow.sdc).
+export SDC_FILE ?= $(COMMON_FLOW)/flow.sdc
+export FUNC_SDC ?= $(PROJECT_ROOT)/constraints/rob_top.func.sdc
+
+# BANK VIEWS
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LIBS = $(BANK_SLOW_LIB)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
+
+# SYNTHESIS
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The platform's adder map builds ripple chains of HAxp5 and FAx1, which put the 32-bit
+# monitor counters and the arbiter's credit counters over 1 ns. Without it, Yosys maps
+# adders through its carry-lookahead cells.
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# Outline from the bank outline, band height and channel width (flow/rob_top/geometry.tcl).
+export TOP_BAND_HEIGHT   ?= 70.2
+export TOP_CHANNEL_WIDTH ?= 10.8
+export TOP_KEEPOUT       ?= 2.16
+export MACRO_ROWS_HALO_X  = $(TOP_KEEPOUT)
+export MACRO_ROWS_HALO_Y  = $(TOP_KEEPOUT)
+TOP_OUTLINE := $(shell TOP_BAND_HEIGHT=$(TOP_BAND_HEIGHT) TOP_CHANNEL_WIDTH=$(TOP_CHANNEL_WIDTH) \
+  TOP_KEEPOUT=$(TOP_KEEPOUT) tclsh $(TOP_FLOW)/geometry.tcl $(BANK_LEF) 2>/dev/null)
+export DIE_AREA  = $(TOP_OUTLINE)
+export CORE_AREA = $(TOP_OUTLINE)
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# PINS
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
+
+# SCAN
+# Chains 0 to 7 pass through the banks in the RTL. The top's own flops form chain 8
+# (core_clk) and chain 9 (apb_clk), stitched by location after the first placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = {core_clk scan_in[8] scan_out[8]} {apb_clk scan_in[9] scan_out[9]}
+export SCAN_REPORT = $(REPORTS_DIR)/scan_chains.rpt
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+
+# Routability mode spent 25 minutes in inflation rounds on an early trial of the band.
+# The band is sized from the global route's congestion map instead.
+export GPL_ROUTABILITY_DRIVEN        = 0
+export TNS_END_PERCENT               = 100
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/check_placed.tcl
+export CHECK_SDC                     = $(PROJECT_ROOT)/constraints/rob_top.func.sdc \
+                                       $(PROJECT_ROOT)/constraints/rob_top.shift.sdc
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,35 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5/M6 feed the cells of the band and channels. M6 straps are kept sparse because
+# the band's horizontal buses run on M4 and M6. M7 joins M6 in the band and the banks' own
+# M6 supply pins, and the M8/M9 mesh carries the supply over the whole top.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# The stock V6 and V8 arrays break the deck's cut spacing, so their pitch is set here.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# BANK GRID
+# Joins the top's M7 straps to the M6 supply pins of every bank copy, in either orientation.
+set halo [list $::env(TOP_KEEPOUT) $::env(TOP_KEEPOUT) $::env(TOP_KEEPOUT) $::env(TOP_KEEPOUT)]
+define_pdn_grid -name bank -macro -cells rob_bank -voltage_domains CORE -halo $halo -grid_over_boundary
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+

@@ -1,0 +1,47 @@
+set block [ord::get_db_block]
+
+# The band lies between the south row's top edge and the north row's bottom edge.
+set south {}
+set north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rob_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    lappend south [ord::dbu_to_microns [$box yMax]]
+  } else {
+    lappend north [ord::dbu_to_microns [$box yMin]]
+  }
+}
+set band_low  [tcl::mathfunc::max {*}$south]
+set band_high [tcl::mathfunc::min {*}$north]
+
+# Keep pins off the band's outer tracks, next to the bank keep-outs.
+set pin_low  [expr {$band_low + $::env(TOP_KEEPOUT)}]
+set pin_high [expr {$band_high - $::env(TOP_KEEPOUT)}]
+set middle   [expr {($band_low + $band_high) / 2.0}]
+
+# SIDES
+# Fill and miss face L2 on the east edge. Everything else faces the L1 and the register file.
+set west {}
+set east {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[regexp {^(fill[01]_|miss_)} $name]} {
+    lappend east $name
+  } elseif {$name ne "core_clk"} {
+    lappend west $name
+  }
+}
+
+# The clock enters at the band's mid-height, where the trunk starts.
+place_pin -pin_name core_clk -layer M6 -location [list 0 $middle] -pin_size {0.128 0.064}
+
+set_io_pin_constraint -pin_names $west -region left:$pin_low-$pin_high
+set_io_pin_constraint -pin_names $east -region right:$pin_low-$pin_high
+
+puts [format "pins: %d west, %d east, band %.2f to %.2f um" [expr {[llength $west] + 1}] [llength $east] $band_low $band_high]

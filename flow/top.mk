@@ -1,0 +1,87 @@
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME   ?= /opt/orfs/flow
+TOP_WORK    ?= $(TOP_ROOT)/build/rob_top
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/rob_top/base
+TOP_LOGS     = $(TOP_WORK)/logs/asap7/rob_top/base
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rob_top/base
+TOP_CPUS    ?= 8-11
+
+# BANK VIEWS
+# The placed bank's abstract and one Liberty view per corner, each written in a session of its own.
+BANK_VIEW_DIR ?= $(TOP_ROOT)/build/views
+BANK_LEF      ?= $(BANK_VIEW_DIR)/rob_bank.lef
+BANK_SLOW_LIB ?= $(BANK_VIEW_DIR)/rob_bank_ss.lib
+BANK_FAST_LIB ?= $(BANK_VIEW_DIR)/rob_bank_ff.lib
+BANK_VIEWS     = $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB)
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. ICG is freed
+# because the RTL instantiates it, and DFFHQx4 is barred because it has no
+# scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/rob_top/config.mk \
+  PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+  BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth top-floorplan top-place top-place-report top-clean
+
+top-synth: $(BANK_VIEWS)
+	$(TOP_ORFS) synth
+
+top-floorplan: $(BANK_VIEWS)
+	$(TOP_ORFS) floorplan
+
+top-place: $(BANK_VIEWS)
+	$(TOP_ORFS) place
+
+# Slow-corner timing, utilization and a picture of the placed top.
+top-place-report: top-place
+	xvfb-run -a $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place OR_ARGS=-gui
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+
+# FLOORPLAN CHECK
+# Each level's placed database against the floorplan and scan targets, with the flow's
+# settings as the flow itself resolves them.
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS
+TOP_CHECK_ODB  ?= $(TOP_RESULTS)/3_place.odb
+BANK_CHECK_ODB ?= $(BANK_RESULTS)/3_place.odb
+CHECK_FLOORPLAN = openroad -no_init -exit $(TOP_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-top check-floorplan-bank check-floorplan-bad FORCE
+
+$(TOP_WORK)/floorplan_settings.txt: FORCE
+	mkdir -p $(@D)
+	$(TOP_ORFS) --no-print-directory $(addprefix print-,$(FLOORPLAN_SETTINGS)) > $@
+
+$(BANK_WORK)/floorplan_settings.txt: FORCE
+	mkdir -p $(@D)
+	$(BANK_FLOW) $(addprefix print-,$(FLOORPLAN_SETTINGS)) > $@
+
+check-floorplan: check-floorplan-bank check-floorplan-top
+
+check-floorplan-top: top-place $(TOP_WORK)/floorplan_settings.txt
+	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS=$(TOP_WORK)/floorplan_settings.txt $(CHECK_FLOORPLAN)
+
+check-floorplan-bank: $(BANK_CHECK_ODB) $(BANK_WORK)/floorplan_settings.txt
+	CHECK_ODB=$(BANK_CHECK_ODB) CHECK_SYNTH_ODB=$(BANK_RESULTS)/1_synth.odb \
+	  CHECK_SETTINGS=$(BANK_WORK)/floorplan_settings.txt $(CHECK_FLOORPLAN)
+
+# Settings that name M7 for the bank's pins, above its M6 limit and off the placed pins.
+# The target passes only when the check fails on that item.
+check-floorplan-bad: $(BANK_CHECK_ODB) $(BANK_WORK)/floorplan_settings.txt
+	@if CHECK_ODB=$(BANK_CHECK_ODB) CHECK_SYNTH_ODB=$(BANK_RESULTS)/1_synth.odb \
+	    CHECK_SETTINGS="$(BANK_WORK)/floorplan_settings.txt $(TOP_ROOT)/tests/cases/rob_bank_wrong_pin_layer.settings" \
+	    $(CHECK_FLOORPLAN) > $(BANK_WORK)/check_floorplan_bad.log 2>&1; then \
+	  cat $(BANK_WORK)/check_floorplan_bad.log; echo "FAIL: the floorplan check passed a wrong pin layer"; exit 1; \
+	fi
+	@cat $(BANK_WORK)/check_floorplan_bad.log
+	@grep -q "^FAIL pin sides and layers .* on M7 (IO_PLACER_V, at most M6)" $(BANK_WORK)/check_floorplan_bad.log || \
+	  { echo "FAIL: the floorplan check failed for another reason"; exit 1; }
+	@echo "PASS: the floorplan check rejects the wrong pin layer"
+FORCE:
