@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/rob_bank/config.mk",
     "sdc": [
-      "constraints/rob_bank.func.sdc",
-      "constraints/rob_bank.shift.sdc"
+      "constraints/rob_bank.func.sdc"
     ]
   },
   "goal": {

@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/rob_top/config.mk",
     "sdc": [
-      "constraints/rob_top.func.sdc",
-      "constraints/rob_top.shift.sdc"
+      "constraints/rob_top.func.sdc"
     ]
   },
   "goal": {

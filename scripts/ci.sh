@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Every step runs even when an earlier one fails, and the summary line
+# counts them, so one CI log shows every miss.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+JOBS=${JOBS:-8}
+OUT=build/ci
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" > "$OUT/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name: pass ($((SECONDS - start)) s)"
+        tail -n 4 "$OUT/$name.log"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL ($((SECONDS - start)) s)"
+        tail -n 40 "$OUT/$name.log"
+    fi
+}
+
+# signoff's verdict line must be PARTIAL or OPEN; FAIL and ERROR exit non-zero.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run "$@" -j "$JOBS" --out "$OUT/$name"
+}
+
+BANK_GP=build/rob_bank/results/asap7/rob_bank/base/3_3_place_gp.odb
+
+# FUNCTION
+signoff_step top_function signoff/rob_top.toml --only lock,design,bench,mutants
+signoff_step bank_function signoff/rob_bank.toml --only lock,design
+
+# BANK FLOW THROUGH GLOBAL PLACEMENT
+step bank_gpl make -f flow/flow.mk bank-gpl
+step bank_check_bad_sdc make -f flow/flow.mk bank-check-wrong-port
+step bank_floorplan make check-floorplan-bank BANK_CHECK_ODB="$PWD/$BANK_GP"
+step bank_floorplan_bad make check-floorplan-bad BANK_CHECK_ODB="$PWD/$BANK_GP"
+
+# EARLY CHECKS
+signoff_step bank_early signoff/rob_bank.toml --early "$BANK_GP"
+step top_synth make top-synth-ci
+signoff_step top_early signoff/rob_top.toml --early build/rob_top_ci/rob_top_early.v
+
+echo
+if ((failed > 0)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
