@@ -1,0 +1,201 @@
+# PROJECT CHECKS
+# Each *-bad target passes only when its check fails on a bad input, and for
+# the expected reason.
+CHECKS_OUT     := $(abspath build/checks)
+CHECKS_STA     := sta -no_init -no_splash -threads 1 -exit
+CHECKS_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+# Final views of each level as signoff writes them (layout/final.v, layout/final.odb,
+# parasitics/SS.spef and FF.spef).
+CHECK_BANK_DIR ?= $(abspath build/signoff/rob_bank)
+CHECK_TOP_DIR  ?= $(abspath build/signoff/rob_top)
+CHECK_BANK_SCAN_REPORT ?= $(abspath build/rob_bank/reports/asap7/rob_bank/base/scan_chains.rpt)
+CHECK_TOP_SCAN_REPORT  ?= $(abspath build/rob_top/reports/asap7/rob_top/base/scan_chains.rpt)
+
+.PHONY: checks checks-bad flat-timing flat-timing-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
+	four-state four-state-bad slvt-share slvt-share-bad checks-trial
+
+checks: flat-timing clock-tree scan-shift four-state slvt-share
+checks-bad: flat-timing-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad
+
+# FLAT TIMING
+# Both levels linked flat, one sta session for each mode and corner, two at
+# a time to stay within memory (about 4 GB each).
+FLAT_ENV = FLAT_BANK_DIR=$(CHECK_BANK_DIR) FLAT_TOP_DIR=$(CHECK_TOP_DIR)
+
+flat-timing:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@status=0; \
+	for pair in "func:SS func:FF" "shift:SS shift:FF"; do \
+	  for run in $$pair; do \
+	    $(FLAT_ENV) FLAT_MODE=$${run%:*} FLAT_CORNER=$${run#*:} $(CHECKS_STA) scripts/flat_timing.tcl \
+	      > $(CHECKS_OUT)/flat_timing/$${run%:*}_$${run#*:}.log 2>&1 & \
+	  done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	done; \
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  grep -h -E "^(PASS|FAIL|worst|FLAT TIMING)" $(CHECKS_OUT)/flat_timing/$$run.log || status=1; \
+	  grep -q "^FLAT TIMING PASS" $(CHECKS_OUT)/flat_timing/$$run.log || status=1; \
+	done; \
+	echo "logs and worst paths: $(CHECKS_OUT)/flat_timing"; \
+	exit $$status
+
+# A core_clk period of 700 ps must fail setup at the slow corner.
+flat-timing-bad:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_EXTRA_SDC=$(abspath tests/cases/rob_top_short_period.sdc) \
+	    $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat_timing/bad_period.log 2>&1; then \
+	  grep -h -E "^(PASS|FAIL|FLAT TIMING)" $(CHECKS_OUT)/flat_timing/bad_period.log; \
+	  echo "FAIL: flat timing passed a 700 ps core_clk period"; exit 1; \
+	fi
+	@grep -h -E "^(PASS|FAIL|FLAT TIMING|flat timing)" $(CHECKS_OUT)/flat_timing/bad_period.log
+	@grep -q "^flat timing: mode func, corner SS, core_clk 700" $(CHECKS_OUT)/flat_timing/bad_period.log && \
+	  grep -q "^FAIL setup func SS WNS -" $(CHECKS_OUT)/flat_timing/bad_period.log || \
+	  { echo "FAIL: flat timing failed for another reason"; exit 1; }
+	@echo "PASS: flat timing rejects the 700 ps period"
+
+# CLOCK TREE
+CLOCK_ENV = $(FLAT_ENV)
+
+clock-tree:
+	@mkdir -p $(CHECKS_OUT)/clock_tree
+	@status=0; \
+	for corner in SS FF; do \
+	  $(CLOCK_ENV) FLAT_CORNER=$$corner $(CHECKS_STA) scripts/clock_tree.tcl \
+	    > $(CHECKS_OUT)/clock_tree/$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in SS FF; do \
+	  grep -h -E "^(PASS|FAIL|CLOCK TREE|clock insertion|bank |top |every )" $(CHECKS_OUT)/clock_tree/$$corner.log || status=1; \
+	  grep -q "^CLOCK TREE PASS" $(CHECKS_OUT)/clock_tree/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# An insertion limit 1 ps below the maximum that the slow corner measured.
+clock-tree-bad:
+	@mkdir -p $(CHECKS_OUT)/clock_tree
+	@test -f $(CHECKS_OUT)/clock_tree/SS.log || $(CLOCK_ENV) FLAT_CORNER=SS $(CHECKS_STA) scripts/clock_tree.tcl \
+	  > $(CHECKS_OUT)/clock_tree/SS.log 2>&1 || true
+	@measured=$$(sed -n 's/^[A-Z]* insertion SS max \([0-9.]*\) ps.*/\1/p' $(CHECKS_OUT)/clock_tree/SS.log); \
+	if [ -z "$$measured" ]; then echo "FAIL: no measured insertion in $(CHECKS_OUT)/clock_tree/SS.log"; exit 1; fi; \
+	limit=$$(echo "$$measured - 1" | bc); \
+	echo "measured maximum $$measured ps, limit passed $$limit ps"; \
+	if $(CLOCK_ENV) FLAT_CORNER=SS CLOCK_MAX_LATENCY_PS=$$limit $(CHECKS_STA) scripts/clock_tree.tcl \
+	    > $(CHECKS_OUT)/clock_tree/bad_limit.log 2>&1; then \
+	  echo "FAIL: the clock tree check passed a limit below the measured maximum"; exit 1; \
+	fi; \
+	grep -h -E "^(PASS|FAIL|CLOCK TREE)" $(CHECKS_OUT)/clock_tree/bad_limit.log; \
+	grep -q "^FAIL insertion SS max $$measured ps .*(at most $$limit)" $(CHECKS_OUT)/clock_tree/bad_limit.log || \
+	  { echo "FAIL: the clock tree check failed for another reason"; exit 1; }
+	@echo "PASS: the clock tree check rejects a limit below the measured maximum"
+
+# SCAN SHIFT
+SCAN_ENV = SCAN_BANK_NETLIST=$(CHECK_BANK_DIR)/layout/final.v \
+	SCAN_TOP_NETLIST=$(CHECK_TOP_DIR)/layout/final.v \
+	SCAN_BANK_REPORT=$(CHECK_BANK_SCAN_REPORT) SCAN_TOP_REPORT=$(CHECK_TOP_SCAN_REPORT)
+
+scan-shift:
+	@status=0; \
+	for level in rob_bank rob_top; do \
+	  $(SCAN_ENV) SCAN_LEVEL=$$level SCAN_OUT=$(CHECKS_OUT)/scan_shift/$$level tclsh scripts/scan_shift/run.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The bank's netlist with the middle link of chain 1 bypassing one flop.
+scan-shift-bad:
+	@mkdir -p $(CHECKS_OUT)/scan_shift/bad
+	tclsh scripts/scan_shift/cut_link.tcl $(CHECK_BANK_SCAN_REPORT) 1 $(CHECK_BANK_DIR)/layout/final.v \
+	  $(CHECKS_OUT)/scan_shift/bad/final.v
+	@if $(SCAN_ENV) SCAN_LEVEL=rob_bank SCAN_BANK_NETLIST=$(CHECKS_OUT)/scan_shift/bad/final.v \
+	    SCAN_OUT=$(CHECKS_OUT)/scan_shift/bad tclsh scripts/scan_shift/run.tcl > $(CHECKS_OUT)/scan_shift/bad/check.log 2>&1; then \
+	  cat $(CHECKS_OUT)/scan_shift/bad/check.log; echo "FAIL: the scan shift passed a cut chain"; exit 1; \
+	fi
+	@cat $(CHECKS_OUT)/scan_shift/bad/check.log
+	@grep -q "^FAIL chain 1 " $(CHECKS_OUT)/scan_shift/bad/check.log && \
+	  ! grep -q "^FAIL chain [023] " $(CHECKS_OUT)/scan_shift/bad/check.log || \
+	  { echo "FAIL: the scan shift failed for another reason"; exit 1; }
+	@echo "PASS: the scan shift rejects the cut chain"
+
+# FOUR-STATE SIMULATION
+FOUR_STATE_RTL ?= $(CURDIR)/rtl
+
+four-state:
+	bash scripts/four_state/run.sh $(FOUR_STATE_RTL) $(CHECKS_OUT)/four_state/run
+
+# A copy of the RTL in which the miss buffer's valid bits lose their reset.
+four-state-bad:
+	@rm -rf $(CHECKS_OUT)/four_state/bad
+	@mkdir -p $(CHECKS_OUT)/four_state/bad
+	cp -r $(FOUR_STATE_RTL) $(CHECKS_OUT)/four_state/bad/rtl
+	patch -s -d $(CHECKS_OUT)/four_state/bad -p1 < tests/cases/four_state_miss_valid_no_reset.patch
+	@if bash scripts/four_state/run.sh $(CHECKS_OUT)/four_state/bad/rtl $(CHECKS_OUT)/four_state/bad \
+	    > $(CHECKS_OUT)/four_state/bad/check.log 2>&1; then \
+	  cat $(CHECKS_OUT)/four_state/bad/check.log; echo "FAIL: the four-state run passed an unreset miss buffer"; exit 1; \
+	fi
+	@cat $(CHECKS_OUT)/four_state/bad/check.log
+	@grep -q "^FAIL miss_valid is x" $(CHECKS_OUT)/four_state/bad/check.log || \
+	  { echo "FAIL: the four-state run failed for another reason"; exit 1; }
+	@echo "PASS: the four-state run rejects the unreset miss buffer"
+
+# SLVT SHARE
+SLVT_BANK_INPUT ?= $(CHECK_BANK_DIR)/layout/final.odb
+SLVT_TOP_INPUT  ?= $(CHECK_TOP_DIR)/layout/final.odb
+
+slvt-share:
+	@status=0; \
+	SLVT_INPUT=$(SLVT_BANK_INPUT) $(CHECKS_OPENROAD) scripts/slvt_share.tcl 2>&1 | \
+	  grep -v "^\[" || status=1; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	SLVT_INPUT=$(SLVT_TOP_INPUT) $(CHECKS_OPENROAD) scripts/slvt_share.tcl 2>&1 | \
+	  grep -v "^\[" || status=1; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
+
+# The bank's netlist with every RVT cell swapped for its SLVT twin.
+slvt-share-bad:
+	@mkdir -p $(CHECKS_OUT)/slvt_share
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(CHECK_BANK_DIR)/layout/final.v > $(CHECKS_OUT)/slvt_share/rob_bank_slvt.v
+	@if SLVT_INPUT=$(CHECKS_OUT)/slvt_share/rob_bank_slvt.v SLVT_TOP=rob_bank \
+	    $(CHECKS_OPENROAD) scripts/slvt_share.tcl > $(CHECKS_OUT)/slvt_share/bad.log 2>&1; then \
+	  grep -v "^\[" $(CHECKS_OUT)/slvt_share/bad.log; echo "FAIL: the SLVT share passed a netlist of SLVT cells"; exit 1; \
+	fi
+	@grep -v "^\[" $(CHECKS_OUT)/slvt_share/bad.log
+	@grep -q "^FAIL SLVT share of rob_bank" $(CHECKS_OUT)/slvt_share/bad.log || \
+	  { echo "FAIL: the SLVT share failed for another reason"; exit 1; }
+	@echo "PASS: the SLVT share rejects the SLVT netlist"
+
+# TRIAL VIEWS
+# Until signoff has written the final views, a netlist and placement-estimated
+# parasitics from each level's current database stand in for them. Both
+# corners get the one estimate, since the kit has a single RC set. Use them
+# with CHECK_BANK_DIR=build/checks/trial/rob_bank CHECK_TOP_DIR=build/checks/trial/rob_top.
+TRIAL_BANK_ODB ?= $(abspath build/rob_bank/results/asap7/rob_bank/base/5_1_grt.odb)
+TRIAL_TOP_ODB  ?= $(abspath build/rob_top/results/asap7/rob_top/base/3_place.odb)
+TRIAL_BANK_LIB ?= $(abspath $(firstword $(wildcard build/views/rob_bank_ss.lib build/rob_top/bankview/rob_bank_slow.lib)))
+
+define TRIAL_TCL
+set dir $$::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {R L SL} {
+  foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
+    read_liberty $$dir/asap7sc7p5t_[string map [list % $${vt}VT_SS_nldm] $$group]
+  }
+}
+read_liberty $$dir/fakeregfile_32x46.lib
+foreach lib $$::env(TRIAL_LIBS) {
+  read_liberty $$lib
+}
+read_db $$::env(TRIAL_ODB)
+source $$::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+file mkdir $$::env(TRIAL_OUT)/layout $$::env(TRIAL_OUT)/parasitics
+write_verilog $$::env(TRIAL_OUT)/layout/final.v
+write_db $$::env(TRIAL_OUT)/layout/final.odb
+estimate_parasitics -placement -spef_file $$::env(TRIAL_OUT)/parasitics/SS.spef
+file copy -force $$::env(TRIAL_OUT)/parasitics/SS.spef $$::env(TRIAL_OUT)/parasitics/FF.spef
+endef
+
+checks-trial:
+	$(shell mkdir -p $(CHECKS_OUT)/trial)$(file >$(CHECKS_OUT)/trial/write_trial.tcl,$(TRIAL_TCL))
+	TRIAL_ODB=$(TRIAL_BANK_ODB) TRIAL_LIBS= TRIAL_OUT=$(CHECKS_OUT)/trial/rob_bank \
+	  $(CHECKS_OPENROAD) $(CHECKS_OUT)/trial/write_trial.tcl > $(CHECKS_OUT)/trial/rob_bank.log 2>&1
+	TRIAL_ODB=$(TRIAL_TOP_ODB) TRIAL_LIBS=$(TRIAL_BANK_LIB) TRIAL_OUT=$(CHECKS_OUT)/trial/rob_top \
+	  $(CHECKS_OPENROAD) $(CHECKS_OUT)/trial/write_trial.tcl > $(CHECKS_OUT)/trial/rob_top.log 2>&1
