@@ -5,7 +5,8 @@ module rob_reset_control (
   input  logic       core_rst_n,
   input  logic       apb_rst_n,
 
-  output logic       core_reset_n,       // core logic and port gating
+  output logic       core_reset_n,       // core logic and west port gating
+  output logic       east_reset_n,       // east port gating
   output logic       register_reset_n,   // core-domain registers, either reset
   output logic       apb_reset_n,        // APB logic
   output logic [7:0] bank_reset_n
@@ -19,6 +20,20 @@ module rob_reset_control (
     .rst_n (core_rst_n),
     .d     (1'b1),
     .q     (core_reset_n)
+  );
+
+  // The east ports are gated by a copy of their own, placed at the east
+  // edge, because the west copy is a full band length away. It has a third
+  // stage, so that it never releases before the west copy has released the
+  // buffers behind those ports, whichever edge each copy first sees the
+  // release at.
+  rob_sync #(
+    .STAGES (3)
+  ) u_east_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (east_reset_n)
   );
 
   rob_sync u_register_sync (

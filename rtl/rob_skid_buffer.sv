@@ -41,8 +41,11 @@ module rob_skid_buffer #(
     end
   end
 
+  // The spare entry is loaded in every cycle in which it is empty, so that
+  // its enable is a register and does not wait for out_ready. Its contents
+  // are used only after in_ready has fallen.
   always_ff @(posedge clk) begin
-    if (push && out_valid && !pop) begin
+    if (in_ready) begin
       spare_data <= in_data;
     end
   end

@@ -76,6 +76,7 @@ module rob_top #(
   logic       core_reset_n;
   logic       apb_reset_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic       east_reset_n;
   logic       register_reset_n;
   logic [7:0] bank_reset_n;
 
@@ -85,6 +86,7 @@ module rob_top #(
     .core_rst_n       (core_rst_n),
     .apb_rst_n        (apb_rst_n),
     .core_reset_n     (core_reset_n),
+    .east_reset_n     (east_reset_n),
     .register_reset_n (register_reset_n),
     .apb_reset_n      (apb_reset_n),
     .bank_reset_n     (bank_reset_n)
@@ -231,7 +233,7 @@ module rob_top #(
     .credit     (miss_credit)
   );
 
-  assign miss_valid = miss_buffer_valid && core_reset_n;
+  assign miss_valid = miss_buffer_valid && east_reset_n;
 
   // FILL PORTS
   logic [1:0]        fill_port_ready;
@@ -266,8 +268,8 @@ module rob_top #(
     .out_data  ({fill_head_tag[1], fill_head_data[1]})
   );
 
-  assign fill0_ready = fill_port_ready[0] && core_reset_n;
-  assign fill1_ready = fill_port_ready[1] && core_reset_n;
+  assign fill0_ready = fill_port_ready[0] && east_reset_n;
+  assign fill1_ready = fill_port_ready[1] && east_reset_n;
 
   rob_fill_crossbar u_fill_crossbar (
     .clk           (core_clk),
