@@ -78,6 +78,7 @@ module rob_return_arbiter #(
   logic [1:0]                   port_grant;
   logic [1:0][7:0]              select_next;
   logic [7:0]                   last_granted_next;
+  logic [7:0]                   select_row;
   logic [1:0][CREDIT_BITS-1:0]  credits;
   logic [1:0][CREDIT_BITS-1:0]  credits_granted;
   logic [1:0][CREDIT_BITS-1:0]  credits_idle;
@@ -101,10 +102,13 @@ module rob_return_arbiter #(
   // which keeps that select out of the arbitration cycle.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      grant_acquire[p] = |(grant_select[p] & last_acquire);
+      select_row = grant_select[p];
+      grant_acquire[p] = |(select_row & last_acquire);
       grant_wave[p] = '0;
       for (int b = 0; b < 8; b++) begin
-        grant_wave[p] = grant_wave[p] | ({5{grant_select[p][b]}} & last_wave[b]);
+        if (select_row[b]) begin
+          grant_wave[p] = grant_wave[p] | last_wave[b];
+        end
       end
     end
   end
