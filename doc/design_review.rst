@@ -3,7 +3,7 @@ Digenite-ROB design review
 
 The plan was reviewed before any design work by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Each finding was then fixed in the plan, which is now the specification. A second reading of the fixed plan found R2-1 and R2-2, and their fixes changed the acquire ordering and the core-ready flag.
 
-No covering run has been made yet, so each row's coverage is marked planned until that run passes.
+Each row gives the run that covers it and its result, or is marked planned where that run has not been made yet. Placed-top figures rest on stand-in bank views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -17,43 +17,43 @@ No covering run has been made yet, so each row's coverage is marked planned unti
    * - DR-1
      - A same-line load is allocated in the cycle in which its predecessor in entry 5 is picked, so the dependency bit on entry 5 is set on the edge that clears column 5. If the set wins, the load waits for a later occupant of entry 5, two reused entries can wait on each other, and entry 5 can be picked twice.
      - serious
-     - The pick clears valid, the set leaves out the entry picked in that cycle, the clear wins, and allocating entry j clears column j.
-     - ``+test=same_line`` (allocation in the pick cycle, then reuse of the entry) and the pipeline model, planned
+     - The set leaves out the entry picked in that cycle, every pick clears its column, the clear wins, and allocating entry j clears column j. The release clears valid.
+     - ``+test=same_line`` passes. The pipeline model passes, and its ``pipeline_dr1`` variant shows the deadlock.
    * - DR-2
      - A plain load of wave 0 with a wait count of zero is followed by an acquire in another bank whose fill lands first. The acquire's release decrements every wave-0 count, the load's count wraps to 7, and it never returns.
      - serious
      - Only counts that are not zero are decremented, and the tracker decrements its count on the edge that loads the vector.
-     - ``+test=acquire_order`` (older load filled after the younger acquire's release) and the pipeline model, planned
+     - ``+test=acquire_order`` passes. The ``pipeline_dr2`` variant shows the uncovered wait count.
    * - DR-3
      - A registered ``miss_ready`` reaches the miss buffer a cycle late, so L2 takes one miss twice, or misses leave only every other cycle (0.5 sectors a cycle).
      - serious
      - ``miss_ready`` pops the miss buffer in its own cycle, with about 490 ps left after its 650 ps budget.
-     - ``+test=backpressure`` (L2 model flags a tag issued twice while outstanding) and ``+test=workload`` at 1000 sectors per 1000 cycles, planned
+     - ``+test=backpressure`` passes with no tag issued twice, and ``+test=workload`` gives 1000 sectors per 1000 cycles.
    * - DR-4
      - With an acquire reported at its grant, an acquire that loses the ports for three cycles makes its younger loads ready only six cycles after its release, and never while credits are out, against the limit of five.
      - serious
      - The release is reported at the pick, so younger loads are ready in cycle 4 in every bank. Port order is kept at the arbiter, first by epochs and now by the ahead count (R2-1).
-     - ``+test=contention`` (eight banks contending while an acquire waits) and the pipeline model for deadlock, planned
+     - ``+test=contention`` passes with a contended acquire-to-younger release gap of 4 cycles. The pipeline model finds no deadlock.
    * - DR-5
      - A core reset alone clears the return credits. The register file, not reset and empty, never returns a credit, and both ports stop for good.
      - serious
      - A core reset loads each credit count with ``RET_CREDITS``, and the integration notes require the register file's return side to be reset with the core or drained.
-     - ``+test=core_reset`` (idle and in mid-traffic, then returns in the first cycles after), planned
+     - ``+test=core_reset`` (idle and in mid-traffic, then returns in the first cycles after) passes.
    * - DR-6
      - An APB write to a core-domain register is in flight when a 10 ns core reset pulse arrives. The APB side completes it with ``apb_pslverr``, but the core side leaves reset with the request still high and performs the write.
      - moderate
      - A core-ready flag cleared by the core reset gates new requests, a request that a reset meets is withdrawn and its acknowledge awaited, and the core side ignores a request still high when its reset ends. R2-2 reworks the flag.
-     - ``+test=apb`` (write and read during a short core reset pulse), planned
+     - ``+test=apb`` (write and read during a short core reset pulse) passes.
    * - DR-7
      - ``alloc_ready`` is a flop with a synchronous reset. When ``core_rst_n`` falls mid-cycle the ready stays high to the next edge, and the L1 hands over a load that the skid buffer drops as it resets. ``fillN_ready`` and ``miss_valid`` behave alike.
      - moderate
      - Every port ready and valid is gated by the reset synchronizer's output, which asserts asynchronously. The path is bounded by ``set_max_delay`` with a written reason.
-     - ``+test=core_reset`` (reset at a random point within a cycle, no handshake after it) and the timing run, planned
+     - ``+test=core_reset`` passes. In the mutant run's delay-free reading of the RTL the fill readies stay high after the reset asserts, which stands as pending. Timing of the gated paths is planned.
    * - DR-8
      - Arbitration, the distributed mux and the first register in one cycle need about 1,240 ps at the west end against 1,141 ps, and the west half of the centre would carry about 2,050 wires.
      - serious
      - The arbiter decides one cycle ahead from registered occupancy and registers the grant. The next cycle pops, muxes and registers at the west end in about 700 ps.
-     - placed timing of the top at SS, and ``+test=uncontended`` (6 cycles, spread 0), planned
+     - Placement run 3 of the arbiter rework has +18.5 ps at SS (estimate). ``+test=uncontended`` gives 6 cycles, spread 0.
    * - DR-9
      - The band's worst cut carries about 1,450 horizontal wires. A band of 55 to 60 um gives 1,394 to 1,521 usable tracks on M4 and M6, 95% to 104% full before local wiring.
      - serious
@@ -73,17 +73,17 @@ No covering run has been made yet, so each row's coverage is marked planned unti
      - The west edge needs about 790 pins plus scan within the band's height. M4 alone at two-track spacing has 572 to 625 slots, so pin placement fails.
      - moderate
      - West pins go on M4 and M6, about 1,000 to 1,100 slots for a 55 to 60 um band and 1,200 in the flow's band.
-     - the floorplan check in CI (pin sides and layers), planned
+     - The floorplan check passes 11 of 11 on the first placed top, with 808 west and 590 east pins on M4 and M6.
    * - R2-1
      - An old plain load with a late fill is passed by nine younger acquires of its wave, never more than seven of them ungranted at once. Its epoch less the granted count is then -9, read as 7 modulo 16, so the load is never granted and its bank hangs once nine or more have been granted.
      - serious
      - The epoch is replaced by a 3-bit ahead count per load, the older acquires of its wave not yet granted. A broadcast grant vector decrements it in the entries, the read stage and the output queue, and a head is granted only when the count, corrected for grants not yet in the registered report, is zero.
-     - ``+test=acquire_order`` and the pipeline model, planned
+     - ``+test=acquire_order`` (a load passed by twelve acquires) passes. The pipeline model passes, and its ``pipeline_epoch`` variant shows the wrap.
    * - R2-2
      - The core-ready flag, cleared asynchronously by a core reset, feeds running APB logic. The state flop and the request flop can sample it differently in one cycle, which leaves a request high that nothing withdraws and hangs the APB port.
      - serious
      - The APB side reads the flag only through two ``apb_clk`` synchronizer flops, and the core-side access logic is held in reset until the APB side has seen the reset and lowered its request.
-     - ``+test=apb`` and the ``crossings`` check, planned
+     - ``+test=apb`` passes. The ``crossings`` check of the top is planned.
 
 Found sound
 -----------
@@ -97,6 +97,6 @@ The review also worked the following cases through the plan, on paper, and found
 - There is no deadlock, since every wait points at an older, allocated entry.
 - The SRAM's 218 ps read fits cycle 1, and the release loop (about 760 ps) and the acquire broadcast fit the slow corner.
 - Clock insertion of about 515 ps stays under 595 ps.
-- The bank fills about 54% of 124 by 62 um before scan. The first synthesis of ``rob_bank`` gives 53.9% of its 128.52 by 64.26 um outline.
-- The bank's pins fit its north edge on M5. The review counted about 730 against about 1,290 slots, and with the grant vector and ahead counts there are now 791 against 1,338 on the synthesized outline.
+- The bank fills about 54% of 124 by 62 um before scan. At 29 entries the synthesis fills 54.4% of the core of the 122.04 by 61.02 um outline.
+- The bank's pins fit its north edge on M5. The review counted about 730 against about 1,290 slots, and with the grant vector and ahead counts there are now 791 against 1,271 on the 122.04 um edge.
 - Bank IR drop is about 0.2%, cell counts are within the limits, and no path needs SLVT.

@@ -1,7 +1,7 @@
 Digenite-ROB integration notes
 ==============================
 
-``rob_top`` is delivered as one hard macro of about 551.7 by 203.0 um that holds eight copies of the hardened partition ``rob_bank`` and 56 SRAM macros. It is placed with its west edge towards the L1 tag stage and the register file, which are adjacent, and its east edge towards the L2 interface across the multiprocessor. The ports and their protocols are given in the interface document (Interface of Digenite-ROB).
+``rob_top`` is delivered as one hard macro of 525.74 by 196.56 um that holds eight copies of the hardened partition ``rob_bank`` and 56 SRAM macros. It is placed with its west edge towards the L1 tag stage and the register file, which are adjacent, and its east edge towards the L2 interface across the multiprocessor. The ports and their protocols are given in the interface document (Interface of Digenite-ROB).
 
 Placement and pins
 ------------------
@@ -68,7 +68,7 @@ A core reset empties every entry and buffer and loads each return port with ``RE
 
 ``RET_CREDITS`` must equal the register file's buffer depth for each port. The delivered views are built with the default of 8, and another depth needs the top rebuilt with that value.
 
-When ``core_rst_n`` asserts, ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the same cycle, at a time set by the reset and not by the clock. A neighbour that keeps running through a core reset samples them asynchronously. To avoid that, assert ``core_rst_n`` from a ``core_clk`` register of the chip's reset controller, or reset the neighbours with the core.
+When ``core_rst_n`` asserts, ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the same cycle, at a time set by the reset and not by the clock. A neighbour that keeps running through a core reset samples them asynchronously. To avoid that, assert ``core_rst_n`` from a ``core_clk`` register of the chip's reset controller, or reset the neighbours with the core. After the reset, ``fill0_ready``, ``fill1_ready`` and ``miss_valid`` may rise up to one edge after ``alloc_ready``, because the east edge has its own reset synchronizer.
 
 An APB reset alone leaves traffic running. During a core reset, and for a few APB cycles after it, an access to a core-domain register completes with ``apb_pslverr`` and no effect (interface document, section Resets).
 
@@ -77,7 +77,7 @@ Power
 
 The macro has one supply net pair, ``VDD`` and ``VSS``, with its supply pins on its M9 straps (1.6 um wide, repeating every 10.8 um). The multiprocessor grid's taps on M9 join them. Our static drop analysis models each tap as the M9 straps under it, with taps at least 16 um wide at a pitch of at most 45 um. The chip must provide taps at least that wide and that dense, or the drop within the macro is not assured.
 
-The 3% static drop allowed per rail is split into 2% in the top and 1% in each bank. Power is estimated at about 130 mW at the typical corner (186 mA at 0.7 V, 1.2 W/mm\ :sup:`2`). This is an estimate, since it assumes 1.2 mW for each SRAM macro, whose Liberty is a single typical view.
+The 3% static drop allowed per rail is split into 2% in the top and 1% in each bank. Power is estimated at about 130 mW at the typical corner (186 mA at 0.7 V, 1.26 W/mm\ :sup:`2`). This is an estimate, since it assumes 1.2 mW for each SRAM macro, whose Liberty is a single typical view.
 
 Scan
 ----

@@ -17,15 +17,15 @@ Ports, protocols, registers and the outcome wherever two requests meet are bindi
    * - modes
      - ``func``, and ``shift`` with both clocks at 10 ns and ``scan_en`` high
    * - banks
-     - 8, each with ``ENTRIES`` = 32 and seven ``fakeregfile_32x46`` (56 macros in all)
+     - 8, each with ``ENTRIES`` = 29 and seven ``fakeregfile_32x46`` (56 macros in all)
    * - sectors in flight
-     - 256
+     - 232
    * - throughput
      - one sector per cycle sustained, with bursts of two fills in and two returns out per cycle across banks
    * - cells
-     - about 22,000 per bank and 16,000 in the top's own logic, 192,000 in all (plan's estimate). The first synthesis of ``rob_bank`` gave 22,651 without ABC buffers.
+     - planned at about 22,000 per bank and 16,000 in the top's own logic. Synthesis gives 22,029 per bank and 32,518 in the top, and the placed top has 38,799 (see Sizes).
    * - outlines
-     - bank 128.52 x 64.26 um, top 551.7 x 203.0 um (from the first synthesis of ``rob_bank``, see Sizes)
+     - bank 122.04 x 61.02 um, top 525.74 x 196.56 um (see Sizes)
    * - power
      - about 130 mW (estimate, see Power)
 
@@ -41,7 +41,7 @@ Two mechanisms keep these rules:
 - Same-line order stays inside one bank, because a line always hashes to the same bank. The dependency matrix holds a younger same-line load until its predecessor is released, and the bank's output queue keeps release order.
 - Acquire order spans the banks. A wait count per entry holds a younger load until every older acquire of its wave has been released, and an ahead count holds it at the ports until every such acquire has been granted a return port (see Acquire ordering).
 
-``ENTRIES`` is 32, the largest value that the architecture accepts (24 to 32), kept after the first synthesis of ``rob_bank`` (see Sizes). ``RET_CREDITS`` defaults to 8 and must equal the register file's buffer depth.
+``ENTRIES`` is 29, the value in the accepted range of 24 to 32 whose synthesis comes nearest the planned 22,000 cells per bank (see Sizes). ``RET_CREDITS`` defaults to 8 and must equal the register file's buffer depth.
 
 Units
 -----
@@ -49,26 +49,26 @@ Units
 Top
 ~~~
 
-The top's own logic is estimated at 16,000 cells. Its units sit in the central band between the two rows of banks.
+The top's units sit in the central band between the two rows of banks.
 
 - Allocation. A two-entry skid buffer at the west edge behind a registered ``alloc_ready``, one register to the centre of the band, then the allocation stage (``rob_alloc_stage``). The stage hashes the line to a bank (bit *k* is the XOR of every line bit *j* with *j* mod 3 equal to *k*), takes the lowest free entry from that bank's free vector, snapshots the wave's wait count and ahead count, and issues the entry to the bank and the miss to the miss buffer. It stalls when the bank has no free entry, when the miss buffer is full, or when an acquire's wave already has seven acquires allocated and not yet granted.
 - Miss buffer (``rob_miss_buffer``) at the east edge. ``miss_ready`` pops it in its own cycle. A miss is offered no earlier than the cycle in which its bank writes the entry.
 - Fill crossbar (``rob_fill_crossbar``). Both channels enter skid buffers at the east edge. A conflict stage issues at most one fill per bank per cycle (channel 0 first, then the channel that waited last time), and both channels run west along the band, each bank selecting its own.
-- Return arbiter (``rob_return_arbiter``) at the centre. It works one cycle ahead from each bank's registered report (queue occupancy, and wave, acquire flag and ahead count of the first two queue entries). It grants up to two banks a cycle, round robin, each against a credit of its port, and registers the grant. It counts grants that the occupancy does not show yet, so one bank can be granted every cycle. The same grants, where the head is an acquire, form the grant vector that is broadcast to every bank.
+- Return arbiter (``rob_return_arbiter``) at the centre. It works one cycle ahead from each bank's registered report (queue occupancy, and wave, acquire flag and ahead count of the first two queue entries). It grants up to two banks a cycle, round robin from a one-hot last-grant register, each against a credit of its port, and registers the grant. A bank granted in the last cycle is judged by the entry behind its head, so one bank can be granted every cycle. Credit availability is kept in registered flags. The granted entries that are acquires form the grant vector that is broadcast to every bank (see Acquire ordering).
 - Return crossbar (``rob_return_crossbar``). The registered grant pops the bank's head and selects it through a distributed 8-to-2 mux along the band into a register at the west end, followed by a return register and the port register. The path is the same number of cycles for every bank.
 - Acquire tracker (``rob_acquire_tracker``). It keeps per wave the number of acquires allocated and not yet released, folds the banks' release reports into a 32-bit release vector, decrements the counts on the edge that loads the vector, and broadcasts the vector to all eight banks every cycle. The per-wave count of acquires allocated and not yet granted sits beside it and is decremented by the grant vector in the same way.
 - Configuration. APB3 registers in the ``apb_clk`` domain, the core-domain registers (``STATUS``, ``PARITY_INJECT`` and the monitors) behind a request and acknowledge handshake, and one release monitor per bank (``rob_release_monitor``). A sector's release-to-return latency is the head's ``head_age`` at its pop plus three.
-- Reset control (``rob_reset_control``). Reset synchronizers for both domains and one registered bank reset per column.
+- Reset control (``rob_reset_control``). Reset synchronizers for both domains, a second core reset synchronizer at the east edge for the fill and miss ports, and one registered bank reset per column.
 
 Bank
 ~~~~
 
-The bank has 32 entries, and its first synthesis gave 22,651 cells without ABC buffers.
+The bank has 29 entries.
 
 - Input registers along the north edge. Every bank input except ``queue_pop`` is registered there before use, and every bank output is driven from a register.
 - Entry state and line CAM (``rob_bank_entries``). Per entry: valid, filled, wave, destination, lane mask, acquire flag, wait count and ahead count (3 bits each), and the 46-bit line. Line and wave are compared once, at allocation. A fill to an entry that is not waiting for one is dropped and reported.
-- Dependency matrix (``rob_bank_dependency``), ``ENTRIES`` by ``ENTRIES``. Bit (i, j) is set when entry i is allocated while j is valid, of the same wave and line, and not picked in that cycle. The pick clears valid and column j, and the clear wins over a set on the same edge. Allocation of entry j also clears column j.
-- Age matrix and picker (``rob_bank_picker``). An entry is ready when it is valid and filled, has no dependency bit set and has a wait count of zero. The picker releases the oldest ready entry, at most one a cycle, when the output queue has room.
+- Dependency matrix (``rob_bank_dependency``), ``ENTRIES`` by ``ENTRIES``. Bit (i, j) is set when entry i is allocated while j is valid, of the same wave and line, and not picked in that cycle. The CAM result is registered and the row is written one edge after the entry, which keeps the CAM out of the release loop. The entry cannot be filled before that edge. Every pick clears column j, whether or not the output queue has room, and the clear wins over a set on the same edge. Allocation of entry j also clears column j.
+- Age matrix and picker (``rob_bank_picker``). An entry is ready when it is valid and filled, has no dependency bit set and has a wait count of zero, and the ready flags are registered. The picker picks the oldest ready entry. The pick is a release only when the output queue has room, and a release clears the entry's valid flop, which removes it from the ready flags.
 - Storage (``rob_bank_storage``). Seven ``rob_sram_32x46`` addressed by entry. The fill writes 256 data bits, 32 byte-parity bits generated at the write, and the lane mask, which use 320 of the 322 columns. Parity is checked at the read and an error is reported, and the sector is returned all the same.
 - Read stage and output queue (``rob_bank_queue``). Three queue entries, enough for one return a cycle against the grant loop. Each holds the payload, the acquire flag, the ahead count and the release cycle.
 - Per-entry clock gates (``rob_clock_gate``) cover the state written only at allocation.
@@ -89,7 +89,7 @@ Cycle 0 is the pick.
      - step
    * - 0
      - bank
-     - pick, clear valid and the dependency column, drive the SRAM read address, report an acquire's release
+     - pick, clear the dependency column, clear valid, drive the SRAM read address, report an acquire's release
    * - 1
      - bank
      - SRAM read, parity check, write the output queue and its occupancy
@@ -111,7 +111,13 @@ Without port contention a release reaches ``retN_valid`` in exactly six cycles f
 Release loop
 ~~~~~~~~~~~~
 
-A same-line successor in the same bank is ready in the cycle after its predecessor's release. The loop from the dependency rows through ready and the age picker to the valid and column flops and the SRAM read address closes in one cycle, at about 760 ps at the slow corner (plan's estimate). It is the bank's critical path and sits between the SRAMs. Because the SRAM clock pins are clocked about 45 ps early (see Clocks), the read address has 1,141 - 45 - 55 = 1,041 ps, where 55 ps is the SRAM's 50 ps setup with the 10% derate of a typical-only view.
+A same-line successor in the same bank is ready in the cycle after its predecessor's release. The loop runs from the registered ready flags through the age picker to the column clear, the dependency rows and the next ready flags, and from the pick to the SRAM read address. It closes in one cycle and sits between the SRAMs.
+
+The output queue's room depends on the late ``queue_pop``, so it is kept out of the loop. Every pick clears its column, and only the valid flop and the read stage wait for the room. The release reaches the ready flags through the valid flop after the edge. Order is kept because a picked entry stays ready until it is released, and every entry that waited on it is younger, so the picker cannot choose one of them first.
+
+With the room in the loop, the placed bank at SS with ideal clocks had a worst slack of -12.6 ps at 32 entries. Without it the slack was +82.7 ps (placement of the release loop change), and +89.3 ps at 29 entries (placement run of the 29-entry bank).
+
+Because the SRAM clock pins are clocked about 45 ps early (see Clocks), the read address has 1,141 - 45 - 55 = 1,041 ps, where 55 ps is the SRAM's 50 ps setup with the 10% derate of a typical-only view.
 
 Acquire release to younger loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,11 +135,31 @@ Acquire ordering
 Every load carries two 3-bit counts of older acquires of its wave, both taken at allocation.
 
 - The wait count is the number not yet released. The release vector decrements every non-zero wait count of the wave. This is exact because acquires of one wave are released in order, so a released acquire is always older than every load whose count is not zero.
-- The ahead count is the number not yet granted a return port. The grant vector (one bit per wave, set when an acquire of that wave is granted) decrements every non-zero ahead count of the wave in the entries, in the read stage and in the output queue. A head is granted only when its ahead count, less the grants of its wave that the registered report does not reflect yet, is zero.
+- The ahead count is the number not yet granted a return port. The grant vector (one bit per wave, set when an acquire of that wave is granted) decrements every non-zero ahead count of the wave in the entries, in the read stage and in the output queue. A head is granted only when its ahead count, corrected for the grants that the registered report does not reflect yet, is zero.
 
-Acquires of one wave are granted in order, and a grant always belongs to the oldest ungranted acquire of the wave, so the ahead count is exact for the same reason as the wait count. A younger acquire cannot be granted in the cycle of an older one, because its corrected count is still one, so one bit per wave is enough. A younger load is granted at least one cycle after its acquire and returns at least one cycle after it, since every grant reaches its port after the same four cycles.
+A grant takes these steps from the cycle *g* in which it is decided:
 
-At most seven acquires of a wave lie between allocation and grant, and an eighth waits at allocation. Both counts therefore stay within 0 to 7, and a wait count never exceeds its ahead count.
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - step
+   * - edge *g*
+     - grant register loaded, pop at edge *g* + 1
+   * - edge *g* + 1
+     - grant vector loaded, ungranted counts of the allocation stage decremented
+   * - edge *g* + 2
+     - grant vector sampled by the banks, applied at edge *g* + 3
+   * - cycle *g* + 4
+     - first cycle in which the bank's ahead report reflects the grant
+
+The arbiter therefore keeps the wave and acquire flag of its grants of the last three cycles. A candidate is clear when its ahead count is at most the number of those cycles with an acquire grant of its wave. The compare is "at most" and not "equal", because the unreflected grants can include acquires younger than a plain head. Grants of the current cycle are never counted, so an acquire and a younger load of its wave never share a cycle.
+
+Acquires of one wave are granted in order, and a grant always belongs to the oldest ungranted acquire of the wave, so the ahead count is exact for the same reason as the wait count. A younger acquire cannot be granted in the cycle of an older one, because its corrected count is still one, so one bit per wave is enough. Both snapshots are taken from the counts' next value, which already leaves out the release and the grant loaded into the vectors at the same edge. A younger load is granted at least one cycle after its acquire and returns at least one cycle after it, since every grant reaches its port after the same four cycles.
+
+At most seven acquires of a wave lie between allocation and grant, and an eighth waits at allocation. The tracker counts an acquire's release (edge 1) before the arbiter can grant it (cycle 2 at the earliest), so a wait count never exceeds its ahead count, and the limit of seven bounds both counts to 0 to 7.
+
+The pipeline model below loads its grant vector at the grant edge, one edge earlier than the RTL, and so corrects for two cycles of grants instead of three. The RTL's three-cycle form has been run in the testbench but not in the model.
 
 The ahead count replaces a 4-bit acquire epoch that each load used to carry and compare with a per-wave count of granted acquires. That comparison wraps. An old plain load whose fill is late can be passed by nine younger acquires of its wave, never more than seven of them ungranted at once. Its epoch less the granted count is then -9, which reads as 7 modulo 16, so the load is never granted and its bank's queue stops. A count that only ever decrements down to zero cannot wrap.
 
@@ -154,7 +180,10 @@ Core reset
 
 ``core_rst_n`` passes through a ``rob_sync`` reset synchronizer on ``core_clk``, whose output asserts asynchronously and releases on a clock edge. Core logic uses synchronous resets behind it, because the ASAP7 scan flop has no asynchronous reset. Each bank gets its own registered copy, placed by its column, so the banks leave reset one cycle after the top.
 
-The ready and valid outputs (``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid``, ``ret1_valid``) are each gated by the synchronizer output. A reset that asserts mid-cycle would otherwise leave a ready loaded at the last edge high for one more edge, and the L1 would hand over a load that the skid buffer drops as it resets. The path from ``core_rst_n`` through the synchronizer's clear to these outputs is bounded to one period with ``set_max_delay``.
+The ready and valid outputs are each gated by a synchronizer output. A reset that asserts mid-cycle would otherwise leave a ready loaded at the last edge high for one more edge, and the L1 would hand over a load that the skid buffer drops as it resets. The path from ``core_rst_n`` through the synchronizer's clear to these outputs is bounded to one period with ``set_max_delay``.
+
+- ``alloc_ready``, ``ret0_valid`` and ``ret1_valid`` are gated by the two-stage synchronizer at the west edge.
+- ``fill0_ready``, ``fill1_ready`` and ``miss_valid`` are gated by a three-stage copy at the east edge, because the west copy is a band length away. The third stage keeps the east ports closed until the west copy has released the buffers behind them, whichever edge each copy first sees the release at. The fill ports and ``miss_valid`` therefore open up to one edge after ``alloc_ready``.
 
 A core reset empties every entry, queue, buffer, acquire count and free vector, and loads each port's credit count with ``RET_CREDITS``. A fill or credit in flight across the reset is lost, so the L2 interface and the register file's return side must be reset with the core or drained first (integration notes, section Resets).
 
@@ -262,56 +291,88 @@ The plan sized the bank from its flop count. With *N* entries:
 - dependency and age matrices: 2 *N*\ :sup:`2`
 - input registers (about 440) and the read stage with three queue entries (about 1,260): 1,700
 
-At 32 entries this gives 6,950 flops, and at about 3.2 cells a flop the estimate of 22,000 cells. The first synthesis of ``rob_bank`` (ORFS Yosys, WC corner, RVT and LVT, ``ENTRIES`` = 32) then gave:
+At 32 entries this gives 6,950 flops, and at about 3.2 cells a flop the estimate of 22,000 cells. The first synthesis of ``rob_bank`` at 32 entries gave 26,029 cells, of which 3,378 were ABC buffers, and 6,119 flops.
+
+Entries per bank moves the size most, so we set ``ENTRIES`` by synthesis (the ENTRIES synthesis sweep, ORFS Yosys on the committed RTL, WC corner, RVT and LVT). The counts include every cell.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - plan's estimate
-     - first synthesis of ``rob_bank``
-   * - cells
-     - 22,000
-     - 26,029
-   * - of which ABC buffers
-     -
-     - 3,378
-   * - flops
-     - 6,950
-     - 6,119
-   * - clock gates
-     -
-     - 32
-   * - standard-cell area
-     - 3,370 um\ :sup:`2`
-     - 3,733 um\ :sup:`2`
-   * - SRAM area (7 x 6.08 x 16.8 um)
-     - 715 um\ :sup:`2`
-     - 715 um\ :sup:`2`
+   * - ``ENTRIES``
+     - cells
+     - sectors in flight
+   * - 28
+     - 21,371
+     - 224
+   * - 29
+     - 22,029
+     - 232
+   * - 32
+     - 24,691
+     - 256
 
-Global placement removes the ABC buffers before timing repair, so the count to hold against 22,000 is 22,651, 3% over. Scaling that count with the flop formula above gives about 21,900 cells at 31 entries, 19,800 at 28 and 17,100 at 24. One entry thus moves the count by about 3%, which is as close as a count before placement can be read. We keep ``ENTRIES`` = 32, the planned value, and check the count again after placement.
+29 entries come nearest the planned 22,000 cells. The 29-entry bank has 18,551 RVT and 3,471 LVT cells, among them 5,633 flops and 29 clock gates, with 3,303 um\ :sup:`2` of cell area. Its seven SRAMs take 715 um\ :sup:`2` (7 x 6.08 x 16.8 um).
 
-The locked limits plan 44,000 cells for a bank and 32,000 for the top, and a synthesized netlist may reach 1.5 times that. The first synthesis of ``rob_bank`` is at 0.59 times.
+Top cells
+~~~~~~~~~
+
+The top's own logic is well over the plan's 16,000 cells. Its first synthesis (the black-box synthesis for the top's early check) gave 36,897 cells, of which eight are the bank instances. After the arbiter rework the synthesis gives 32,518 cells, and placement run 3 of the arbiter rework holds 38,799 cells after placement, against 43,550 in the placement before the rework. The design is off the estimate, and no function was padded or cut to meet it. The large units are the fill skid buffers, the two crossbars and the monitors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first synthesis
+     - arbiter rework, run 3
+   * - return crossbar
+     - 7,436
+     - 7,436
+   * - fill crossbar
+     - 5,751
+     - 5,751
+   * - fill skid buffers (2)
+     - 5,768
+     - 3,958
+   * - allocation stage and its centre register
+     - 4,386
+     - 4,055
+   * - release monitors (8)
+     - 3,832
+     - 3,832
+   * - return arbiter
+     - 3,680
+     - 1,820
+   * - tracker, miss buffer, configuration, allocation skid buffer, reset
+     - 6,036
+     - 5,666
+   * - total, without the bank instances
+     - 36,889
+     - 32,518
+
+The locked sign-off limits plan 44,000 cells for a bank and 32,000 for the top, twice the estimates of the requirements, and a synthesized netlist may reach 1.5 times that. The size check is held to the locked figures, and the estimates remain what this specification plans. The bank's synthesis is at 0.50 times its locked figure and the top's at 1.02 times.
 
 Bank outline
 ~~~~~~~~~~~~
 
-From the first synthesis of ``rob_bank``:
+From the 29-entry synthesis:
 
-- cells and SRAMs: 3,733 + 715 = 4,448 um\ :sup:`2`
-- core area at 54%: 4,448 / 0.54 = 8,237 um\ :sup:`2`
-- 2:1 outline: height = sqrt(8,237 / 2) = 64.2 um, so 128.52 x 64.26 um (2,380 sites by 238 rows), 53.9% used
+- cells and SRAMs: 3,303 + 715 = 4,018 um\ :sup:`2`
+- die area at 54%: 4,018 / 0.54 = 7,441 um\ :sup:`2`
+- 2:1 outline: height = sqrt(7,441 / 2) = 61.0 um, so 122.04 x 61.02 um (2,260 sites by 226 rows)
+- the core leaves one row at the south and north edges, so that the boundary rails and their vias stay inside the die, and keeps 224 rows, 54.4% used before scan
 
-The plan's estimate had been 124 x 62 um. Swapping every flop to ``SDFHx1`` adds about 446 um\ :sup:`2` and takes utilization to about 59% before the tree and timing repair.
+The plan's estimate had been 124 x 62 um. Swapping every flop to ``SDFHx1`` adds about 410 um\ :sup:`2`. The bank placed at SS with ideal clocks had 60% utilization after placement (placement run of the 29-entry bank).
 
 Top outline
 ~~~~~~~~~~~
 
-The top takes the bank's size from its LEF, rounded up to 0.432 um in x (128.74 um) and to the 0.27 um row in y.
+The top flow derives its outline from the bank LEF by the rule in its geometry script. The bank's size is rounded up to 0.432 um in x (122.256 um) and to the 0.27 um row in y (61.02 um).
 
-- width: 4 banks of 128.74 um, 3 channels of 10.8 um and 2 edges of 2.16 um = 551.7 um
-- height: 2 banks of 64.26 um, the band of 70.2 um and 2 edges of 2.16 um = 203.0 um
-- aspect 2.7:1 and area 0.112 mm\ :sup:`2`
+- width: 4 banks of 122.256 um, 3 channels of 10.8 um and 2 keep-outs of 2.16 um = 525.74 um
+- height: 2 banks of 61.02 um, the band of 70.2 um and 2 keep-outs of 2.16 um = 196.56 um
+- aspect 2.67:1 and area 0.103 mm\ :sup:`2`
+
+The channel between two bank outlines is 11.02 um, the 10.8 um channel and the 0.216 um of rounding. The placed top so far was built on the 32-entry bank's LEF (128.52 x 64.26 um), which gave 551.66 x 203.04 um, and has not yet been rebuilt on the 29-entry outline.
 
 Band height
 ~~~~~~~~~~~
@@ -338,7 +399,7 @@ The east edge holds fill (532) and miss (58), 590 pins in the same 1,200 slots.
 Bank pins
 ~~~~~~~~~
 
-The bank has 791 signal pins, all on its north edge, which faces the band. At two-track spacing on M5 the 128.52 um edge has 1,338 slots, so 59% are used.
+The bank has 791 signal pins, all on its north edge, which faces the band. At two-track spacing on M5 the 122.04 um edge has 1,271 slots, so 62% are used.
 
 Floorplan
 ---------
@@ -346,12 +407,12 @@ Floorplan
 Bank
 ~~~~
 
-The bank is a 2:1 rectangle, 128.52 by 64.26 um, routed on M1 to M6 with its supply pins on its M6 straps. The seven SRAMs stand in one row along the south edge, flush with it. Each has its pin edge on a standard-cell channel of 8 to 10 um, and two macros face each other across one channel where that saves a channel. The row takes about 80 um of the width and 16.8 um of the height. The matrices, CAM and picker sit in the middle above the macros. Fill data runs from the port edge down to the SRAMs, and read data runs back up to the output queue by the port edge.
+The bank is a 2:1 rectangle, 122.04 by 61.02 um, routed on M1 to M6 with its supply pins on its M6 straps. The seven SRAMs stand in one row, centred and flush with the south edge of the core. Their pins are on one side edge (M4), so the macros stand in back-to-back pairs, and each 9 um standard-cell channel between pairs serves the pins of two macros. The first macro faces the open area to the west. The row takes about 70 um of the width and 16.8 um of the height. The matrices, CAM and picker sit in the middle above the macros. Fill data runs from the port edge down to the SRAMs, and read data runs back up to the output queue by the port edge.
 
 Top
 ~~~
 
-The top is 551.7 by 203.0 um. Four columns of two banks sit on either side of the central band, the south row at R0 and the north row mirrored (MX), so that every bank's port edge faces the band. Channels between columns are 10.8 um wide, within the 12 um limit. The allocation stage, acquire tracker and return arbiter sit at the centre of the band, about equally far from every bank. The west edge holds allocation, return, APB, clock, reset and scan pins on M4 and M6 within the band's height, with ``core_clk`` at its mid-height. The east edge holds the fill and miss pins. Signals route up to M7, and M8 and M9 carry power.
+The top is 525.74 by 196.56 um. Four columns of two banks sit on either side of the central band, the south row at R0 and the north row mirrored (MX), so that every bank's port edge faces the band. Channels between columns are 11.02 um wide between the bank outlines, within the 12 um limit. The allocation stage, acquire tracker and return arbiter sit at the centre of the band, about equally far from every bank. The west edge holds allocation, return, APB, clock, reset and scan pins on M4 and M6 within the band's height, with ``core_clk`` at its mid-height. The east edge holds the fill and miss pins. Signals route up to M7, and M8 and M9 carry power.
 
 Port budgets
 ------------
@@ -455,7 +516,7 @@ These are the plan's estimates at the typical corner. The SRAM figure is assumed
    * - total
      - 131
 
-About 130 mW over 0.112 mm\ :sup:`2` is 1.2 W/mm\ :sup:`2`, or 186 mA at 0.7 V.
+About 130 mW over the top's 0.103 mm\ :sup:`2` is 1.26 W/mm\ :sup:`2`, or 186 mA at 0.7 V.
 
 IR drop
 ~~~~~~~
@@ -481,17 +542,17 @@ The 3% static drop per rail is shared out between the levels, since a bank cell 
      - the M9 straps under each multiprocessor grid tap
      - 0.8%
 
-The multiprocessor grid's taps on M9 are modelled as the top's M9 straps under a tap at least 16 um wide, at a pitch of at most 45 um. The M9 straps repeat every 10.8 um, so each tap covers at least one strap of each net. The ASAP7 figures in the sign-off command's help (closing, section asap7 at 20,000 cells and more) give 2.7% at 1.6 W/mm\ :sup:`2` with one source point for each bump at a 50 um pitch, and 1.3% with the points on the straps under a 16 um pad. The first scales to about 2.1% at our power density, over the top's 2%, which is why the sources are modelled as straps. Scaled by power density and by the square of the pitch, 1.3% x (1.2 / 1.6) x (45 / 50)\ :sup:`2` gives the 0.8% above. Both estimates rest on the SRAM's assumed power.
+The multiprocessor grid's taps on M9 are modelled as the top's M9 straps under a tap at least 16 um wide, at a pitch of at most 45 um. The M9 straps repeat every 10.8 um, so each tap covers at least one strap of each net. The ASAP7 figures in the sign-off command's help (closing, section asap7 at 20,000 cells and more) give 2.7% at 1.6 W/mm\ :sup:`2` with one source point for each bump at a 50 um pitch, and 1.3% with the points on the straps under a 16 um pad. The first scales to about 2.1% at our power density, over the top's 2%, which is why the sources are modelled as straps. Scaled by power density and by the square of the pitch, 1.3% x (1.26 / 1.6) x (45 / 50)\ :sup:`2` gives the 0.8% above. Both estimates rest on the SRAM's assumed power.
 
 Threshold voltages
 ------------------
 
-At most 32% of the cells of each level may be SLVT, which is about 7,200 of a bank's 22,651 cells and 5,120 of the top's 16,000 planned cells. Synthesis maps to LVT and RVT only, and the first synthesis of ``rob_bank`` has 20,092 RVT and 5,930 LVT cells and no SLVT. SLVT can enter only through timing repair, and no path in the plan needs it. The share is counted on the final netlist of each level by the project's own check, since the sign-off command does not measure it.
+At most 32% of the cells of each level may be SLVT, which is about 7,000 of a bank's 22,029 cells and 12,400 of the top's 38,799 placed cells. Synthesis maps to LVT and RVT only, and SLVT can enter only through timing repair. The placed top of run 3 of the arbiter rework has 11,967 LVT, 26,832 RVT and no SLVT cells, and the project's own check finds no SLVT in the placed bank. The share is counted on the final netlist of each level by the project's own check, since the sign-off command does not measure it.
 
 Scan
 ----
 
-Every flop outside the synchronizers is swapped to ``SDFH`` by the flow's own script and stitched by location. ``SDFH`` has only an inverted output and no asynchronous reset, so chains may invert, and the core logic uses synchronous resets. Chains do not mix clocks and never end on a synchronizer's first stage. The bank has four chains, and each top chain 0 to 7 runs through the four chains of one bank in series, so the longest holds about 6,100 flops (first synthesis of ``rob_bank``), 61 us a load at 100 MHz. The chain map is in the interface document, section Scan.
+Every flop outside the synchronizers is swapped to ``SDFH`` by the flow's own script and stitched by location. ``SDFH`` has only an inverted output and no asynchronous reset, so chains may invert, and the core logic uses synchronous resets. Chains do not mix clocks and never end on a synchronizer's first stage. The bank has four chains, and each top chain 0 to 7 runs through the four chains of one bank in series, so the longest holds 5,633 flops (four bank chains of 1,408 and 1,409 in the placed 29-entry bank), 56 us a load at 100 MHz. The chain map is in the interface document, section Scan.
 
 The ``shift`` mode is timed at 10 ns with ``scan_en`` high. The flow leaves ``scan_en`` free, so shift paths get hold repair.
 
@@ -506,38 +567,49 @@ A reference model of the ports and the two Murphi models (see Ordering models) c
    * - run
      - what it exercises
      - figures and limits
+     - on the RTL
    * - ``+test=workload``
      - sustained traffic spread over the banks, with L2 taking every miss and credits returned at once. It gives the activity for power.
      - ``sectors_per_kcycle`` at least 1000, and each bank's release-to-return latency
+     - 1000, and 6 in every bank
    * - ``+test=uncontended``
      - one release at a time in each bank, both ports free
-     - ``release_to_return_max`` 6, ``release_to_return_spread`` 0
+     - ``release_to_return_max`` 6, ``release_to_return_spread`` 0, ``acquire_return_gap_max`` at most 5, ``same_line_return_gap_max`` 1
+     - 6, 0, 4 and 1
    * - ``+test=same_line``
      - same-line chains in one bank, allocation in the predecessor's pick cycle, reuse of the freed entry
-     - ``same_line_return_gap_max`` 1
+     - every load returns in order
+     - pass
    * - ``+test=acquire_order``
-     - an older plain load filled after a younger acquire's release, an old plain load passed by nine and more younger acquires of its wave, and seven acquires ungranted with an eighth held at allocation
-     - ``acquire_return_gap_max`` 5
+     - an older plain load filled after a younger acquire's release, an old plain load passed by twelve younger acquires of its wave, and seven acquires ungranted with an eighth held at allocation
+     - every load returns in order
+     - pass
    * - ``+test=contention``
-     - all eight banks contending for the ports while an acquire waits, both fill channels on one bank, and every credit spent
-     - five-cycle bound and return order
+     - banks contending for the ports against withheld credits while an acquire is released and its younger loads wait in other banks, and seven acquires of one wave released in seven banks with every credit spent
+     - ``contended_acquire_release_gap_max`` at most 5, and return order
+     - 4
    * - ``+test=core_reset``
      - core reset alone while idle and in mid-traffic, asserted at a random point within a cycle, and transfers in the first cycle after it ends
      - no handshake after the reset, credits restored
+     - pass
    * - ``+test=apb``
      - every register, APB reset alone in mid-traffic, APB accesses during a short core reset pulse, and an access in the first cycle after each reset
      - error and no effect where stated
+     - pass
    * - ``+test=errors``
      - fill to an entry that is not waiting, two fills for one tag, parity injection, ``STATUS`` first-error capture and clearing
      -
+     - pass
    * - ``+test=backpressure``
-     - ``miss_ready`` low for long stretches and then high every cycle, credits withheld, fill gaps
+     - ``miss_ready`` low for long stretches and then high every cycle, credits withheld, fill gaps, both fill channels on one bank
      - no miss taken twice
+     - pass
    * - ``+test=random +seed=1``, ``+seed=2``
      - random traffic, resets and register accesses against the reference model
      -
+     - pass
 
-The limits on the figures are the specification's and stand as goals in the top's sign-off configuration. Every counterexample found by the Murphi models becomes a directed case in one of these runs.
+Every run passes on the RTL under Verilator. In the sign-off command's mutant run, which reads the RTL through Yosys without its delays, ``+test=apb`` fails at a core reset with ``fill0_ready`` and ``fill1_ready`` still high 0.3 ns after ``core_rst_n`` falls, and this stands as pending. The limits on the figures are the specification's and stand as goals in the top's sign-off configuration. Every counterexample found by the Murphi models becomes a directed case in one of these runs.
 
 The sign-off command also runs the testbench on the synthesized and final netlists, measures line and branch coverage over all runs, and injects mutants, which the runs must catch. The project's own scripts cover a scan shift simulation through every chain, a short four-state simulation (Icarus) in which no control output is unknown after reset, and flat timing across both levels.
 
@@ -556,13 +628,38 @@ CI runs ``signoff run --only lock,design,bench`` with mutants, the bank flow thr
 
 The design is signed off when one such run gives ``SIGNOFF PASS`` at both levels and these scripts pass. Until then every miss is listed in ``signoff/pending`` with its figure. The hand-off views are listed in the integration notes.
 
-Figures that wait for a run
----------------------------
+Runs behind the figures
+-----------------------
 
-The only run behind this specification so far is the first synthesis of ``rob_bank``, which set the bank's cell count, area and outline and with them the top outline. No placement, routing or sign-off run has been made at the time of writing. The following are still the plan's estimates and are replaced by measured figures as the runs come in:
+.. list-table::
+   :header-rows: 1
 
-- cells, flops and area of the top's own logic
-- the release loop at about 760 ps, the return path at about 700 ps and the 370 ps top launch on which the bank budgets rest
+   * - run
+     - figures
+   * - first synthesis of ``rob_bank`` (32 entries)
+     - 26,029 cells, 6,119 flops
+   * - ENTRIES synthesis sweep
+     - ``ENTRIES`` = 29, 22,029 cells, 3,303 um\ :sup:`2`, bank outline
+   * - placement of the release loop change (32 entries)
+     - worst slack -12.6 ps before, +82.7 ps after, at SS with ideal clocks
+   * - placement run of the 29-entry bank
+     - worst slack +89.3 ps at SS with ideal clocks, 60% after placement
+   * - first synthesis of the top (black boxes)
+     - 36,897 cells
+   * - first placement of the top
+     - 43,550 placed top cells, worst slack -224.9 ps at SS, floorplan check 11 of 11
+   * - placement run 3 of the arbiter rework
+     - 38,799 placed top cells, worst slack +18.5 ps at SS in the ``func`` mode, TNS 0
+   * - four-state simulation (Icarus)
+     - no unknown control output in 671 core and 79 APB cycles after reset
+   * - testbench and Murphi models
+     - see Verification and Ordering models
+
+The placed top uses stand-in bank views and the 32-entry bank outline, so its slack is an estimate. Every figure that rests on the SRAM's typical-only Liberty is an estimate too. The following are still the plan's estimates and are replaced as the runs come in:
+
+- the return path at about 700 ps and the 370 ps top launch on which the bank budgets rest
 - the clock budgets by sink
 - the band height, which is set from the first global-route congestion map
-- power and IR drop, which also rest on the SRAM's typical-only model and the assumed 1.2 mW per macro
+- power and IR drop, which also rest on the assumed 1.2 mW per macro
+
+This specification carries no figure yet from a clock tree, routing, flat timing or a sign-off run.
