@@ -43,6 +43,10 @@ BANK_GP=build/rob_bank/results/asap7/rob_bank/base/3_3_place_gp.odb
 signoff_step top_function signoff/rob_top.toml --only lock,design,bench,mutants
 signoff_step bank_function signoff/rob_bank.toml --only lock,design
 
+# FOUR-STATE SIMULATION
+step four_state make four-state
+step four_state_bad make four-state-bad
+
 # BANK FLOW THROUGH GLOBAL PLACEMENT
 step bank_gpl make -f flow/flow.mk bank-gpl
 step bank_check_bad_sdc make -f flow/flow.mk bank-check-wrong-port
