@@ -37,7 +37,7 @@ signoff_step() {
     step "$name" signoff run "$@" -j "$JOBS" --out "$OUT/$name"
 }
 
-BANK_GP=build/rob_bank/results/asap7/rob_bank/base/3_3_place_gp.odb
+BANK_PLACED=build/rob_bank/results/asap7/rob_bank/base/3_place.odb
 
 # FUNCTION
 signoff_step top_function signoff/rob_top.toml --only lock,design,bench,mutants
@@ -47,14 +47,14 @@ signoff_step bank_function signoff/rob_bank.toml --only lock,design
 step four_state make four-state
 step four_state_bad make four-state-bad
 
-# BANK FLOW THROUGH GLOBAL PLACEMENT
-step bank_gpl make -f flow/flow.mk bank-gpl
+# BANK FLOW THROUGH PLACEMENT
+step bank_place make -f flow/flow.mk bank-place
 step bank_check_bad_sdc make -f flow/flow.mk bank-check-wrong-port
-step bank_floorplan make check-floorplan-bank BANK_CHECK_ODB="$PWD/$BANK_GP"
-step bank_floorplan_bad make check-floorplan-bad BANK_CHECK_ODB="$PWD/$BANK_GP"
+step bank_floorplan make check-floorplan-bank BANK_CHECK_ODB="$PWD/$BANK_PLACED"
+step bank_floorplan_bad make check-floorplan-bad BANK_CHECK_ODB="$PWD/$BANK_PLACED"
 
 # EARLY CHECKS
-signoff_step bank_early signoff/rob_bank.toml --early "$BANK_GP"
+signoff_step bank_early signoff/rob_bank.toml --early "$BANK_PLACED"
 step top_synth make top-synth-ci
 signoff_step top_early signoff/rob_top.toml --early build/rob_top_ci/rob_top_early.v
 

@@ -45,3 +45,12 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# A lost-reset mutant on a synchronizer ORs its select into the asynchronous
+# clear, and the simulator then applies the clear only at the next clock
+# edge, so the run with no mutant on fails the reset test. The synchronizers
+# are simulated as written; the core_reset and apb runs and the four-state
+# simulation test their clears.
+[[mutants.keep]]
+module = "rob_sync"
+reason = "its asynchronous clear must act within the cycle, which the mutant select in front of it delays in simulation"
