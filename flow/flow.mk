@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 FLOW_CORES = 6
+BANK_CPUS ?= 2-7
 
 # ROB_BANK
 BANK_WORK = $(abspath build/rob_bank)
@@ -12,7 +13,7 @@ BANK_STAMPS = $(BANK_WORK)/stamps
 # DFFHQx4 is barred because it has no scan twin.
 BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
-BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+BANK_FLOW = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/rob_bank/config.mk) \
 	WORK_HOME=$(BANK_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
@@ -24,6 +25,10 @@ bank_floorplan_inputs = flow/rob_bank/floorplan.mk flow/common/scan_swap.tcl \
 	flow/rob_bank/macro_place.tcl flow/rob_bank/pdn.tcl
 bank_place_inputs = flow/rob_bank/place.mk flow/rob_bank/pins.tcl flow/common/scan_stitch.tcl \
 	flow/common/check_placed.tcl constraints/rob_bank.func.sdc constraints/rob_bank.shift.sdc
+bank_cts_inputs = flow/rob_bank/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
+bank_grt_inputs = flow/rob_bank/route.mk
+bank_eco_inputs = flow/common/eco_hold.tcl flow/common/extract.tcl
+bank_views_inputs = flow/common/write_views.tcl flow/common/flow.sdc constraints/rob_bank.func.sdc
 
 # Each stamp holds the checksums of a stage's inputs and is rewritten only
 # when they change, so a stage reruns on a change of content, not of date.
@@ -46,11 +51,98 @@ $(BANK_RESULTS)/3_3_place_gp.odb: $(BANK_RESULTS)/2_floorplan.odb $(BANK_STAMPS)
 $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb
 	$(BANK_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-early bank-check-wrong-port FORCE
+# Timing repair after the tree runs in POST_CTS_TCL.
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_STAMPS)/cts.md5
+	$(BANK_FLOW) do-cts
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(BANK_STAMPS)/grt.md5
+	$(BANK_FLOW) do-5_1_grt
+
+$(BANK_RESULTS)/5_3_fillcell.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(BANK_FLOW) do-5_2_route do-5_3_fillcell
+
+# Hold is repaired once more on extracted parasitics, and the changed nets
+# are routed again. The result stands in for the router's 5_route.
+# Extraction after detailed routing read fast-corner hold 7 ps below the
+# global-route estimate, so the repair aims at 15 ps to keep 10 ps at the end
+# for flat timing at the top.
+BANK_ECO_HOLD_MARGIN = 15
+$(BANK_RESULTS)/5_4_eco.odb: $(BANK_RESULTS)/5_3_fillcell.odb $(BANK_STAMPS)/eco.md5
+	$(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
+	  EXTRACT_INPUT=5_3_fillcell EXTRACT_INPUT_SDC=5_1_grt.sdc
+	$(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(BANK_RESULTS)/5_3_fillcell.spef \
+	  ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN)
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_4_eco.odb
+	cp $(BANK_RESULTS)/5_4_eco.sdc $(BANK_RESULTS)/5_route.sdc
+	cp $< $@
+
+# The final report extracts the parasitics (6_final.spef) and writes the
+# netlist and DEF that the GDS is streamed from.
+$(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
+	$(BANK_FLOW) do-finish
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
+	$(BANK_FLOW) do-gds
+
+# VIEWS
+# Each Liberty view is written by an OpenROAD run with its corner alone. The
+# abstract comes from the slow run.
+BANK_VIEWS = $(abspath build/views)
+BANK_VIEW_RUN = $(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+	VIEW_ODB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
+	VIEW_FLOW_SDC=$(abspath flow/common/flow.sdc) VIEW_DIR=$(BANK_VIEWS)
+
+$(BANK_VIEWS)/rob_bank_ss.lib $(BANK_VIEWS)/rob_bank.lef &: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
+	$(BANK_VIEW_RUN) VIEW_CORNER=ss VIEW_LEF=1 RUN_LOG_NAME_STEM=views_ss
+
+$(BANK_VIEWS)/rob_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
+	$(BANK_VIEW_RUN) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$*
+
+$(BANK_VIEWS)/rob_bank.gds: $(BANK_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_VIEWS)/rob_bank.v: $(BANK_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BANK_RESULTS)/6_final.v $@
+
+$(BANK_VIEWS)/rob_bank.spef: $(BANK_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BANK_RESULTS)/6_final.spef $@
+
+$(BANK_VIEWS)/rob_bank.sdc: constraints/rob_bank.func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_VIEWS)/rob_bank.shift.sdc: constraints/rob_bank.shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-gds \
+	bank-views bank-picture bank-signoff bank-early bank-check-wrong-port FORCE
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-gpl: $(BANK_RESULTS)/3_3_place_gp.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_3_fillcell.odb
+bank-eco: $(BANK_RESULTS)/5_route.odb
+bank-final: $(BANK_RESULTS)/6_final.odb
+bank-gds: $(BANK_RESULTS)/6_final.gds
+bank-views: $(addprefix $(BANK_VIEWS)/,rob_bank.lef rob_bank.gds rob_bank_ss.lib rob_bank_tt.lib \
+	rob_bank_ff.lib rob_bank.v rob_bank.spef rob_bank.sdc rob_bank.shift.sdc)
+
+# Layout picture for the run record
+BANK_PICTURE ?= runs/rob_bank_first_pass.png
+bank-picture: $(BANK_RESULTS)/6_final.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(abspath $(BANK_PICTURE)) PICTURE_WIDTH=480 \
+	  xvfb-run -a openroad -gui -no_splash $(abspath flow/rob_bank/picture.tcl)
+
+bank-signoff: $(BANK_RESULTS)/6_final.gds
+	signoff run signoff/rob_bank.toml --out $(BANK_WORK)/signoff -j $(FLOW_CORES)
 
 bank-early: $(BANK_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/rob_bank.toml --early $< --out $(BANK_WORK)/early
