@@ -28,9 +28,18 @@ define model_pass
 	  || { echo "model $(1) failed, see $(MODEL_BUILD)/$(1).log"; exit 1; }
 endef
 
+# The shallow pipeline has a one-entry output queue, so that three loads can
+# hold a picked entry without room together with its dependent.
+SHALLOW_SED := -e 's/^  QUEUE_DEPTH: 3;/  QUEUE_DEPTH: 1;/' -e 's/^  ROOM_COVERS: false;/  ROOM_COVERS: true;/'
+
 define model_shipped
 	$(call model_pass,rob_messages,$(MODEL_SOURCE)/rob_messages.m,$(MESSAGE_OPTIONS))
 	$(call model_pass,rob_pipeline,$(MODEL_SOURCE)/rob_pipeline.m,$(PIPELINE_OPTIONS))
+	@mkdir -p $(MODEL_BUILD)
+	sed $(SHALLOW_SED) $(MODEL_SOURCE)/rob_pipeline.m > $(MODEL_BUILD)/rob_pipeline_shallow.m
+	@test "$$(diff $(MODEL_SOURCE)/rob_pipeline.m $(MODEL_BUILD)/rob_pipeline_shallow.m | grep -c '^>')" = "2" \
+	  || { echo "rob_pipeline_shallow does not change 2 constant lines"; exit 1; }
+	$(call model_pass,rob_pipeline_shallow,$(MODEL_BUILD)/rob_pipeline_shallow.m,$(PIPELINE_OPTIONS))
 endef
 
 # VARIANTS THAT MUST FAIL
@@ -68,6 +77,9 @@ define model_variants
 	$(call model_fail,pipeline_dr2,$(MODEL_SOURCE)/rob_pipeline.m,$(PIPELINE_OPTIONS),\
 	  -e 's/^  DR2_FIX: true;/  DR2_FIX: false;/',\
 	  1,wait count not covered by the releases in flight)
+	$(call model_fail,pipeline_two_cycle,$(MODEL_SOURCE)/rob_pipeline.m,$(PIPELINE_OPTIONS),\
+	  -e 's/^  CORRECTION_CYCLES: 3;/  CORRECTION_CYCLES: 2;/',\
+	  1,return held back after every older acquire returned)
 endef
 
 # RUNS

@@ -24,6 +24,14 @@ const
 -- Release and grant vectors decrement only counts that are not zero.
   DR2_FIX: true;
 
+-- Cycles of acquire grants that the arbiter counts against a head's ahead
+-- count. The report lags the grant by three cycles.
+  CORRECTION_CYCLES: 3;
+
+-- The shallow configuration (QUEUE_DEPTH 1) is the one in which three loads
+-- can fill the queue while a picked entry and its dependent wait.
+  ROOM_COVERS: false;
+
   EPOCH_MODULUS: 1 << EPOCH_BITS;
 
 type
@@ -40,7 +48,7 @@ type
   epoch_t: 0..EPOCH_MODULUS-1;
 
 -- Every load also carries two exact counts that the design does not have:
--- older acquires of its wave not yet picked, and not yet popped.
+-- older acquires of its wave not yet released, and not yet popped.
   allocation_t: record
     valid: boolean;
     bank: bank_t;
@@ -51,7 +59,7 @@ type
     wait: field_t;
     ahead: field_t;
     epoch: epoch_t;
-    unpicked_older: load_count_t;
+    unreleased_older: load_count_t;
     unpopped_older: load_count_t;
   end;
 
@@ -66,7 +74,7 @@ type
     epoch: epoch_t;
     depends: array[entry_t] of boolean;
     older: array[entry_t] of boolean;   -- older[j]: entry j was written first
-    unpicked_older: load_count_t;
+    unreleased_older: load_count_t;
     unpopped_older: load_count_t;
   end;
 
@@ -121,7 +129,7 @@ var
 
 -- RETURN ARBITER
   grant: array[bank_t] of grant_t;
-  grant_top: array[wave_t] of boolean;
+  grant_vector: array[wave_t] of boolean;
   grant_bank: array[wave_t] of boolean;
   granted_epoch: array[wave_t] of epoch_t;
   credits: array[port_t] of credit_t;
@@ -129,7 +137,7 @@ var
 
 -- REGISTER FILE AND CHECKS
   register_file_used: array[port_t] of credit_t;
-  unpicked_acquires: array[wave_t] of load_count_t;
+  unreleased_acquires: array[wave_t] of load_count_t;
   unpopped_acquires: array[wave_t] of load_count_t;
   in_flight: load_count_t;
   draining: boolean;                    -- the L1 has stopped offering loads
@@ -195,17 +203,10 @@ begin
   return true;
 end;
 
--- Oldest ready entry, picked only while the queue, the read stage and a pop
--- in this cycle leave room for one more.
+-- Oldest ready entry, whether or not the output queue has room for it.
 function pick_of(b: bank_t): 0..ENTRIES;
-var held: 0..QUEUE_DEPTH+1;
-    oldest: boolean;
+var oldest: boolean;
 begin
-  held := bank[b].queue_count;
-  if bank[b].read.valid then held := held + 1; endif;
-  if grant[b].valid & held > 0 then held := held - 1; endif;
-  if held > QUEUE_DEPTH - 1 then return ENTRIES; endif;
-
   for e: entry_t do
     if entry_ready(b, e) then
       oldest := true;
@@ -220,9 +221,17 @@ begin
   return ENTRIES;
 end;
 
+-- The queue, the read stage and a pop in this cycle leave room for one more.
+function room_of(b: bank_t): boolean;
+begin
+  if grant[b].valid then return true; endif;
+  if bank[b].queue_count = QUEUE_DEPTH then return false; endif;
+  return !(bank[b].queue_count = QUEUE_DEPTH - 1 & bank[b].read.valid);
+end;
+
 -- Releases on their way to the wait counts: at the bank output in cycle 1,
 -- the tracker in cycle 2 and the bank input in cycle 3 of the release. Once
--- every older acquire of a load has been picked, its wait count must be
+-- every older acquire of a load has been released, its wait count must be
 -- covered by these, so the load is ready by cycle 4.
 function releases_in_flight(w: wave_t): 0..BANKS+2;
 var count: 0..BANKS+2;
@@ -240,10 +249,11 @@ begin
   return count;
 end;
 
--- Ahead count less the grants of the last two cycles, which the bank's
--- report does not show yet.
-function order_allows(head: queue_entry_t): boolean;
-var unreflected: 0..2;
+-- Ahead count less the acquire grants of the last three cycles, which the
+-- bank's report does not show yet. The grant of the last cycle is the head
+-- that its bank pops in this one.
+function order_allows(head: queue_entry_t; granted_last: boolean): boolean;
+var unreflected: 0..3;
     distance: epoch_t;
 begin
   if EPOCH_ORDER then
@@ -251,8 +261,9 @@ begin
     return distance = 0 | distance >= EPOCH_MODULUS / 2;
   endif;
   unreflected := 0;
-  if grant_top[head.wave] then unreflected := unreflected + 1; endif;
-  if grant_bank[head.wave] then unreflected := unreflected + 1; endif;
+  if granted_last then unreflected := unreflected + 1; endif;
+  if grant_vector[head.wave] then unreflected := unreflected + 1; endif;
+  if CORRECTION_CYCLES >= 3 & grant_bank[head.wave] then unreflected := unreflected + 1; endif;
   return head.ahead <= unreflected;
 end;
 
@@ -263,11 +274,12 @@ procedure clock(offer: boolean; offer_wave: wave_t; offer_line: line_t; offer_ac
                 fill_entry: array[bank_t] of 0..ENTRIES;
                 credit_in: array[port_t] of boolean);
 var pick: array[bank_t] of 0..ENTRIES;
+    release: array[bank_t] of 0..ENTRIES;     -- the pick, when the queue has room
     candidate: array[bank_t] of queue_entry_t;
     eligible: array[bank_t] of boolean;
     granted: array[bank_t] of grant_t;
     port_taken: array[port_t] of boolean;
-    acquire_picked: array[wave_t] of boolean;
+    acquire_released: array[wave_t] of boolean;
     acquire_popped: array[wave_t] of boolean;
     release_now: array[wave_t] of boolean;
     grant_now: array[wave_t] of boolean;
@@ -287,28 +299,24 @@ var pick: array[bank_t] of 0..ENTRIES;
     slot: queue_count_t;
 begin
 
-  -- PICK
+  -- PICK AND RELEASE
   for w0: wave_t do
-    acquire_picked[w0] := false;
+    acquire_released[w0] := false;
     acquire_popped[w0] := false;
     release_now[w0] := false;
     grant_now[w0] := false;
   end;
 
   for b0: bank_t do
-    for e0: entry_t do
-      entry := bank[b0].entry[e0];
-      if entry.valid then
-        if entry.unpicked_older = 0 & entry.wait > releases_in_flight(entry.wave) then
-          error "wait count not covered by the releases in flight";
-        endif;
-      endif;
-    end;
-
     pick[b0] := pick_of(b0);
-    if pick[b0] != ENTRIES then
-      entry := bank[b0].entry[pick[b0]];
-      if entry.unpicked_older != 0 then
+    release[b0] := ENTRIES;
+    if pick[b0] != ENTRIES & room_of(b0) then
+      release[b0] := pick[b0];
+    endif;
+
+    if release[b0] != ENTRIES then
+      entry := bank[b0].entry[release[b0]];
+      if entry.unreleased_older != 0 then
         error "load released before an older acquire of its wave";
       endif;
       for j: entry_t do
@@ -319,10 +327,10 @@ begin
         endif;
       end;
       if entry.acquire then
-        if acquire_picked[entry.wave] then
+        if acquire_released[entry.wave] then
           error "two acquires of one wave released in one cycle";
         endif;
-        acquire_picked[entry.wave] := true;
+        acquire_released[entry.wave] := true;
       endif;
     endif;
   end;
@@ -378,7 +386,7 @@ begin
       else
         candidate[b0] := bank[b0].queue[0];
       endif;
-      eligible[b0] := order_allows(candidate[b0]);
+      eligible[b0] := order_allows(candidate[b0], acquire_popped[candidate[b0].wave]);
 
       -- Once every older acquire of its wave has returned, the check must
       -- not hold the load back.
@@ -417,7 +425,9 @@ begin
   end;
 
   -- COUNTS
-  -- The allocation stage takes its snapshot from the counts' next value.
+  -- The allocation stage takes its snapshots from the counts' next value. The
+  -- ungranted count drops with the pop, at the edge that loads the grant
+  -- vector.
   for w0: wave_t do
     if release_now[w0] then
       if unreleased[w0] = 0 then
@@ -427,7 +437,7 @@ begin
     else
       unreleased_next[w0] := unreleased[w0];
     endif;
-    if grant_now[w0] then
+    if acquire_popped[w0] then
       if ungranted[w0] = 0 then
         error "grant of an acquire that is not counted";
       endif;
@@ -439,7 +449,7 @@ begin
 
   -- ALLOCATION STAGE
   accept := offer & in_flight < LOADS & lowest_free(bank_of(offer_line)) != ENTRIES;
-  if offer & offer_acquire & ungranted_next[offer_wave] >= ACQUIRE_LIMIT then
+  if offer & offer_acquire & ungranted[offer_wave] >= ACQUIRE_LIMIT then
     accept := false;
   endif;
 
@@ -457,7 +467,7 @@ begin
     if EPOCH_ORDER then
       allocation.epoch := allocated_epoch[offer_wave];
     endif;
-    allocation.unpicked_older := exact_down(unpicked_acquires[offer_wave], acquire_picked[offer_wave]);
+    allocation.unreleased_older := exact_down(unreleased_acquires[offer_wave], acquire_released[offer_wave]);
     allocation.unpopped_older := exact_down(unpopped_acquires[offer_wave], acquire_popped[offer_wave]);
   endif;
 
@@ -466,8 +476,10 @@ begin
 
     -- queue pop, read stage into the queue
     if grant[b0].valid then
-      for i := 0 to QUEUE_DEPTH-2 do
-        bank[b0].queue[i] := bank[b0].queue[i+1];
+      for i := 0 to QUEUE_DEPTH-1 do
+        if i != 0 then
+          bank[b0].queue[i-1] := bank[b0].queue[i];
+        endif;
       end;
       undefine bank[b0].queue[QUEUE_DEPTH-1];
       bank[b0].queue_count := bank[b0].queue_count - 1;
@@ -508,15 +520,15 @@ begin
       undefine bank[b0].free_entry;
     endif;
 
-    -- picked entry into the read stage
+    -- released entry into the read stage
     clear_read(bank[b0].read);
     bank[b0].release_valid := false;
     undefine bank[b0].release_wave;
-    if pick[b0] != ENTRIES then
-      entry := bank[b0].entry[pick[b0]];
+    if release[b0] != ENTRIES then
+      entry := bank[b0].entry[release[b0]];
       w := entry.wave;
       bank[b0].read.valid := true;
-      bank[b0].read.entry := pick[b0];
+      bank[b0].read.entry := release[b0];
       bank[b0].read.wave := w;
       bank[b0].read.acquire := entry.acquire;
       bank[b0].read.ahead := count_down(entry.ahead, grant_bank[w]);
@@ -532,16 +544,16 @@ begin
 
     -- counts and eligibility of the entries that stay
     for e0: entry_t do
-      if bank[b0].entry[e0].valid & e0 != pick[b0] then
+      if bank[b0].entry[e0].valid & e0 != release[b0] then
         w := bank[b0].entry[e0].wave;
         bank[b0].entry[e0].wait := count_down(bank[b0].entry[e0].wait, release_bank[w]);
         bank[b0].entry[e0].ahead := count_down(bank[b0].entry[e0].ahead, grant_bank[w]);
-        bank[b0].entry[e0].unpicked_older := exact_down(bank[b0].entry[e0].unpicked_older, acquire_picked[w]);
+        bank[b0].entry[e0].unreleased_older := exact_down(bank[b0].entry[e0].unreleased_older, acquire_released[w]);
         bank[b0].entry[e0].unpopped_older := exact_down(bank[b0].entry[e0].unpopped_older, acquire_popped[w]);
       endif;
     end;
 
-    -- allocation write, with the pick's clear
+    -- allocation write, with the pick's column clear
     if allocation_in.valid & allocation_in.bank = b0 then
       e := allocation_in.entry;
       if bank[b0].entry[e].valid then
@@ -559,11 +571,11 @@ begin
       if EPOCH_ORDER then
         entry.epoch := allocation_in.epoch;
       endif;
-      entry.unpicked_older := exact_down(allocation_in.unpicked_older, acquire_picked[w]);
+      entry.unreleased_older := exact_down(allocation_in.unreleased_older, acquire_released[w]);
       entry.unpopped_older := exact_down(allocation_in.unpopped_older, acquire_popped[w]);
       for j: entry_t do
         if j != e & bank[b0].entry[j].valid then
-          entry.older[j] := j != pick[b0];
+          entry.older[j] := j != release[b0];
           if bank[b0].entry[j].wave = w & bank[b0].entry[j].line = allocation_in.line then
             entry.depends[j] := j != pick[b0] | !DR1_FIX;
           endif;
@@ -571,11 +583,19 @@ begin
       end;
     endif;
 
+    -- The column is cleared on every pick, also one that the queue has no room
+    -- for. The picked entry stays ready and is older than every entry that
+    -- waits for it, so none of them can be picked first.
     if pick[b0] != ENTRIES then
-      clear_entry(bank[b0].entry[pick[b0]]);
       for j: entry_t do
         bank[b0].entry[j].depends[pick[b0]] := false;
-        bank[b0].entry[j].older[pick[b0]] := false;
+      end;
+    endif;
+
+    if release[b0] != ENTRIES then
+      clear_entry(bank[b0].entry[release[b0]]);
+      for j: entry_t do
+        bank[b0].entry[j].older[release[b0]] := false;
       end;
     endif;
 
@@ -611,7 +631,7 @@ begin
   allocation_in := allocation_out;
   if allocation_in.valid then
     w := allocation_in.wave;
-    allocation_in.unpicked_older := exact_down(allocation_in.unpicked_older, acquire_picked[w]);
+    allocation_in.unreleased_older := exact_down(allocation_in.unreleased_older, acquire_released[w]);
     allocation_in.unpopped_older := exact_down(allocation_in.unpopped_older, acquire_popped[w]);
   endif;
   allocation_out := allocation;
@@ -622,11 +642,11 @@ begin
   for w0: wave_t do
     release_bank[w0] := release_top[w0];
     release_top[w0] := release_now[w0];
-    grant_bank[w0] := grant_top[w0];
-    grant_top[w0] := grant_now[w0];
+    grant_bank[w0] := grant_vector[w0];
+    grant_vector[w0] := acquire_popped[w0];
     unreleased[w0] := unreleased_next[w0];
     ungranted[w0] := ungranted_next[w0];
-    unpicked_acquires[w0] := exact_down(unpicked_acquires[w0], acquire_picked[w0]);
+    unreleased_acquires[w0] := exact_down(unreleased_acquires[w0], acquire_released[w0]);
     unpopped_acquires[w0] := exact_down(unpopped_acquires[w0], acquire_popped[w0]);
     if EPOCH_ORDER & grant_now[w0] then
       granted_epoch[w0] := (granted_epoch[w0] + 1) % EPOCH_MODULUS;
@@ -636,7 +656,7 @@ begin
   if accept & offer_acquire then
     unreleased[offer_wave] := unreleased[offer_wave] + 1;
     ungranted[offer_wave] := ungranted[offer_wave] + 1;
-    unpicked_acquires[offer_wave] := unpicked_acquires[offer_wave] + 1;
+    unreleased_acquires[offer_wave] := unreleased_acquires[offer_wave] + 1;
     unpopped_acquires[offer_wave] := unpopped_acquires[offer_wave] + 1;
     if EPOCH_ORDER then
       allocated_epoch[offer_wave] := (allocated_epoch[offer_wave] + 1) % EPOCH_MODULUS;
@@ -701,9 +721,9 @@ begin
     ungranted[w0] := 0;
     release_top[w0] := false;
     release_bank[w0] := false;
-    grant_top[w0] := false;
+    grant_vector[w0] := false;
     grant_bank[w0] := false;
-    unpicked_acquires[w0] := 0;
+    unreleased_acquires[w0] := 0;
     unpopped_acquires[w0] := 0;
     if EPOCH_ORDER then
       allocated_epoch[w0] := 0;
@@ -731,6 +751,21 @@ begin
   if fill = BANKS*ENTRIES then return true; endif;
   return bank[fill / ENTRIES].entry[fill % ENTRIES].valid
          & !bank[fill / ENTRIES].entry[fill % ENTRIES].filled;
+end;
+
+-- A refused offer is withdrawn, which is the same cycle as no offer, so only
+-- offers that the allocation stage takes are tried. A load popped in the
+-- cycle makes room at the L1 in the same cycle.
+function offer_taken(w: wave_t; line: line_t; acquire: boolean): boolean;
+var outstanding: load_count_t;
+begin
+  outstanding := in_flight;
+  for b0: bank_t do
+    if grant[b0].valid & outstanding > 0 then outstanding := outstanding - 1; endif;
+  end;
+  if outstanding = LOADS then return false; endif;
+  if lowest_free(bank_of(line)) = ENTRIES then return false; endif;
+  return !(acquire & ungranted[w] >= ACQUIRE_LIMIT);
 end;
 
 procedure environment(offer: boolean; w: wave_t; line: line_t; acquire: boolean;
@@ -764,6 +799,7 @@ ruleset fill: 0..BANKS*ENTRIES; credit: 0..PORTS do
   ruleset w: wave_t; line: line_t; acquire: boolean do
     rule "cycle with load"
       !draining
+      & offer_taken(w, line, acquire)
       & fill_allowed(fill)
       & (credit = PORTS | register_file_used[credit] > 0)
     ==>
@@ -772,6 +808,45 @@ ruleset fill: 0..BANKS*ENTRIES; credit: 0..PORTS do
     end;
   endruleset;
 endruleset;
+
+-- LATENCY
+-- Checked once per state rather than in every cycle rule.
+invariant "wait count not covered by the releases in flight"
+  forall b0: bank_t do
+    forall e0: entry_t do
+      bank[b0].entry[e0].valid & bank[b0].entry[e0].unreleased_older = 0
+      -> bank[b0].entry[e0].wait <= releases_in_flight(bank[b0].entry[e0].wave)
+    end
+  end;
+
+-- REACH
+-- Each of these must be reached, or the run fails.
+cover "head cleared by the third grant cycle"
+  exists b0: bank_t do
+    bank[b0].queue_count > 0 & !grant[b0].valid
+    & bank[b0].queue[0].ahead = 1
+    & grant_bank[bank[b0].queue[0].wave] & !grant_vector[bank[b0].queue[0].wave]
+  end;
+
+cover "ahead count of two at a queue head"
+  exists b0: bank_t do bank[b0].queue_count > 0 & bank[b0].queue[0].ahead = 2 end;
+
+cover "pick without room"
+  !ROOM_COVERS | exists b0: bank_t do pick_of(b0) != ENTRIES & !room_of(b0) end;
+
+cover "dependent cleared while its entry waits for room"
+  !ROOM_COVERS
+  | exists b0: bank_t do
+      exists e0: entry_t do
+        exists e1: entry_t do
+          e0 != e1 & pick_of(b0) = e0 & !room_of(b0)
+          & bank[b0].entry[e1].valid & bank[b0].entry[e1].older[e0]
+          & bank[b0].entry[e1].wave = bank[b0].entry[e0].wave
+          & bank[b0].entry[e1].line = bank[b0].entry[e0].line
+          & !bank[b0].entry[e1].depends[e0]
+        end
+      end
+    end;
 
 -- DEADLOCK
 -- The L1 may stop offering loads at any time. Every allocated load must then
