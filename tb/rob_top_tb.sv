@@ -201,6 +201,9 @@ module rob_top_tb;
   int          credit_delay_min;
   int          credit_delay_max;
   bit          credits_withheld;
+  bit          credit_owed[2];        // the credit driven now frees a returned sector
+  bit          surplus_credits;       // also drive credits that the register file does not owe
+  bit          port_withheld[2];
   longint      returns_total;
   longint      returns_port[2];
 
@@ -374,8 +377,11 @@ module rob_top_tb;
   endfunction
 
   function automatic void drive_credits();
-    ret0_credit = !credits_withheld && core_rst_n && credit_due[0].size() > 0 && credit_due[0][0] <= cycle;
-    ret1_credit = !credits_withheld && core_rst_n && credit_due[1].size() > 0 && credit_due[1][0] <= cycle;
+    for (int port = 0; port < 2; port++)
+      credit_owed[port] = !credits_withheld && !port_withheld[port] && core_rst_n && credit_due[port].size() > 0 &&
+                          credit_due[port][0] <= cycle;
+    ret0_credit = credit_owed[0] || (surplus_credits && chance(50));
+    ret1_credit = credit_owed[1] || (surplus_credits && chance(50));
   endfunction
 
   // MONITORS AND CHECKS
@@ -550,7 +556,7 @@ module rob_top_tb;
       fail($sformatf("both ports carry bank %0d in one cycle", model.tag_of(serial[0]) >> 5));
 
     for (int port = 0; port < 2; port++)
-      if (credit[port]) begin
+      if (credit[port] && credit_owed[port]) begin
         void'(credit_due[port].pop_front());
         credit_outstanding[port]--;
       end
@@ -621,6 +627,9 @@ module rob_top_tb;
     credit_delay_min = 1;
     credit_delay_max = 4;
     credits_withheld = 0;
+    port_withheld[0] = 0;
+    port_withheld[1] = 0;
+    surplus_credits = 0;
     random_fill_channel = 1;
   endfunction
 
@@ -664,6 +673,43 @@ module rob_top_tb;
       @(sample_tick);
       if (++waited > timeout) begin
         fail($sformatf("load %0d: not returned within %0d cycles", serial, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Cycles from the fill of an isolated load in the bank to its return.
+  task automatic measure_fill_to_return(input int bank, output int latency);
+    int unsigned load;
+    load = offer_load(5'(bank), line_in_bank(bank), 2'd0, 0, 0);
+    wait_returned(load, 100);
+    latency = int'(model.return_cycle(load) - model.fill_cycle_of(load));
+    wait_cycles(3);
+  endtask
+
+  // Wait for every credit to come home, then spend them all on loads of two
+  // banks with the credits withheld.
+  task automatic exhaust_credits(int bank_a, int bank_b);
+    longint returned_before;
+    int     waited;
+    waited = 0;
+    while (credit_outstanding[0] + credit_outstanding[1] > 0) begin
+      @(sample_tick);
+      if (++waited > 100) begin
+        fail("credits not given back within 100 cycles");
+        return;
+      end
+    end
+    credits_withheld = 1;
+    returned_before = returns_total;
+    for (int k = 0; k < 2 * RET_CREDITS; k++)
+      void'(offer_load(5'(1 + rand_below(6)), line_in_bank(k % 2 == 0 ? bank_a : bank_b), 2'd0, 0, 0));
+    waited = 0;
+    while (returns_total - returned_before < 2 * RET_CREDITS) begin
+      @(sample_tick);
+      if (++waited > 300) begin
+        fail($sformatf("%0d sectors returned on the initial credits, expected %0d", returns_total - returned_before,
+                       2 * RET_CREDITS));
         return;
       end
     end
@@ -1081,6 +1127,36 @@ module rob_top_tb;
       wait_cycles(2);
     end
 
+    // The same meeting with the second load filled at once and nothing
+    // else offered, so it must return on its own. Its column bit on the
+    // released entry, set as the pick clears that column, would hold it for
+    // good. The idle bank's lowest entry is then reused by a third load of
+    // the line.
+    for (int offset = -6; offset <= 10; offset++) begin
+      int unsigned first;
+      int unsigned second;
+      int unsigned third;
+      logic [45:0] line;
+      longint      fill_cycle;
+      logic [7:0]  third_tag;
+      line = line_in_bank((offset + 13) % 8);
+      first = offer_load(5'd4, line, 2'd0, 0, -1);
+      wait_missed(first, 100);
+      wait_cycles(3);
+      fill_cycle = cycle + 2;
+      fill_at(first, fill_cycle, 1);
+      second = offer_load(5'd4, line, 2'd1, 0, 0, -1, fill_cycle + offset);
+      wait_returned(first, 100);
+      wait_returned(second, 40);
+      wait_cycles(6);
+      third = offer_load(5'd4, line, 2'd2, 0, 0);
+      wait_returned(third, 40);
+      third_tag = model.tag_of(third);
+      if (third_tag[4:0] != 5'd0)
+        fail($sformatf("load %0d took entry %0d of an idle bank, expected 0", third, third_tag[4:0]));
+      wait_cycles(2);
+    end
+
     // same-line chain filled youngest first
     for (int bank = 0; bank < bank_count; bank += 3) begin
       int unsigned chain[6];
@@ -1104,17 +1180,140 @@ module rob_top_tb;
                          model.return_cycle(chain[k]) - model.return_cycle(chain[k - 1]), chain[k - 1]));
     end
 
+    // Every pair of entries of every bank as a same-line pair, the older
+    // one in the lower entry, in the rounds of a round-robin schedule. The
+    // younger load of each pair is filled first and must wait.
+    wait_drained(300);
+    wait_cycles(6);
+    miss_ready_mode = MISS_READY_HIGH;
+    for (int round = 0; round < entry_count; round++) begin
+      int          partner[32];
+      int          player[32];
+      int unsigned loads[8][32];
+      int          players;
+      int unsigned last_younger;
+      players = entry_count + entry_count % 2;
+      for (int k = 0; k < players; k++)
+        player[k] = k == 0 ? 0 : 1 + (k - 1 + round) % (players - 1);
+      for (int k = 0; k < players / 2; k++) begin
+        int first;
+        int second;
+        first = player[k];
+        second = player[players - 1 - k];
+        if (first < entry_count && second < entry_count) begin
+          partner[first] = second;
+          partner[second] = first;
+        end else begin
+          if (first < entry_count)
+            partner[first] = -1;
+          if (second < entry_count)
+            partner[second] = -1;
+        end
+      end
+      for (int bank = 0; bank < bank_count; bank++) begin
+        logic [45:0] pair_line[32];
+        logic [4:0]  pair_wave[32];
+        for (int entry = 0; entry < entry_count; entry++) begin
+          pair_line[entry] = line_in_bank(bank);
+          pair_wave[entry] = 5'(rand32());
+        end
+        for (int entry = 0; entry < entry_count; entry++) begin
+          int owner;
+          owner = (partner[entry] >= 0 && partner[entry] < entry) ? partner[entry] : entry;
+          loads[bank][entry] = offer_load(pair_wave[owner], pair_line[owner], 2'(entry), 0, -1);
+        end
+      end
+      wait_missed(loads[bank_count - 1][entry_count - 1], 600);
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int entry = 0; entry < entry_count; entry++) begin
+          logic [7:0] tag;
+          tag = model.tag_of(loads[bank][entry]);
+          if (tag[4:0] != 5'(entry))
+            fail($sformatf("load %0d took entry %0d of bank %0d, expected %0d", loads[bank][entry], tag[4:0], bank, entry));
+          if (partner[entry] < entry) begin
+            fill_now(loads[bank][entry]);
+            last_younger = loads[bank][entry];
+          end
+        end
+      wait_filled(last_younger, 300);
+      wait_cycles(12);
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int entry = 0; entry < entry_count; entry++)
+          if (partner[entry] > entry)
+            fill_now(loads[bank][entry]);
+      wait_drained(400);
+      wait_cycles(4);
+    end
+
+    // Same-line pairs in neighbouring entries with the older load in the
+    // higher entry. Placeholders take every entry and are freed from the
+    // top one at a time, so that each new load takes the entry just freed.
+    // The second round shifts the pairs by one entry.
+    for (int round = 0; round < 2; round++) begin
+      int unsigned holders[8][32];
+      int unsigned loads[8][32];
+      logic [45:0] pair_line[8];
+      logic [4:0]  pair_wave[8];
+      for (int entry = 0; entry < entry_count; entry++)
+        for (int bank = 0; bank < bank_count; bank++)
+          holders[bank][entry] = offer_load(5'(rand32()), line_in_bank(bank), 2'd0, 0, -1);
+      wait_missed(holders[bank_count - 1][entry_count - 1], 600);
+      for (int rank = 0; rank < entry_count; rank++) begin
+        for (int bank = 0; bank < bank_count; bank++)
+          fill_now(holders[bank][entry_count - 1 - rank]);
+        for (int bank = 0; bank < bank_count; bank++)
+          wait_returned(holders[bank][entry_count - 1 - rank], 100);
+        wait_cycles(3);
+        for (int bank = 0; bank < bank_count; bank++) begin
+          if ((rank + round) % 2 == 0 || rank == 0) begin
+            pair_line[bank] = line_in_bank(bank);
+            pair_wave[bank] = 5'(rand32());
+          end
+          loads[bank][rank] = offer_load(pair_wave[bank], pair_line[bank], 2'(rank), 0, -1);
+        end
+        wait_missed(loads[bank_count - 1][rank], 100);
+        for (int bank = 0; bank < bank_count; bank++) begin
+          logic [7:0] tag;
+          tag = model.tag_of(loads[bank][rank]);
+          if (tag[4:0] != 5'(entry_count - 1 - rank))
+            fail($sformatf("load %0d took entry %0d of bank %0d, expected the only free entry %0d", loads[bank][rank],
+                           tag[4:0], bank, entry_count - 1 - rank));
+        end
+      end
+      for (int rank = 1; rank < entry_count; rank++)
+        if ((rank + round) % 2 == 1)
+          for (int bank = 0; bank < bank_count; bank++)
+            fill_now(loads[bank][rank]);
+      wait_cycles(entry_count * bank_count / 4 + 15);
+      for (int rank = 0; rank < entry_count; rank++)
+        if ((rank + round) % 2 == 0 || rank == 0)
+          for (int bank = 0; bank < bank_count; bank++)
+            fill_now(loads[bank][rank]);
+      wait_drained(400);
+      wait_cycles(4);
+    end
+    default_traffic_settings();
+
     // random same-line traffic on a few lines
     queue_spread_traffic(200, 5, 70, 1, 30);
   endtask
 
   task automatic test_acquire_order();
-    // older plain load filled around a younger acquire's release
+    int isolated[8];
+
+    for (int bank = 0; bank < bank_count; bank++)
+      measure_fill_to_return(bank, isolated[bank]);
+
+    // Older plain load filled around a younger acquire's release, in
+    // another bank. A release vector that decrements a zero wait count
+    // would hold it for good.
     for (int offset = -4; offset <= 10; offset++) begin
       int unsigned older;
       int unsigned acquire;
       longint      fill_cycle;
-      older = offer_load(5'd5, line_in_bank((offset + 12) % 8), 2'd0, 0, -1);
+      int          bank;
+      bank = (offset + 12) % 8;
+      older = offer_load(5'd5, line_in_bank(bank), 2'd0, 0, -1);
       acquire = offer_load(5'd5, line_in_bank((offset + 15) % 8), 2'd1, 1, -1);
       wait_missed(acquire, 100);
       fill_cycle = cycle + 2;
@@ -1122,9 +1321,45 @@ module rob_top_tb;
       fill_at(older, fill_cycle + offset);
       wait_returned(acquire, 100);
       wait_returned(older, 100);
-      if (model.return_cycle(older) - (fill_cycle + offset) > 30)
-        fail($sformatf("older load %0d returned %0d cycles after its fill", older,
-                       model.return_cycle(older) - (fill_cycle + offset)));
+      if (model.return_cycle(older) - model.fill_cycle_of(older) > isolated[bank])
+        fail($sformatf("older load %0d returned %0d cycles after its fill, an isolated load of bank %0d takes %0d",
+                       older, model.return_cycle(older) - model.fill_cycle_of(older), bank, isolated[bank]));
+    end
+
+    // Acquire and a younger plain load of its wave to the same line, the
+    // younger one allocated at every offset around the acquire's release.
+    begin
+      int low_offset;
+      int high_offset;
+      low_offset = 1000;
+      high_offset = -1000;
+      for (int offset = -6; offset <= 10; offset++) begin
+        int unsigned acquire;
+        int unsigned younger;
+        longint      fill_cycle;
+        logic [45:0] line;
+        int          meeting;
+        line = line_in_bank((offset + 16) % 8);
+        acquire = offer_load(5'd11, line, 2'd0, 1, -1);
+        wait_missed(acquire, 100);
+        fill_cycle = cycle + 8;
+        fill_at(acquire, fill_cycle);
+        younger = offer_load(5'd11, line, 2'd1, 0, 0, -1, fill_cycle + offset);
+        wait_returned(acquire, 100);
+        wait_returned(younger, 100);
+        if (model.return_cycle(younger) <= model.return_cycle(acquire))
+          fail($sformatf("same-line load %0d returned in cycle %0d, not after its older acquire %0d (cycle %0d)",
+                         younger, model.return_cycle(younger), acquire, model.return_cycle(acquire)));
+        meeting = int'(model.loads[younger].alloc_cycle - (model.return_cycle(acquire) - 6));
+        if (meeting < low_offset)
+          low_offset = meeting;
+        if (meeting > high_offset)
+          high_offset = meeting;
+      end
+      $display("same-line load allocated from %0d to %0d cycles after its acquire's release", low_offset, high_offset);
+      if (low_offset > -8 || high_offset < 4)
+        fail($sformatf("the allocation sweep covered %0d to %0d cycles around the release, expected -8 to 4",
+                       low_offset, high_offset));
     end
 
     // older plain loads in every bank, filled after the acquire has returned
@@ -1158,26 +1393,37 @@ module rob_top_tb;
       wait_returned(younger, 100);
     end
 
-    // Old plain load held while twelve younger acquires of its wave pass,
-    // at most seven of them ungranted at any time.
-    begin
+    // Old plain load held while nine, then seventeen, younger acquires of
+    // its wave are allocated, filled and returned, at most seven of them
+    // ungranted at any time. Nine and seventeen are one and two wraps of a
+    // 4-bit acquire count behind seven in flight.
+    for (int round = 0; round < 2; round++) begin
       int unsigned old_load;
       int unsigned batch[$];
       int unsigned younger;
+      int          passed;
+      int          latency;
+      passed = 0;
       old_load = offer_load(5'd9, line_in_bank(0), 2'd0, 0, -1);
-      for (int round = 0; round < 2; round++) begin
+      while (passed < (round == 0 ? 9 : 17)) begin
         batch.delete();
-        for (int k = 0; k < (round == 0 ? 7 : 5); k++)
+        for (int k = 0; k < 7 && passed < (round == 0 ? 9 : 17); k++) begin
           batch.push_back(offer_load(5'd9, line_in_bank(rand_below(8)), 2'(k), 1, rand_range(1, 12)));
+          passed++;
+        end
         foreach (batch[k])
           wait_returned(batch[k], 200);
       end
       younger = offer_load(5'd9, line_in_bank(3), 2'd1, 0, 0);
       wait_returned(younger, 100);
+      wait_cycles(4);
       fill_now(old_load);
       wait_filled(old_load, 100);
       wait_returned(old_load, 30);
-      wait_returned(younger, 30);
+      latency = int'(model.return_cycle(old_load) - model.fill_cycle_of(old_load));
+      if (latency > isolated[0])
+        fail($sformatf("old load %0d returned %0d cycles after its fill behind %0d acquires, an isolated load takes %0d",
+                       old_load, latency, passed, isolated[0]));
     end
 
     // An eighth ungranted acquire of a wave waits at allocation.
@@ -1308,9 +1554,7 @@ module rob_top_tb;
         for (int k = 0; k < 3; k++)
           for (int bank = 0; bank < bank_count; bank++)
             younger.push_back(offer_load(wave, line_in_bank(bank), 2'd1, 0, 0));
-        $display("DEBUG trial %0d holders %0d pending %0d queue %0d", trial, holders.size(), model.pending(), alloc_queue.size());
         wait_filled(younger[younger.size() - 1], 300);
-        $display("DEBUG after pending %0d queue %0d first %s", model.pending(), alloc_queue.size(), model.first_unreturned());
         for (int k = 0; k < blockers.size(); k++)
           fill_now(blockers[k]);
         wait_cycles(8);
@@ -1325,10 +1569,115 @@ module rob_top_tb;
       wait_drained(600);
     end
 
+    // A younger load reaches its queue head, or the entry behind the head,
+    // while its acquire waits behind two sectors of another bank. Plain
+    // loads of its wave and an acquire of another wave are granted around
+    // it. Credits come back on one port or both, so that those grants land
+    // on either port. The younger load must not be granted before its
+    // acquire, and with two acquires it waits for both.
+    for (int trial = 0; trial < 24; trial++) begin
+      int          younger_bank;
+      int          acquire_bank;
+      int          other_bank;
+      int          credit_port;
+      bit          behind;
+      bit          two_acquires;
+      int unsigned acquires[2];
+      int unsigned younger;
+      int unsigned last;
+      logic [4:0]  wave;
+      younger_bank = trial % 8;
+      acquire_bank = (younger_bank + 1 + trial / 8) % 8;
+      other_bank = (acquire_bank + 1 + rand_below(6)) % 8;
+      if (other_bank == younger_bank)
+        other_bank = (other_bank + 1) % 8;
+      if (other_bank == acquire_bank)
+        other_bank = (other_bank + 1) % 8;
+      credit_port = trial % 3;
+      behind = (trial / 3) % 2;
+      two_acquires = trial % 4 == 3;
+      wave = 5'(24 + trial % 8);
+
+      exhaust_credits(3, 7);
+      void'(offer_load(wave, line_in_bank(other_bank), 2'd0, 0, 0));
+      void'(offer_load(wave, line_in_bank(other_bank), 2'd1, 0, 0));
+      void'(offer_load(5'(16 + trial % 4), line_in_bank(other_bank), 2'd2, 1, 0));
+      void'(offer_load(5'(2), line_in_bank(acquire_bank), 2'd0, 0, 0));
+      void'(offer_load(5'(3), line_in_bank(acquire_bank), 2'd1, 0, 0));
+      acquires[0] = offer_load(wave, line_in_bank(acquire_bank), 2'd2, 1, 0);
+      acquires[1] = two_acquires ? offer_load(wave, line_in_bank(acquire_bank), 2'd3, 1, 0) : 0;
+      if (behind)
+        void'(offer_load(5'(4), line_in_bank(younger_bank), 2'd0, 0, 0));
+      younger = offer_load(wave, line_in_bank(younger_bank), 2'd1, 0, 0);
+      wait_filled(younger, 200);
+      wait_cycles(20);
+
+      port_withheld[0] = credit_port == 1;
+      port_withheld[1] = credit_port == 0;
+      credits_withheld = 0;
+      last = two_acquires ? acquires[1] : acquires[0];
+      wait_returned(younger, 300);
+      if (model.is_returned(younger) && model.return_cycle(younger) <= model.return_cycle(last))
+        fail($sformatf("load %0d returned in cycle %0d, not after its older acquire %0d (cycle %0d)", younger,
+                       model.return_cycle(younger), last, model.return_cycle(last)));
+      port_withheld[0] = 0;
+      port_withheld[1] = 0;
+      wait_drained(400);
+    end
+
+    // The same wait with a younger load in every bank other than the
+    // acquire's, moved up one entry each round by a held placeholder per
+    // bank, so that the ahead count is read from every entry.
+    begin
+      int unsigned holders[$];
+      for (int round = 0; round + 4 <= entry_count; round++) begin
+        int          acquire_bank;
+        int          other_bank;
+        int unsigned acquire;
+        int unsigned younger[8];
+        logic [4:0]  wave;
+        acquire_bank = (round * 3) % 8;
+        other_bank = (acquire_bank + 1 + round % 7) % 8;
+        wave = 5'(24 + round % 8);
+        exhaust_credits(acquire_bank, other_bank);
+        void'(offer_load(wave, line_in_bank(other_bank), 2'd0, 0, 0));
+        void'(offer_load(5'(16 + round % 4), line_in_bank(other_bank), 2'd1, 1, 0));
+        void'(offer_load(5'(2), line_in_bank(acquire_bank), 2'd0, 0, 0));
+        void'(offer_load(5'(3), line_in_bank(acquire_bank), 2'd1, 0, 0));
+        acquire = offer_load(wave, line_in_bank(acquire_bank), 2'd2, 1, 0);
+        for (int bank = 0; bank < bank_count; bank++)
+          if (bank != acquire_bank)
+            younger[bank] = offer_load(wave, line_in_bank(bank), 2'd3, 0, 0);
+        wait_cycles(30);
+        port_withheld[0] = round % 3 == 1;
+        port_withheld[1] = round % 3 == 2;
+        credits_withheld = 0;
+        for (int bank = 0; bank < bank_count; bank++)
+          if (bank != acquire_bank) begin
+            wait_returned(younger[bank], 300);
+            if (model.is_returned(younger[bank]) && model.return_cycle(younger[bank]) <= model.return_cycle(acquire))
+              fail($sformatf("load %0d in bank %0d returned in cycle %0d, not after its older acquire %0d (cycle %0d)",
+                             younger[bank], bank, model.return_cycle(younger[bank]), acquire,
+                             model.return_cycle(acquire)));
+          end
+        port_withheld[0] = 0;
+        port_withheld[1] = 0;
+        wait_until_drained_except(holders.size(), 400);
+        for (int bank = 0; bank < bank_count; bank++)
+          holders.push_back(offer_load(5'(rand32()), line_in_bank(bank), 2'd3, 0, -1));
+        wait_missed(holders[holders.size() - 1], 200);
+      end
+      foreach (holders[k])
+        fill_now(holders[k]);
+      wait_drained(600);
+    end
+
     // Monitors with sectors waiting in the queues. A ready load with queue
     // room is released a fixed number of cycles after its fill, measured
-    // here on isolated loads, so every latency is known from the port.
-    begin
+    // here on isolated loads, so every latency is known from the port. The
+    // second pass shifts every wait by one cycle, so that sectors move down
+    // the queue at both odd and even ages.
+    for (int variant = 0; variant < 2; variant++) begin
       int          release_delay[8];
       int unsigned queued[8][3];
       logic [31:0] count;
@@ -1357,7 +1706,7 @@ module rob_top_tb;
           fill_now(queued[bank][slot], 0);
         wait_cycles(7);
       end
-      wait_cycles(10 + rand_below(10));
+      wait_cycles(10 + variant + 2 * rand_below(5));
       credits_withheld = 0;
       wait_drained(200);
       for (int bank = 0; bank < bank_count; bank++) begin
@@ -1378,6 +1727,27 @@ module rob_top_tb;
           fail($sformatf("bank %0d monitor with queued sectors: count %0d sum %0d max %0d, expected 3, %0d, %0d",
                          bank, count, sum, maximum, expected_sum, expected_max));
       end
+    end
+
+    // latency saturation at 255
+    begin
+      int unsigned held;
+      logic [31:0] count;
+      logic [31:0] sum;
+      logic [31:0] maximum;
+      exhaust_credits(1, 6);
+      reg_write(monitor_address(3, 0), 32'h0);
+      held = offer_load(5'd9, line_in_bank(3), 2'd1, 0, 0);
+      wait_filled(held, 100);
+      wait_cycles(270);
+      if (model.is_returned(held))
+        fail($sformatf("load %0d returned with no credit left", held));
+      credits_withheld = 0;
+      wait_drained(200);
+      read_monitor(3, count, sum, maximum);
+      if (count != 1 || sum != 255 || maximum != 255)
+        fail($sformatf("bank 3 monitor after a sector waited %0d cycles: count %0d sum %0d max %0d, expected 1, 255, 255",
+                       model.return_cycle(held) - model.fill_cycle_of(held), count, sum, maximum));
     end
   endtask
 
@@ -1571,8 +1941,11 @@ module rob_top_tb;
       reg_write(ADDR_PARITY_INJECT, 32'h0000_003c);
       fork
         begin
+          // Never at the APB drive point itself. A reset that falls after a
+          // zero delay can miss the asynchronous clear of a synchronizer in
+          // the netlist simulation.
           @(apb_drive_tick);
-          #(1.7 * real'(trial));
+          #(0.3 + 1.7 * real'(trial));
           core_rst_n = 1'b0;
           #(trial % 3 == 0 ? 10.0 : period_ns * 1.5);
           @(drive_tick);
@@ -1727,7 +2100,8 @@ module rob_top_tb;
     int unsigned loads[8][32];
     int          entry_of_rank[8][32];
     int          fill_order[$];
-    longint      unblock_cycle;
+    bit          plugged[8][32];
+    int          early_returns[8];
 
     for (int bank = 0; bank < bank_count; bank++) begin
       for (int rank = 0; rank < entry_count; rank++)
@@ -1820,11 +2194,46 @@ module rob_top_tb;
                          loads[bank][rank], tag[4:0], bank, entry_of_rank[bank][rank]));
       end
 
-    // fills in a random order, two a cycle
+    // Without the age check the fills come in a random order, two a cycle.
+    // With it, eight loads of each bank, chosen at random, are filled first
+    // in age order while the ports are blocked, so that they fill the output
+    // queue. The rest are filled in a random order, and each bank must then
+    // release them oldest first.
     wait_cycles(5);
     credits_withheld = check_age;
-    for (int k = 0; k < bank_count * entry_count; k++)
-      fill_order.push_back(k);
+    if (check_age) begin
+      int plug_rank[8][$];
+      for (int bank = 0; bank < bank_count; bank++) begin
+        int ranks[$];
+        for (int rank = 0; rank < entry_count; rank++)
+          ranks.push_back(rank);
+        ranks.shuffle();
+        for (int k = 0; k < 8; k++)
+          plug_rank[bank].push_back(ranks[k]);
+        plug_rank[bank].sort();
+        for (int k = 0; k < 8; k++)
+          plugged[bank][plug_rank[bank][k]] = 1;
+      end
+      for (int k = 0; k < 8; k++)
+        for (int bank = 0; bank < bank_count; bank++)
+          fill_at(loads[bank][plug_rank[bank][k]], cycle + 2 + 4 * k + bank / 2);
+      wait_cycles(60);
+      for (int bank = 0; bank < bank_count; bank++) begin
+        early_returns[bank] = 0;
+        for (int rank = 0; rank < entry_count; rank++)
+          early_returns[bank] += model.is_returned(loads[bank][rank]);
+        if (8 - early_returns[bank] < 3)
+          fail($sformatf("bank %0d returned %0d of its 8 first loads on the initial credits, so its queue is not full",
+                         bank, early_returns[bank]));
+      end
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int rank = 0; rank < entry_count; rank++)
+          if (!plugged[bank][rank])
+            fill_order.push_back(8 * rank + bank);
+    end else begin
+      for (int k = 0; k < bank_count * entry_count; k++)
+        fill_order.push_back(k);
+    end
     fill_order.shuffle();
     foreach (fill_order[k])
       fill_at(loads[fill_order[k] % 8][fill_order[k] / 8], cycle + 2 + k / 2);
@@ -1834,21 +2243,19 @@ module rob_top_tb;
         wait_filled(loads[bank][rank], 100);
     if (check_age) begin
       wait_cycles(20);
-      unblock_cycle = cycle;
       credits_withheld = 0;
     end
     wait_drained(1000);
 
+    // The early returns and the three sectors in the queue left the bank in
+    // fill order. Every later release must be the oldest one left.
     if (check_age)
       for (int bank = 0; bank < bank_count; bank++) begin
         int unsigned by_return[$];
-        int          skipped;
         for (int rank = 0; rank < entry_count; rank++)
-          if (model.return_cycle(loads[bank][rank]) > unblock_cycle)
-            by_return.push_back(loads[bank][rank]);
+          by_return.push_back(loads[bank][rank]);
         by_return.sort() with (model.return_cycle(item));
-        // the first three were released in fill order while the ports were blocked
-        for (int k = 4; k < by_return.size(); k++)
+        for (int k = early_returns[bank] + 4; k < by_return.size(); k++)
           if (by_return[k] < by_return[k - 1])
             fail($sformatf("bank %0d released load %0d before the older ready load %0d", bank, by_return[k - 1],
                            by_return[k]));
@@ -1859,6 +2266,21 @@ module rob_top_tb;
     int unsigned full_bank[$];
     int unsigned behind[$];
     int          missed;
+
+    // L2 takes every miss at once and offers its fill in the next cycle,
+    // from the first load after a core reset, so that each fill reaches
+    // its bank as early as the miss allows. No fill may find its entry
+    // unwritten.
+    miss_ready_mode = MISS_READY_HIGH;
+    core_reset_pulse(3);
+    for (int k = 0; k < 64; k++) begin
+      int bank;
+      bank = k < 16 ? 6 : (k < 24 ? k % 2 : k % 8);
+      void'(offer_load(5'(k % 32), line_in_bank(bank), 2'(k), k % 13 == 7, 0));
+    end
+    wait_drained(400);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after fills in the cycle after each miss");
+    default_traffic_settings();
 
     // a full bank stalls allocation
     for (int k = 0; k < ENTRIES + 8; k++)
@@ -1909,6 +2331,58 @@ module rob_top_tb;
     credit_delay_max = 15;
     credits_withheld = 0;
     wait_drained(1200);
+    default_traffic_settings();
+
+    // Credits that the register file does not owe, given while every credit
+    // is home, are ignored. Then only the reset count may go out.
+    wait_cycles(20);
+    surplus_credits = 1;
+    wait_cycles(12);
+    surplus_credits = 0;
+    credits_withheld = 1;
+    begin
+      longint returned_before;
+      returned_before = returns_total;
+      for (int k = 0; k < 2 * RET_CREDITS + 6; k++)
+        void'(offer_load(5'(k), line_in_bank(k % 8), 2'd0, 0, 0));
+      wait_cycles(80);
+      if (returns_total - returned_before != 2 * RET_CREDITS)
+        fail($sformatf("%0d sectors returned after surplus credits, expected %0d", returns_total - returned_before,
+                       2 * RET_CREDITS));
+    end
+    credits_withheld = 0;
+    wait_drained(300);
+
+    // Entry 3 and a younger entry become ready together while the output
+    // queue is full, with the entries between them unfilled, so that the
+    // younger one is the next oldest ready entry. Only entry 3 may be
+    // released when the queue moves. Every younger entry takes that place
+    // in turn, in every bank.
+    miss_ready_mode = MISS_READY_HIGH;
+    for (int younger = 4; younger < entry_count; younger++) begin
+      int unsigned loads[8][32];
+      exhaust_credits(0, 4);
+      for (int entry = 0; entry <= younger; entry++)
+        for (int bank = 0; bank < bank_count; bank++)
+          loads[bank][entry] = offer_load(5'(rand32()), line_in_bank(bank), 2'(entry), 0, -1);
+      wait_missed(loads[bank_count - 1][younger], 600);
+      for (int entry = 0; entry < 3; entry++)
+        for (int bank = 0; bank < bank_count; bank++)
+          fill_now(loads[bank][entry]);
+      wait_cycles(20);
+      for (int bank = 0; bank < bank_count; bank++) begin
+        fill_now(loads[bank][3]);
+        fill_now(loads[bank][younger]);
+      end
+      wait_cycles(20);
+      credits_withheld = 0;
+      for (int bank = 0; bank < bank_count; bank++)
+        wait_returned(loads[bank][3], 100);
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int entry = 4; entry < younger; entry++)
+          fill_now(loads[bank][entry]);
+      wait_drained(300);
+    end
     default_traffic_settings();
 
     // every entry of every bank
@@ -2139,8 +2613,9 @@ module rob_top_tb;
       "workload":      watchdog_ns = 12000.0;
       "apb":           watchdog_ns = 25000.0;
       "random":        watchdog_ns = 12000.0;
-      "backpressure":  watchdog_ns = 20000.0;
-      "contention":    watchdog_ns = 20000.0;
+      "backpressure":  watchdog_ns = 30000.0;
+      "contention":    watchdog_ns = 30000.0;
+      "same_line":     watchdog_ns = 30000.0;
       default:         watchdog_ns = 10000.0;
     endcase
     watchdog_ns = watchdog_ns * period_ns;
