@@ -33,6 +33,9 @@ bench-bank:
 ci:
 	bash scripts/ci.sh
 
+signoff:
+	bash scripts/signoff_all.sh
+
 # TOP SYNTHESIS FOR CI
 # The top's synthesis with the banks as black boxes taken from their RTL, so
 # that CI can hold the top's constraints to the limits without the bank's

@@ -40,7 +40,7 @@ signoff_step() {
 BANK_PLACED=build/rob_bank/results/asap7/rob_bank/base/3_place.odb
 
 # FUNCTION
-signoff_step top_function signoff/rob_top.toml --only lock,design,bench,mutants
+signoff_step top_function signoff/rob_top.toml --only lock,design,bench,mutants,coverage
 signoff_step bank_function signoff/rob_bank.toml --only lock,design
 
 # FOUR-STATE SIMULATION
