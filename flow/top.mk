@@ -4,7 +4,7 @@ TOP_WORK    ?= $(TOP_ROOT)/build/rob_top
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/rob_top/base
 TOP_LOGS     = $(TOP_WORK)/logs/asap7/rob_top/base
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rob_top/base
-TOP_CPUS    ?= 8-11
+TOP_CPUS    ?= 8-13
 
 # BANK VIEWS
 # The placed bank's abstract and one Liberty view per corner, each written in a session of its own.
@@ -12,6 +12,7 @@ BANK_VIEW_DIR ?= $(TOP_ROOT)/build/views
 BANK_LEF      ?= $(BANK_VIEW_DIR)/rob_bank.lef
 BANK_SLOW_LIB ?= $(BANK_VIEW_DIR)/rob_bank_ss.lib
 BANK_FAST_LIB ?= $(BANK_VIEW_DIR)/rob_bank_ff.lib
+BANK_GDS      ?= $(BANK_VIEW_DIR)/rob_bank.gds
 BANK_VIEWS     = $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. ICG is freed
@@ -21,11 +22,12 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/rob_top/config.mk \
-  PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+  PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) NUM_CORES=6 \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
-  DONT_USE_CELLS="$(TOP_DONT_USE)"
+  BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-clean
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-final \
+  top-picture top-congestion-map top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
 	$(TOP_ORFS) synth
@@ -40,6 +42,45 @@ top-place: $(BANK_VIEWS)
 top-place-report: top-place
 	xvfb-run -a $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_place OR_ARGS=-gui
+
+# Later stages run the flow's do- steps, which start from the last stage's
+# database and do not rebuild earlier stages when a hook or setting changes.
+# Timing repair after the tree runs in POST_CTS_TCL. Global routing stops on
+# overflow and leaves its congestion report.
+top-cts: $(BANK_VIEWS)
+	$(TOP_ORFS) do-cts
+
+top-grt: $(BANK_VIEWS)
+	$(TOP_ORFS) do-5_1_grt
+
+top-route: $(BANK_VIEWS)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, final report and the GDS with the banks merged from their own.
+top-final: $(BANK_VIEWS) $(BANK_GDS)
+	$(TOP_ORFS) do-finish do-gds
+
+TOP_PICTURE ?= $(TOP_ROOT)/runs/rob_top_first_pass.png
+TOP_CONGESTION_PICTURE ?= $(TOP_ROOT)/runs/rob_top_congestion.png
+# The GUI draws standard cells only at about 0.25 um a pixel, so the picture
+# is saved at that scale and then reduced.
+TOP_PICTURE_ODB ?= $(TOP_RESULTS)/6_final.odb
+top-picture:
+	xvfb-run -a $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/picture.tcl OR_ARGS=-gui \
+	  RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_PNG=$(TOP_WORK)/picture.png \
+	  PICTURE_RESOLUTION=0.25
+	convert $(TOP_WORK)/picture.png -resize 1050x -colors 64 PNG8:$(TOP_PICTURE)
+
+# Overflow markers of the fifth extra iteration of global routing, the first
+# report that the router writes, over the banks of the final DEF.
+TOP_CONGESTION_REPORT ?= $(TOP_REPORTS)/congestion-5.rpt
+TOP_CONGESTION_DEF    ?= $(TOP_RESULTS)/6_final.def
+top-congestion-map:
+	python3 $(TOP_ROOT)/flow/rob_top/congestion_map.py --def $(TOP_CONGESTION_DEF) --lef $(BANK_LEF) \
+	  --report $(TOP_CONGESTION_REPORT) --png $(TOP_CONGESTION_PICTURE)
+
+top-signoff:
+	cd $(TOP_ROOT) && signoff run signoff/rob_top.toml --out $(TOP_WORK)/signoff -j 6
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports

@@ -78,3 +78,36 @@ export CHECK_SDC                     = $(PROJECT_ROOT)/constraints/rob_top.func.
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# A trunk of our own runs from the west pin along the band's middle to its
+# centre and splits twice to four column taps (clock_trunk.tcl). Each tap
+# drives its two bank clock pins and, through a delay branch, a tree that the
+# builder makes for the column's registers. The branches are lengthened after
+# the build until the registers meet the bank flops (post_cts.tcl).
+# The builder uses LVT BUFx12f, the bank tree's cell, so both levels track
+# from SS to FF. Leaves of at most 20 sinks within 50 um keep each leaf net
+# near 30 fF, well inside the clock-pin slew limit for that cell.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                      -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+                      -clk_nets {clock_column_0 clock_column_1 clock_column_2 clock_column_3 apb_clk}
+export PRE_CTS_TCL  = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# Timing repair runs in the hook, once the constraints have been read again
+# against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC             = $(TOP_FLOW)/flow.sdc
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+
+# The banks are merged from their own GDS. Their SRAMs have no layout in the
+# kit's GDS.
+export ADDITIONAL_GDS  = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*

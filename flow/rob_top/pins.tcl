@@ -38,8 +38,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The clock enters at the band's mid-height, where the trunk starts.
-place_pin -pin_name core_clk -layer M6 -location [list 0 $middle] -pin_size {0.128 0.064}
+# The clock enters at the band's mid-height, where the trunk starts. The
+# location is the pin's centre, so it sits half a pin length inside the edge.
+set clock_pin_size {0.128 0.064}
+place_pin -pin_name core_clk -layer M6 -location [list [expr {[lindex $clock_pin_size 0] / 2}] $middle] \
+  -pin_size $clock_pin_size
 
 set_io_pin_constraint -pin_names $west -region left:$pin_low-$pin_high
 set_io_pin_constraint -pin_names $east -region right:$pin_low-$pin_high

@@ -1,0 +1,108 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is the worst at SS for setup and at FF for hold, in ps; a dash means the stage did not measure it. Utilization is cells, taps and macros over the core after the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - what it decided
+   * - first synthesis
+     - bank, 32 entries
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,448 um2 (26,029 cells)
+     - the bank outline, 128.52 x 64.26 um at 54%
+   * - first placement
+     - bank, 32 entries
+     - placement
+     - -12.6
+     - -26.6
+     - -
+     - -
+     - -
+     - 59%
+     - the late ``queue_pop`` reaches the matrix OR trees; RTL fix
+   * - release-loop fix, placement run 3
+     - bank, 32 entries
+     - placement
+     - +82.7
+     - 0
+     - -
+     - -
+     - -
+     - 24,691 cells synthesized
+     - queue room out of the release loop
+   * - ENTRIES synthesis sweep
+     - bank
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21,371 / 22,029 / 24,691 cells at 28 / 29 / 32
+     - ``ENTRIES`` = 29, nearest 22,000 cells
+   * - placement at 29 entries (lead29)
+     - bank, 29 entries
+     - placement
+     - +89.3
+     - 0
+     - -
+     - -
+     - -
+     - 60% of 122.04 x 61.02 um
+     - the 29-entry outline places and meets timing
+   * - first pass to GDS (runs/rob_bank_first_pass.rst)
+     - bank
+     - GDS, hold ECO, signoff
+     - +37.4
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 66.4%, 25,951 placed cells
+     - SIGNOFF PASS (runs/rob_bank_signoff.txt)
+   * - first placement
+     - top, stand-in bank views
+     - placement
+     - -224.9
+     - -7,876
+     - -
+     - -
+     - -
+     - 64%, 43,550 cells
+     - the return arbiter is too deep for one cycle; RTL fix
+   * - arbiter rework, placement run 3
+     - top, stand-in bank views
+     - placement
+     - +18.5
+     - 0
+     - -
+     - -
+     - -
+     - 38,799 cells
+     - the top places within the period
+   * - first pass toward GDS (runs/rob_top_first_pass.rst)
+     - top, bank views after routing
+     - detailed route, first pass only
+     - -39.9 at global route
+     - -41.1 at global route
+     - +3.3 at global route
+     - 0, after 21 extra iterations
+     - 28,628 router violations after the first pass
+     - 63.1%, 45,973 cells
+     - the 70.2 um band routes with no margin; the top is not yet routed

@@ -1,0 +1,93 @@
+# Digenite-ROB
+
+Digenite-ROB is the load return reorder buffer of one shader multiprocessor's texture-memory pipeline. Texture L1 misses come back from L2 out of order; the unit gives each miss an entry, sends it to L2 with a tag, and returns every 32-byte sector to the register file as soon as two rules allow: loads of one wave to one 128-byte line return in program order, and no load returns ahead of an older acquire of its wave. It is built in ASAP7 at 850 MHz as a top level, `rob_top`, around eight copies of one hardened partition, `rob_bank` (29 entries and seven `fakeregfile_32x46` SRAMs each, 56 macros in all).
+
+![rob_bank routed](runs/rob_bank_first_pass.png)
+
+The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
+
+**Status: not signed off.** `rob_bank` passes every signoff check it runs; `rob_top` has not yet passed a whole signoff run. The open items are in `signoff/pending` and `tb/pending`, and below.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +37.4 ps | bank signoff after the hold ECO (runs/rob_bank_first_pass.rst) |
+| hold at FF, bank | >= 0 | +14.1 ps | same |
+| `core_clk` setup at SS, top | slack >= 0 | -39.9 ps at global route, one endpoint; not yet routed | top first pass (runs/rob_top_first_pass.rst) |
+| sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
+| release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
+| acquire return gap | <= 5 cycles | 4 | bench `+test=uncontended` |
+| same-line return gap | <= 1 cycle | 1 | bench `+test=uncontended` |
+| clock insertion, bank flops | top 265 + bank <= 595 ps | latest bank flop 251 ps at SS | bank signoff |
+| clock skew, bank | <= 100 ps | 41.8 ps | bank signoff |
+| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 422.6 to 481.8 ps at SS, spread 59.2 ps (estimate at global route; `make clock-tree` not yet run on extracted parasitics) | top first pass |
+| static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
+| static IR drop, top share | <= 2% | not run | |
+| SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the placed databases |
+| partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
+| top outline and channels | about 3:1, channels <= 12 um | 525.74 x 196.56 um (2.67:1), channels 11.02 um, 0 overflow at global route | `make check-floorplan-top` on the placed top; top first pass |
+| cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29) | bank signoff (synth_cells) |
+| cells in the top's own logic | about 16,000 | 32,474 synthesized, 45,973 after global route: over the estimate | top first pass |
+
+Figures marked as estimates rest on the SRAM's single typical Liberty view or on stand-in bank views. The figures come from the runs named in the table, on the commit that carries this README.
+
+## Running it
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs signoff's lock, design, bench and mutants checks on `rob_top`, lock and design on `rob_bank`, the four-state simulation and its bad case, the bank flow through detailed placement with its checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it, and a bad SDC under `tests/cases/` is seen to fail), the floorplan check and its bad case, and signoff's early checks on both levels. It ends with one line, `ci: N passed, M failed`.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make bench` | the testbench through signoff (`--only lock,design,bench`) |
+| `make model` | both Murphi models and their failing variants (about 8 minutes; Debian package rumur) |
+| `make -f flow/flow.mk bank-views` | `rob_bank` to GDS and its hand-off views in `build/views/` |
+| `make top-place` | `rob_top` through placement on the bank views |
+| `make checks`, `make checks-bad` | flat timing, clock insertion and skew, scan shift, four-state, SLVT share, and their bad inputs |
+| `make signoff` | every level from a clean checkout to GDS, then signoff and the checks above |
+
+## Tools
+
+The project needs the `signoff` command (sign-off of both levels; only `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout, and rumur for the models. `.ci/run` installs the Debian packages that the scripts call.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | simulation model of `fakeregfile_32x46` |
+| `tb/` | testbench, reference model, `tb/pending` |
+| `model/` | Murphi models of the ordering rules |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | ORFS configurations and our own Tcl hooks, by level and stage |
+| `signoff/` | signoff configurations, the locked limits, `signoff/pending` |
+| `scripts/` | CI driver and the project's own checks |
+| `doc/` | specification, interface, integration notes, design review, ordering models |
+| `runs/` | table of runs and records of the runs that decided something |
+| `tests/cases/` | bad inputs that the project's checks must reject |
+
+## Closed and open
+
+What is closed:
+
+- Specification, interface, integration notes and the design review table (`doc/`), with the two cases found on a second reading of the plan fixed: the acquire epoch is replaced by a saturating ahead count, and the core-ready flag reaches the APB logic only through two `apb_clk` flops.
+- Murphi models of the ordering rules (`make model`): both pass, and their variants show each counterexample, which the testbench covers.
+- Full-size RTL of both levels; `ENTRIES` = 29 comes nearest 22,000 cells per bank.
+- Testbench of eleven runs with a reference model; in signoff, bench, coverage (100% of lines and branches) and mutants (27 of 30, 17 of 20 in control logic) pass, and run in CI.
+- `rob_bank`: **SIGNOFF PASS** in a whole run (`runs/rob_bank_signoff.txt`, figures recorded in `runs/signoff.csv`), with its hand-off views written one corner per session.
+- Both levels placed on the designed floorplan with scan flops, chains and clock gates; the top's floorplan check passes all 11 items and the bank's all 7.
+- The four-state simulation passes; the scan shift simulation passes through every chain of both levels on the placed netlists; SLVT is 0% at both levels.
+
+What is open (`signoff/pending` lists each with its figure):
+
+- `rob_top` is not routed: its detailed route was stopped after the first pass (28,628 violations), so it has no GDS and no whole signoff run. At global route it had one setup miss of -39.9 ps and zero overflow, reached only after 21 extra iterations, so the 70.2 um band has no margin (about 77 um would give some).
+- The top's grid check fails on the clock-tree database: hold buffers added after the tree are not joined to the supplies, and 12 well-tap VSS pins at the row ends of the channels are cut off.
+- Flat timing across both levels and clock insertion on extracted parasitics wait for the routed top.
+- The top's own logic is about twice the requirements' estimate; the locked planned sizes are twice the estimates too, so the size check is looser than the specification.
+- The SRAMs are not clocked early as the specification's clock plan intends; their hold is met by buffers instead.
+- RTL freeze is not declared yet: the top's routed timing may still call for RTL changes.
