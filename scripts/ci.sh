@@ -41,7 +41,7 @@ BANK_PLACED=build/rob_bank/results/asap7/rob_bank/base/3_place.odb
 
 # FUNCTION
 signoff_step top_function signoff/rob_top.toml --only lock,design,bench,mutants,coverage
-signoff_step bank_function signoff/rob_bank.toml --only lock,design
+signoff_step bank_function signoff/rob_bank.toml --only lock,design,bench
 
 # FOUR-STATE SIMULATION
 step four_state make four-state

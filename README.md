@@ -38,7 +38,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs signoff's lock, design, bench and mutants checks on `rob_top`, lock and design on `rob_bank`, the four-state simulation and its bad case, the bank flow through detailed placement with its checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it, and a bad SDC under `tests/cases/` is seen to fail), the floorplan check and its bad case, and signoff's early checks on both levels. It ends with one line, `ci: N passed, M failed`.
+It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`, lock, design and bench on `rob_bank`, the four-state simulation and its bad case, the bank flow through detailed placement with its checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it, and a bad SDC under `tests/cases/` is seen to fail), the floorplan check and its bad case, and signoff's early checks on both levels. It ends with one line, `ci: N passed, M failed`.
 
 Other targets:
 
