@@ -68,7 +68,7 @@ A core reset empties every entry and buffer and loads each return port with ``RE
 
 ``RET_CREDITS`` must equal the register file's buffer depth for each port. The delivered views are built with the default of 8, and another depth needs the top rebuilt with that value.
 
-When ``core_rst_n`` asserts, ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the same cycle, at a time set by the reset and not by the clock. A neighbour that keeps running through a core reset samples them asynchronously. To avoid that, assert ``core_rst_n`` from a ``core_clk`` register of the chip's reset controller, or reset the neighbours with the core. After the reset, ``fill0_ready``, ``fill1_ready`` and ``miss_valid`` may rise up to one edge after ``alloc_ready``, because the east edge has its own reset synchronizer.
+When ``core_rst_n`` asserts, ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the same cycle, at a time set by the reset and not by the clock. A neighbour that keeps running through a core reset samples them asynchronously. To avoid that, assert ``core_rst_n`` from a ``core_clk`` register of the chip's reset controller, or reset the neighbours with the core. After the reset, ``fill0_ready``, ``fill1_ready`` and ``miss_valid`` may rise up to two edges after ``alloc_ready``, because the east edge has its own reset synchronizer.
 
 An APB reset alone leaves traffic running. During a core reset, and for a few APB cycles after it, an access to a core-domain register completes with ``apb_pslverr`` and no effect (interface document, section Resets).
 

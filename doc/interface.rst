@@ -327,7 +327,7 @@ Each reset asserts at any time, and the unit takes it as asynchronous. While a d
 
 Core reset alone (``core_rst_n`` low, ``apb_rst_n`` high):
 
-- ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the cycle in which the reset asserts, and no transfer completes at any later edge until the reset has ended, nor at the first two edges after ``core_rst_n`` rises. The fill ports and ``miss_valid`` may open up to one edge after ``alloc_ready``.
+- ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the cycle in which the reset asserts, and no transfer completes at any later edge until the reset has ended, nor at the first two edges after ``core_rst_n`` rises. The fill ports and ``miss_valid`` may open up to two edges after ``alloc_ready``.
 - Every entry, queue, miss and fill buffer, acquire count and free vector is emptied. Each port's credit count is set to ``RET_CREDITS``. ``retN_credit`` is ignored while in reset.
 - The core-domain registers (``STATUS``, ``PARITY_INJECT`` and the monitors) return to their reset values.
 - A fill or credit that was in flight is lost, so the L2 interface and the register file's return side must be reset with the core, or drained first (integration notes).

@@ -183,7 +183,7 @@ Core reset
 The ready and valid outputs are each gated by a synchronizer output. A reset that asserts mid-cycle would otherwise leave a ready loaded at the last edge high for one more edge, and the L1 would hand over a load that the skid buffer drops as it resets. The path from ``core_rst_n`` through the synchronizer's clear to these outputs is bounded to one period with ``set_max_delay``.
 
 - ``alloc_ready``, ``ret0_valid`` and ``ret1_valid`` are gated by the two-stage synchronizer at the west edge.
-- ``fill0_ready``, ``fill1_ready`` and ``miss_valid`` are gated by a three-stage copy at the east edge, because the west copy is a band length away. The third stage keeps the east ports closed until the west copy has released the buffers behind them, whichever edge each copy first sees the release at. The fill ports and ``miss_valid`` therefore open up to one edge after ``alloc_ready``.
+- ``fill0_ready``, ``fill1_ready`` and ``miss_valid`` are gated by a three-stage copy at the east edge, because the west copy is a band length away. The third stage keeps the east ports closed until the west copy has released the buffers behind them, whichever edge each copy first sees the release at. The fill ports and ``miss_valid`` therefore open up to two edges after ``alloc_ready`` (one for the third stage, one more where the east copy settles a metastable first stage a cycle later than the west copy).
 
 A core reset empties every entry, queue, buffer, acquire count and free vector, and loads each port's credit count with ``RET_CREDITS``. A fill or credit in flight across the reset is lost, so the L2 interface and the register file's return side must be reset with the core or drained first (integration notes, section Resets).
 

@@ -54,10 +54,16 @@ module rob_reset_control (
 
   // BANK RESETS
   // One register per bank, placed by its column, so that the bank reset
-  // does not share the synchronizer's long net. Banks leave reset one
-  // cycle after the top's own logic.
-  always_ff @(posedge core_clk) begin
-    bank_reset_n <= {8{core_reset_n}};
+  // does not share the synchronizer's long net. It is cleared with the
+  // synchronizer output, so the banks enter reset at the same edge as the
+  // top even for a pulse shorter than a cycle, and leave it one cycle
+  // after the top's own logic.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bank_reset_n <= '0;
+    end else begin
+      bank_reset_n <= '1;
+    end
   end
 
 endmodule
