@@ -32,6 +32,15 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 
 Figures marked as estimates rest on the SRAM's single typical Liberty view or on stand-in bank views. The figures come from the runs named in the table, on the commit that carries this README.
 
+## Per-bank latency
+
+Release-to-return latency of each bank in the sustained workload (bench `+test=workload` on the RTL, read from the `MON_*` registers; a gate-level figure waits for the routed top):
+
+| bank | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| mean, cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
+| maximum, cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
+
 ## Running it
 
 The test command, which `.ci/run` calls:
@@ -90,4 +99,5 @@ What is open (`signoff/pending` lists each with its figure):
 - Flat timing across both levels and clock insertion on extracted parasitics wait for the routed top.
 - The top's own logic is about twice the requirements' estimate; the locked planned sizes are twice the estimates too, so the size check is looser than the specification.
 - The SRAMs are not clocked early as the specification's clock plan intends; their hold is met by buffers instead.
+- A review of the later changes found that a core reset pulse shorter than a cycle could restart the top on stale bank reports; the bank reset registers now clear with the synchronizer (design review R3-1). The top's first-pass databases predate that change, and the directed test that would show the old fault is still to be written.
 - RTL freeze is not declared yet: the top's routed timing may still call for RTL changes.
