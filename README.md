@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` passes every signoff check it runs; `rob_top` has not yet passed a whole signoff run. The open items are in `signoff/pending` and `tb/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run; `rob_top` is not yet routed and has no whole signoff run. The open items are in `signoff/pending`, and below.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 | cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29) | bank signoff (synth_cells) |
 | cells in the top's own logic | about 16,000 | 32,474 synthesized, 45,973 after global route: over the estimate | top first pass |
 
-Figures marked as estimates rest on the SRAM's single typical Liberty view or on stand-in bank views. The figures come from the runs named in the table, on the commit that carries this README.
+Figures marked as estimates rest on the SRAM's single typical Liberty view or on stand-in bank views. The bank's figures come from its whole signoff run on the RTL of commit 1b4a0a8, which the bank's files have kept since; the top's from its first pass on the RTL of commit 2250869, before the bank reset fix of commit 8acbfa2; the bench figures hold on the current commit.
 
 ## Per-bank latency
 
