@@ -70,7 +70,7 @@ The project needs the `signoff` command (sign-off of both levels; only `SIGNOFF 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation model of `fakeregfile_32x46` |
-| `tb/` | testbench, reference model, `tb/pending` |
+| `tb/` | testbench and reference model |
 | `model/` | Murphi models of the ordering rules |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS configurations and our own Tcl hooks, by level and stage |
