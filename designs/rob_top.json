@@ -64,6 +64,7 @@
       "+test=acquire_order",
       "+test=contention",
       "+test=core_reset",
+      "+test=reset_pulse",
       "+test=apb",
       "+test=errors",
       "+test=backpressure",

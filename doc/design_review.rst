@@ -87,8 +87,8 @@ Each row gives the run that covers it and its result, or is marked planned where
    * - R3-1
      - Review of the later changes (release loop, three-cycle grant correction, east reset copy, 29 entries). The banks reached reset through two registers after the top's synchronizer, so a core reset pulse shorter than a cycle put the top in reset at two edges and the banks at the two edges after. The top then left reset on bank reports loaded before the reset: a queued head could be granted and returned as a stale sector, or a bank's acquire release met a tracker count already cleared, which wrapped the wave's unreleased count to 7 and hung the wave.
      - serious
-     - The per-bank reset register is cleared asynchronously with the synchronizer output, so the banks enter reset at the edge after the top does and leave it one cycle later.
-     - ``+test=core_reset`` passes with a pulse under one cycle while sectors are queued, before and after the fix, so it does not show the failing case. A directed test that lines the pulse up with a pickable acquire is planned.
+     - The per-bank reset register is cleared asynchronously with the synchronizer output. The bank logic then enters reset one edge after the top's logic and leaves it two cycles after the top, so no bank report from before the reset survives it.
+     - ``+test=reset_pulse`` (twelve sub-cycle pulses lined up with queued heads and an acquire picked from two cycles before to two cycles after the pulse) fails on the design before the fix, with sectors from before the reset returned and a wave hung, and passes on the fixed design.
    * - R3-2
      - The east reset copy's first stage can settle a cycle later than the west copy's, so the fill ports and ``miss_valid`` can open two edges after ``alloc_ready``, where the interface said one.
      - minor

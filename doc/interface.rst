@@ -323,7 +323,7 @@ APB3 with wait states: ``apb_pready`` is low in the access phase until the regis
 Resets
 ------
 
-Each reset asserts at any time, and the unit takes it as asynchronous. While a domain's logic is in reset no port of that domain accepts a transfer.
+Each reset asserts at any time, and the unit takes it as asynchronous. While a domain's logic is in reset no port of that domain accepts a transfer. A reset pulse must be at least the minimum pulse width of the synchronizer flops' asynchronous clear in the cell library. The testbench applies pulses down to 50 ps, shorter than a ``core_clk`` cycle and with no clock edge inside them.
 
 Core reset alone (``core_rst_n`` low, ``apb_rst_n`` high):
 

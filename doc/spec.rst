@@ -178,7 +178,7 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` passes through a ``rob_sync`` reset synchronizer on ``core_clk``, whose output asserts asynchronously and releases on a clock edge. Core logic uses synchronous resets behind it, because the ASAP7 scan flop has no asynchronous reset. Each bank gets its own registered copy, placed by its column, so the banks leave reset one cycle after the top.
+``core_rst_n`` passes through a ``rob_sync`` reset synchronizer on ``core_clk``, whose output asserts asynchronously and releases on a clock edge. Core logic uses synchronous resets behind it, because the ASAP7 scan flop has no asynchronous reset. Each bank gets its own reset register, placed by its column and cleared asynchronously with the synchronizer output, so a pulse shorter than a cycle reaches every bank. The bank registers the reset once more, so its logic enters reset one edge after the top's logic and leaves it two cycles after the top.
 
 The ready and valid outputs are each gated by a synchronizer output. A reset that asserts mid-cycle would otherwise leave a ready loaded at the last edge high for one more edge, and the L1 would hand over a load that the skid buffer drops as it resets. The path from ``core_rst_n`` through the synchronizer's clear to these outputs is bounded to one period with ``set_max_delay``.
 
@@ -591,6 +591,10 @@ A reference model of the ports and the two Murphi models (see Ordering models) c
    * - ``+test=core_reset``
      - core reset alone while idle and in mid-traffic, asserted at a random point within a cycle, and transfers in the first cycle after it ends
      - no handshake after the reset, credits restored
+     - pass
+   * - ``+test=reset_pulse``
+     - twelve core reset pulses shorter than a cycle, each with sectors held for the ports and an acquire picked from two cycles before to two cycles after the pulse, then loads and acquires on every wave
+     - no sector from before the reset returns, the acquire's wave keeps working, return order
      - pass
    * - ``+test=apb``
      - every register, APB reset alone in mid-traffic, APB accesses during a short core reset pulse, and an access in the first cycle after each reset

@@ -27,7 +27,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-final \
-  top-picture top-congestion-map top-signoff top-clean
+  top-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
 	$(TOP_ORFS) synth
@@ -78,6 +78,15 @@ TOP_CONGESTION_DEF    ?= $(TOP_RESULTS)/6_final.def
 top-congestion-map:
 	python3 $(TOP_ROOT)/flow/rob_top/congestion_map.py --def $(TOP_CONGESTION_DEF) --lef $(BANK_LEF) \
 	  --report $(TOP_CONGESTION_REPORT) --png $(TOP_CONGESTION_PICTURE)
+
+# The power sources of the top's sign-off configuration come from the floorplan's M9 straps.
+# The generated lines replace everything from the taps comment to the end of the file.
+TOP_SIGNOFF_TOML = $(TOP_ROOT)/signoff/rob_top.toml
+top-power-sources:
+	SOURCE_ODB=$(TOP_RESULTS)/2_floorplan.odb SOURCE_TOML=$(TOP_WORK)/power_sources.toml \
+	  openroad -no_init -exit $(TOP_ROOT)/flow/rob_top/power_sources.tcl
+	sed -i '/^# taps at x /,$$d' $(TOP_SIGNOFF_TOML)
+	cat $(TOP_WORK)/power_sources.toml >> $(TOP_SIGNOFF_TOML)
 
 top-signoff:
 	cd $(TOP_ROOT) && signoff run signoff/rob_top.toml --out $(TOP_WORK)/signoff -j 6

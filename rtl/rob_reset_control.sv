@@ -55,9 +55,9 @@ module rob_reset_control (
   // BANK RESETS
   // One register per bank, placed by its column, so that the bank reset
   // does not share the synchronizer's long net. It is cleared with the
-  // synchronizer output, so the banks enter reset at the same edge as the
-  // top even for a pulse shorter than a cycle, and leave it one cycle
-  // after the top's own logic.
+  // synchronizer output, so even a pulse shorter than a cycle reaches every
+  // bank. Behind the bank's own reset register the bank logic enters reset
+  // one edge after the top's logic and leaves it two cycles later.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       bank_reset_n <= '0;

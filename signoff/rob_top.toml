@@ -116,7 +116,7 @@ reason = "apb_paddr[1:0] is ignored and no register has a writable bit above 7 (
 # POWER SOURCES
 # Written by flow/rob_top/power_sources.tcl from the floorplan database: three
 # points on every M9 strap under each 16 um grid tap at a 45 um pitch.
-# taps at x 37.9, 82.9, 127.9, 172.9, 217.9, 262.9, 307.9, 352.9, 397.9, 442.9, 487.9 and y 8.3, 53.3, 98.3, 143.3, 188.3 um
+# taps at x 37.9, 82.9, 127.9, 172.9, 217.9, 262.9, 307.9, 352.9, 397.9, 442.9, 487.9 and y 11.8, 56.8, 101.8, 146.8, 191.8 um
 [power]
-sources.VDD = [["M9", 40.500, 0.791], ["M9", 40.500, 8.280], ["M9", 40.500, 16.280], ["M9", 40.500, 45.280], ["M9", 40.500, 53.280], ["M9", 40.500, 61.280], ["M9", 40.500, 90.280], ["M9", 40.500, 98.280], ["M9", 40.500, 106.280], ["M9", 40.500, 135.280], ["M9", 40.500, 143.280], ["M9", 40.500, 151.280], ["M9", 40.500, 180.280], ["M9", 40.500, 188.280], ["M9", 40.500, 195.769], ["M9", 83.700, 0.791], ["M9", 83.700, 8.280], ["M9", 83.700, 16.280], ["M9", 83.700, 45.280], ["M9", 83.700, 53.280], ["M9", 83.700, 61.280], ["M9", 83.700, 90.280], ["M9", 83.700, 98.280], ["M9", 83.700, 106.280], ["M9", 83.700, 135.280], ["M9", 83.700, 143.280], ["M9", 83.700, 151.280], ["M9", 83.700, 180.280], ["M9", 83.700, 188.280], ["M9", 83.700, 195.769], ["M9", 126.900, 0.791], ["M9", 126.900, 8.280], ["M9", 126.900, 16.280], ["M9", 126.900, 45.280], ["M9", 126.900, 53.280], ["M9", 126.900, 61.280], ["M9", 126.900, 90.280], ["M9", 126.900, 98.280], ["M9", 126.900, 106.280], ["M9", 126.900, 135.280], ["M9", 126.900, 143.280], ["M9", 126.900, 151.280], ["M9", 126.900, 180.280], ["M9", 126.900, 188.280], ["M9", 126.900, 195.769], ["M9", 170.100, 0.791], ["M9", 170.100, 8.280], ["M9", 170.100, 16.280], ["M9", 170.100, 45.280], ["M9", 170.100, 53.280], ["M9", 170.100, 61.280], ["M9", 170.100, 90.280], ["M9", 170.100, 98.280], ["M9", 170.100, 106.280], ["M9", 170.100, 135.280], ["M9", 170.100, 143.280], ["M9", 170.100, 151.280], ["M9", 170.100, 180.280], ["M9", 170.100, 188.280], ["M9", 170.100, 195.769], ["M9", 224.100, 0.791], ["M9", 224.100, 8.280], ["M9", 224.100, 16.280], ["M9", 213.300, 0.791], ["M9", 213.300, 8.280], ["M9", 213.300, 16.280], ["M9", 224.100, 45.280], ["M9", 224.100, 53.280], ["M9", 224.100, 61.280], ["M9", 213.300, 45.280], ["M9", 213.300, 53.280], ["M9", 213.300, 61.280], ["M9", 224.100, 90.280], ["M9", 224.100, 98.280], ["M9", 224.100, 106.280], ["M9", 213.300, 90.280], ["M9", 213.300, 98.280], ["M9", 213.300, 106.280], ["M9", 224.100, 135.280], ["M9", 224.100, 143.280], ["M9", 224.100, 151.280], ["M9", 213.300, 135.280], ["M9", 213.300, 143.280], ["M9", 213.300, 151.280], ["M9", 224.100, 180.280], ["M9", 224.100, 188.280], ["M9", 224.100, 195.769], ["M9", 213.300, 180.280], ["M9", 213.300, 188.280], ["M9", 213.300, 195.769], ["M9", 267.300, 0.791], ["M9", 267.300, 8.280], ["M9", 267.300, 16.280], ["M9", 256.500, 0.791], ["M9", 256.500, 8.280], ["M9", 256.500, 16.280], ["M9", 267.300, 45.280], ["M9", 267.300, 53.280], ["M9", 267.300, 61.280], ["M9", 256.500, 45.280], ["M9", 256.500, 53.280], ["M9", 256.500, 61.280], ["M9", 267.300, 90.280], ["M9", 267.300, 98.280], ["M9", 267.300, 106.280], ["M9", 256.500, 90.280], ["M9", 256.500, 98.280], ["M9", 256.500, 106.280], ["M9", 267.300, 135.280], ["M9", 267.300, 143.280], ["M9", 267.300, 151.280], ["M9", 256.500, 135.280], ["M9", 256.500, 143.280], ["M9", 256.500, 151.280], ["M9", 267.300, 180.280], ["M9", 267.300, 188.280], ["M9", 267.300, 195.769], ["M9", 256.500, 180.280], ["M9", 256.500, 188.280], ["M9", 256.500, 195.769], ["M9", 310.500, 0.791], ["M9", 310.500, 8.280], ["M9", 310.500, 16.280], ["M9", 310.500, 45.280], ["M9", 310.500, 53.280], ["M9", 310.500, 61.280], ["M9", 310.500, 90.280], ["M9", 310.500, 98.280], ["M9", 310.500, 106.280], ["M9", 310.500, 135.280], ["M9", 310.500, 143.280], ["M9", 310.500, 151.280], ["M9", 310.500, 180.280], ["M9", 310.500, 188.280], ["M9", 310.500, 195.769], ["M9", 353.700, 0.791], ["M9", 353.700, 8.280], ["M9", 353.700, 16.280], ["M9", 353.700, 45.280], ["M9", 353.700, 53.280], ["M9", 353.700, 61.280], ["M9", 353.700, 90.280], ["M9", 353.700, 98.280], ["M9", 353.700, 106.280], ["M9", 353.700, 135.280], ["M9", 353.700, 143.280], ["M9", 353.700, 151.280], ["M9", 353.700, 180.280], ["M9", 353.700, 188.280], ["M9", 353.700, 195.769], ["M9", 396.900, 0.791], ["M9", 396.900, 8.280], ["M9", 396.900, 16.280], ["M9", 396.900, 45.280], ["M9", 396.900, 53.280], ["M9", 396.900, 61.280], ["M9", 396.900, 90.280], ["M9", 396.900, 98.280], ["M9", 396.900, 106.280], ["M9", 396.900, 135.280], ["M9", 396.900, 143.280], ["M9", 396.900, 151.280], ["M9", 396.900, 180.280], ["M9", 396.900, 188.280], ["M9", 396.900, 195.769], ["M9", 440.100, 0.791], ["M9", 440.100, 8.280], ["M9", 440.100, 16.280], ["M9", 440.100, 45.280], ["M9", 440.100, 53.280], ["M9", 440.100, 61.280], ["M9", 440.100, 90.280], ["M9", 440.100, 98.280], ["M9", 440.100, 106.280], ["M9", 440.100, 135.280], ["M9", 440.100, 143.280], ["M9", 440.100, 151.280], ["M9", 440.100, 180.280], ["M9", 440.100, 188.280], ["M9", 440.100, 195.769], ["M9", 494.100, 0.791], ["M9", 494.100, 8.280], ["M9", 494.100, 16.280], ["M9", 483.300, 0.791], ["M9", 483.300, 8.280], ["M9", 483.300, 16.280], ["M9", 494.100, 45.280], ["M9", 494.100, 53.280], ["M9", 494.100, 61.280], ["M9", 483.300, 45.280], ["M9", 483.300, 53.280], ["M9", 483.300, 61.280], ["M9", 494.100, 90.280], ["M9", 494.100, 98.280], ["M9", 494.100, 106.280], ["M9", 483.300, 90.280], ["M9", 483.300, 98.280], ["M9", 483.300, 106.280], ["M9", 494.100, 135.280], ["M9", 494.100, 143.280], ["M9", 494.100, 151.280], ["M9", 483.300, 135.280], ["M9", 483.300, 143.280], ["M9", 483.300, 151.280], ["M9", 494.100, 180.280], ["M9", 494.100, 188.280], ["M9", 494.100, 195.769], ["M9", 483.300, 180.280], ["M9", 483.300, 188.280], ["M9", 483.300, 195.769]]
-sources.VSS = [["M9", 35.100, 0.791], ["M9", 35.100, 8.280], ["M9", 35.100, 16.280], ["M9", 35.100, 45.280], ["M9", 35.100, 53.280], ["M9", 35.100, 61.280], ["M9", 35.100, 90.280], ["M9", 35.100, 98.280], ["M9", 35.100, 106.280], ["M9", 35.100, 135.280], ["M9", 35.100, 143.280], ["M9", 35.100, 151.280], ["M9", 35.100, 180.280], ["M9", 35.100, 188.280], ["M9", 35.100, 195.769], ["M9", 89.100, 0.791], ["M9", 89.100, 8.280], ["M9", 89.100, 16.280], ["M9", 78.300, 0.791], ["M9", 78.300, 8.280], ["M9", 78.300, 16.280], ["M9", 89.100, 45.280], ["M9", 89.100, 53.280], ["M9", 89.100, 61.280], ["M9", 78.300, 45.280], ["M9", 78.300, 53.280], ["M9", 78.300, 61.280], ["M9", 89.100, 90.280], ["M9", 89.100, 98.280], ["M9", 89.100, 106.280], ["M9", 78.300, 90.280], ["M9", 78.300, 98.280], ["M9", 78.300, 106.280], ["M9", 89.100, 135.280], ["M9", 89.100, 143.280], ["M9", 89.100, 151.280], ["M9", 78.300, 135.280], ["M9", 78.300, 143.280], ["M9", 78.300, 151.280], ["M9", 89.100, 180.280], ["M9", 89.100, 188.280], ["M9", 89.100, 195.769], ["M9", 78.300, 180.280], ["M9", 78.300, 188.280], ["M9", 78.300, 195.769], ["M9", 132.300, 0.791], ["M9", 132.300, 8.280], ["M9", 132.300, 16.280], ["M9", 121.500, 0.791], ["M9", 121.500, 8.280], ["M9", 121.500, 16.280], ["M9", 132.300, 45.280], ["M9", 132.300, 53.280], ["M9", 132.300, 61.280], ["M9", 121.500, 45.280], ["M9", 121.500, 53.280], ["M9", 121.500, 61.280], ["M9", 132.300, 90.280], ["M9", 132.300, 98.280], ["M9", 132.300, 106.280], ["M9", 121.500, 90.280], ["M9", 121.500, 98.280], ["M9", 121.500, 106.280], ["M9", 132.300, 135.280], ["M9", 132.300, 143.280], ["M9", 132.300, 151.280], ["M9", 121.500, 135.280], ["M9", 121.500, 143.280], ["M9", 121.500, 151.280], ["M9", 132.300, 180.280], ["M9", 132.300, 188.280], ["M9", 132.300, 195.769], ["M9", 121.500, 180.280], ["M9", 121.500, 188.280], ["M9", 121.500, 195.769], ["M9", 175.500, 0.791], ["M9", 175.500, 8.280], ["M9", 175.500, 16.280], ["M9", 175.500, 45.280], ["M9", 175.500, 53.280], ["M9", 175.500, 61.280], ["M9", 175.500, 90.280], ["M9", 175.500, 98.280], ["M9", 175.500, 106.280], ["M9", 175.500, 135.280], ["M9", 175.500, 143.280], ["M9", 175.500, 151.280], ["M9", 175.500, 180.280], ["M9", 175.500, 188.280], ["M9", 175.500, 195.769], ["M9", 218.700, 0.791], ["M9", 218.700, 8.280], ["M9", 218.700, 16.280], ["M9", 218.700, 45.280], ["M9", 218.700, 53.280], ["M9", 218.700, 61.280], ["M9", 218.700, 90.280], ["M9", 218.700, 98.280], ["M9", 218.700, 106.280], ["M9", 218.700, 135.280], ["M9", 218.700, 143.280], ["M9", 218.700, 151.280], ["M9", 218.700, 180.280], ["M9", 218.700, 188.280], ["M9", 218.700, 195.769], ["M9", 261.900, 0.791], ["M9", 261.900, 8.280], ["M9", 261.900, 16.280], ["M9", 261.900, 45.280], ["M9", 261.900, 53.280], ["M9", 261.900, 61.280], ["M9", 261.900, 90.280], ["M9", 261.900, 98.280], ["M9", 261.900, 106.280], ["M9", 261.900, 135.280], ["M9", 261.900, 143.280], ["M9", 261.900, 151.280], ["M9", 261.900, 180.280], ["M9", 261.900, 188.280], ["M9", 261.900, 195.769], ["M9", 305.100, 0.791], ["M9", 305.100, 8.280], ["M9", 305.100, 16.280], ["M9", 305.100, 45.280], ["M9", 305.100, 53.280], ["M9", 305.100, 61.280], ["M9", 305.100, 90.280], ["M9", 305.100, 98.280], ["M9", 305.100, 106.280], ["M9", 305.100, 135.280], ["M9", 305.100, 143.280], ["M9", 305.100, 151.280], ["M9", 305.100, 180.280], ["M9", 305.100, 188.280], ["M9", 305.100, 195.769], ["M9", 359.100, 0.791], ["M9", 359.100, 8.280], ["M9", 359.100, 16.280], ["M9", 348.300, 0.791], ["M9", 348.300, 8.280], ["M9", 348.300, 16.280], ["M9", 359.100, 45.280], ["M9", 359.100, 53.280], ["M9", 359.100, 61.280], ["M9", 348.300, 45.280], ["M9", 348.300, 53.280], ["M9", 348.300, 61.280], ["M9", 359.100, 90.280], ["M9", 359.100, 98.280], ["M9", 359.100, 106.280], ["M9", 348.300, 90.280], ["M9", 348.300, 98.280], ["M9", 348.300, 106.280], ["M9", 359.100, 135.280], ["M9", 359.100, 143.280], ["M9", 359.100, 151.280], ["M9", 348.300, 135.280], ["M9", 348.300, 143.280], ["M9", 348.300, 151.280], ["M9", 359.100, 180.280], ["M9", 359.100, 188.280], ["M9", 359.100, 195.769], ["M9", 348.300, 180.280], ["M9", 348.300, 188.280], ["M9", 348.300, 195.769], ["M9", 402.300, 0.791], ["M9", 402.300, 8.280], ["M9", 402.300, 16.280], ["M9", 391.500, 0.791], ["M9", 391.500, 8.280], ["M9", 391.500, 16.280], ["M9", 402.300, 45.280], ["M9", 402.300, 53.280], ["M9", 402.300, 61.280], ["M9", 391.500, 45.280], ["M9", 391.500, 53.280], ["M9", 391.500, 61.280], ["M9", 402.300, 90.280], ["M9", 402.300, 98.280], ["M9", 402.300, 106.280], ["M9", 391.500, 90.280], ["M9", 391.500, 98.280], ["M9", 391.500, 106.280], ["M9", 402.300, 135.280], ["M9", 402.300, 143.280], ["M9", 402.300, 151.280], ["M9", 391.500, 135.280], ["M9", 391.500, 143.280], ["M9", 391.500, 151.280], ["M9", 402.300, 180.280], ["M9", 402.300, 188.280], ["M9", 402.300, 195.769], ["M9", 391.500, 180.280], ["M9", 391.500, 188.280], ["M9", 391.500, 195.769], ["M9", 445.500, 0.791], ["M9", 445.500, 8.280], ["M9", 445.500, 16.280], ["M9", 445.500, 45.280], ["M9", 445.500, 53.280], ["M9", 445.500, 61.280], ["M9", 445.500, 90.280], ["M9", 445.500, 98.280], ["M9", 445.500, 106.280], ["M9", 445.500, 135.280], ["M9", 445.500, 143.280], ["M9", 445.500, 151.280], ["M9", 445.500, 180.280], ["M9", 445.500, 188.280], ["M9", 445.500, 195.769], ["M9", 488.700, 0.791], ["M9", 488.700, 8.280], ["M9", 488.700, 16.280], ["M9", 488.700, 45.280], ["M9", 488.700, 53.280], ["M9", 488.700, 61.280], ["M9", 488.700, 90.280], ["M9", 488.700, 98.280], ["M9", 488.700, 106.280], ["M9", 488.700, 135.280], ["M9", 488.700, 143.280], ["M9", 488.700, 151.280], ["M9", 488.700, 180.280], ["M9", 488.700, 188.280], ["M9", 488.700, 195.769]]
+sources.VDD = [["M9", 40.500, 3.790], ["M9", 40.500, 11.790], ["M9", 40.500, 19.790], ["M9", 40.500, 48.790], ["M9", 40.500, 56.790], ["M9", 40.500, 64.790], ["M9", 40.500, 93.790], ["M9", 40.500, 101.790], ["M9", 40.500, 109.790], ["M9", 40.500, 138.790], ["M9", 40.500, 146.790], ["M9", 40.500, 154.790], ["M9", 40.500, 183.790], ["M9", 40.500, 191.790], ["M9", 40.500, 199.790], ["M9", 83.700, 3.790], ["M9", 83.700, 11.790], ["M9", 83.700, 19.790], ["M9", 83.700, 48.790], ["M9", 83.700, 56.790], ["M9", 83.700, 64.790], ["M9", 83.700, 93.790], ["M9", 83.700, 101.790], ["M9", 83.700, 109.790], ["M9", 83.700, 138.790], ["M9", 83.700, 146.790], ["M9", 83.700, 154.790], ["M9", 83.700, 183.790], ["M9", 83.700, 191.790], ["M9", 83.700, 199.790], ["M9", 126.900, 3.790], ["M9", 126.900, 11.790], ["M9", 126.900, 19.790], ["M9", 126.900, 48.790], ["M9", 126.900, 56.790], ["M9", 126.900, 64.790], ["M9", 126.900, 93.790], ["M9", 126.900, 101.790], ["M9", 126.900, 109.790], ["M9", 126.900, 138.790], ["M9", 126.900, 146.790], ["M9", 126.900, 154.790], ["M9", 126.900, 183.790], ["M9", 126.900, 191.790], ["M9", 126.900, 199.790], ["M9", 170.100, 3.790], ["M9", 170.100, 11.790], ["M9", 170.100, 19.790], ["M9", 170.100, 48.790], ["M9", 170.100, 56.790], ["M9", 170.100, 64.790], ["M9", 170.100, 93.790], ["M9", 170.100, 101.790], ["M9", 170.100, 109.790], ["M9", 170.100, 138.790], ["M9", 170.100, 146.790], ["M9", 170.100, 154.790], ["M9", 170.100, 183.790], ["M9", 170.100, 191.790], ["M9", 170.100, 199.790], ["M9", 224.100, 3.790], ["M9", 224.100, 11.790], ["M9", 224.100, 19.790], ["M9", 213.300, 3.790], ["M9", 213.300, 11.790], ["M9", 213.300, 19.790], ["M9", 224.100, 48.790], ["M9", 224.100, 56.790], ["M9", 224.100, 64.790], ["M9", 213.300, 48.790], ["M9", 213.300, 56.790], ["M9", 213.300, 64.790], ["M9", 224.100, 93.790], ["M9", 224.100, 101.790], ["M9", 224.100, 109.790], ["M9", 213.300, 93.790], ["M9", 213.300, 101.790], ["M9", 213.300, 109.790], ["M9", 224.100, 138.790], ["M9", 224.100, 146.790], ["M9", 224.100, 154.790], ["M9", 213.300, 138.790], ["M9", 213.300, 146.790], ["M9", 213.300, 154.790], ["M9", 224.100, 183.790], ["M9", 224.100, 191.790], ["M9", 224.100, 199.790], ["M9", 213.300, 183.790], ["M9", 213.300, 191.790], ["M9", 213.300, 199.790], ["M9", 267.300, 3.790], ["M9", 267.300, 11.790], ["M9", 267.300, 19.790], ["M9", 256.500, 3.790], ["M9", 256.500, 11.790], ["M9", 256.500, 19.790], ["M9", 267.300, 48.790], ["M9", 267.300, 56.790], ["M9", 267.300, 64.790], ["M9", 256.500, 48.790], ["M9", 256.500, 56.790], ["M9", 256.500, 64.790], ["M9", 267.300, 93.790], ["M9", 267.300, 101.790], ["M9", 267.300, 109.790], ["M9", 256.500, 93.790], ["M9", 256.500, 101.790], ["M9", 256.500, 109.790], ["M9", 267.300, 138.790], ["M9", 267.300, 146.790], ["M9", 267.300, 154.790], ["M9", 256.500, 138.790], ["M9", 256.500, 146.790], ["M9", 256.500, 154.790], ["M9", 267.300, 183.790], ["M9", 267.300, 191.790], ["M9", 267.300, 199.790], ["M9", 256.500, 183.790], ["M9", 256.500, 191.790], ["M9", 256.500, 199.790], ["M9", 310.500, 3.790], ["M9", 310.500, 11.790], ["M9", 310.500, 19.790], ["M9", 310.500, 48.790], ["M9", 310.500, 56.790], ["M9", 310.500, 64.790], ["M9", 310.500, 93.790], ["M9", 310.500, 101.790], ["M9", 310.500, 109.790], ["M9", 310.500, 138.790], ["M9", 310.500, 146.790], ["M9", 310.500, 154.790], ["M9", 310.500, 183.790], ["M9", 310.500, 191.790], ["M9", 310.500, 199.790], ["M9", 353.700, 3.790], ["M9", 353.700, 11.790], ["M9", 353.700, 19.790], ["M9", 353.700, 48.790], ["M9", 353.700, 56.790], ["M9", 353.700, 64.790], ["M9", 353.700, 93.790], ["M9", 353.700, 101.790], ["M9", 353.700, 109.790], ["M9", 353.700, 138.790], ["M9", 353.700, 146.790], ["M9", 353.700, 154.790], ["M9", 353.700, 183.790], ["M9", 353.700, 191.790], ["M9", 353.700, 199.790], ["M9", 396.900, 3.790], ["M9", 396.900, 11.790], ["M9", 396.900, 19.790], ["M9", 396.900, 48.790], ["M9", 396.900, 56.790], ["M9", 396.900, 64.790], ["M9", 396.900, 93.790], ["M9", 396.900, 101.790], ["M9", 396.900, 109.790], ["M9", 396.900, 138.790], ["M9", 396.900, 146.790], ["M9", 396.900, 154.790], ["M9", 396.900, 183.790], ["M9", 396.900, 191.790], ["M9", 396.900, 199.790], ["M9", 440.100, 3.790], ["M9", 440.100, 11.790], ["M9", 440.100, 19.790], ["M9", 440.100, 48.790], ["M9", 440.100, 56.790], ["M9", 440.100, 64.790], ["M9", 440.100, 93.790], ["M9", 440.100, 101.790], ["M9", 440.100, 109.790], ["M9", 440.100, 138.790], ["M9", 440.100, 146.790], ["M9", 440.100, 154.790], ["M9", 440.100, 183.790], ["M9", 440.100, 191.790], ["M9", 440.100, 199.790], ["M9", 494.100, 3.790], ["M9", 494.100, 11.790], ["M9", 494.100, 19.790], ["M9", 483.300, 3.790], ["M9", 483.300, 11.790], ["M9", 483.300, 19.790], ["M9", 494.100, 48.790], ["M9", 494.100, 56.790], ["M9", 494.100, 64.790], ["M9", 483.300, 48.790], ["M9", 483.300, 56.790], ["M9", 483.300, 64.790], ["M9", 494.100, 93.790], ["M9", 494.100, 101.790], ["M9", 494.100, 109.790], ["M9", 483.300, 93.790], ["M9", 483.300, 101.790], ["M9", 483.300, 109.790], ["M9", 494.100, 138.790], ["M9", 494.100, 146.790], ["M9", 494.100, 154.790], ["M9", 483.300, 138.790], ["M9", 483.300, 146.790], ["M9", 483.300, 154.790], ["M9", 494.100, 183.790], ["M9", 494.100, 191.790], ["M9", 494.100, 199.790], ["M9", 483.300, 183.790], ["M9", 483.300, 191.790], ["M9", 483.300, 199.790]]
+sources.VSS = [["M9", 35.100, 3.790], ["M9", 35.100, 11.790], ["M9", 35.100, 19.790], ["M9", 35.100, 48.790], ["M9", 35.100, 56.790], ["M9", 35.100, 64.790], ["M9", 35.100, 93.790], ["M9", 35.100, 101.790], ["M9", 35.100, 109.790], ["M9", 35.100, 138.790], ["M9", 35.100, 146.790], ["M9", 35.100, 154.790], ["M9", 35.100, 183.790], ["M9", 35.100, 191.790], ["M9", 35.100, 199.790], ["M9", 89.100, 3.790], ["M9", 89.100, 11.790], ["M9", 89.100, 19.790], ["M9", 78.300, 3.790], ["M9", 78.300, 11.790], ["M9", 78.300, 19.790], ["M9", 89.100, 48.790], ["M9", 89.100, 56.790], ["M9", 89.100, 64.790], ["M9", 78.300, 48.790], ["M9", 78.300, 56.790], ["M9", 78.300, 64.790], ["M9", 89.100, 93.790], ["M9", 89.100, 101.790], ["M9", 89.100, 109.790], ["M9", 78.300, 93.790], ["M9", 78.300, 101.790], ["M9", 78.300, 109.790], ["M9", 89.100, 138.790], ["M9", 89.100, 146.790], ["M9", 89.100, 154.790], ["M9", 78.300, 138.790], ["M9", 78.300, 146.790], ["M9", 78.300, 154.790], ["M9", 89.100, 183.790], ["M9", 89.100, 191.790], ["M9", 89.100, 199.790], ["M9", 78.300, 183.790], ["M9", 78.300, 191.790], ["M9", 78.300, 199.790], ["M9", 132.300, 3.790], ["M9", 132.300, 11.790], ["M9", 132.300, 19.790], ["M9", 121.500, 3.790], ["M9", 121.500, 11.790], ["M9", 121.500, 19.790], ["M9", 132.300, 48.790], ["M9", 132.300, 56.790], ["M9", 132.300, 64.790], ["M9", 121.500, 48.790], ["M9", 121.500, 56.790], ["M9", 121.500, 64.790], ["M9", 132.300, 93.790], ["M9", 132.300, 101.790], ["M9", 132.300, 109.790], ["M9", 121.500, 93.790], ["M9", 121.500, 101.790], ["M9", 121.500, 109.790], ["M9", 132.300, 138.790], ["M9", 132.300, 146.790], ["M9", 132.300, 154.790], ["M9", 121.500, 138.790], ["M9", 121.500, 146.790], ["M9", 121.500, 154.790], ["M9", 132.300, 183.790], ["M9", 132.300, 191.790], ["M9", 132.300, 199.790], ["M9", 121.500, 183.790], ["M9", 121.500, 191.790], ["M9", 121.500, 199.790], ["M9", 175.500, 3.790], ["M9", 175.500, 11.790], ["M9", 175.500, 19.790], ["M9", 175.500, 48.790], ["M9", 175.500, 56.790], ["M9", 175.500, 64.790], ["M9", 175.500, 93.790], ["M9", 175.500, 101.790], ["M9", 175.500, 109.790], ["M9", 175.500, 138.790], ["M9", 175.500, 146.790], ["M9", 175.500, 154.790], ["M9", 175.500, 183.790], ["M9", 175.500, 191.790], ["M9", 175.500, 199.790], ["M9", 218.700, 3.790], ["M9", 218.700, 11.790], ["M9", 218.700, 19.790], ["M9", 218.700, 48.790], ["M9", 218.700, 56.790], ["M9", 218.700, 64.790], ["M9", 218.700, 93.790], ["M9", 218.700, 101.790], ["M9", 218.700, 109.790], ["M9", 218.700, 138.790], ["M9", 218.700, 146.790], ["M9", 218.700, 154.790], ["M9", 218.700, 183.790], ["M9", 218.700, 191.790], ["M9", 218.700, 199.790], ["M9", 261.900, 3.790], ["M9", 261.900, 11.790], ["M9", 261.900, 19.790], ["M9", 261.900, 48.790], ["M9", 261.900, 56.790], ["M9", 261.900, 64.790], ["M9", 261.900, 93.790], ["M9", 261.900, 101.790], ["M9", 261.900, 109.790], ["M9", 261.900, 138.790], ["M9", 261.900, 146.790], ["M9", 261.900, 154.790], ["M9", 261.900, 183.790], ["M9", 261.900, 191.790], ["M9", 261.900, 199.790], ["M9", 305.100, 3.790], ["M9", 305.100, 11.790], ["M9", 305.100, 19.790], ["M9", 305.100, 48.790], ["M9", 305.100, 56.790], ["M9", 305.100, 64.790], ["M9", 305.100, 93.790], ["M9", 305.100, 101.790], ["M9", 305.100, 109.790], ["M9", 305.100, 138.790], ["M9", 305.100, 146.790], ["M9", 305.100, 154.790], ["M9", 305.100, 183.790], ["M9", 305.100, 191.790], ["M9", 305.100, 199.790], ["M9", 359.100, 3.790], ["M9", 359.100, 11.790], ["M9", 359.100, 19.790], ["M9", 348.300, 3.790], ["M9", 348.300, 11.790], ["M9", 348.300, 19.790], ["M9", 359.100, 48.790], ["M9", 359.100, 56.790], ["M9", 359.100, 64.790], ["M9", 348.300, 48.790], ["M9", 348.300, 56.790], ["M9", 348.300, 64.790], ["M9", 359.100, 93.790], ["M9", 359.100, 101.790], ["M9", 359.100, 109.790], ["M9", 348.300, 93.790], ["M9", 348.300, 101.790], ["M9", 348.300, 109.790], ["M9", 359.100, 138.790], ["M9", 359.100, 146.790], ["M9", 359.100, 154.790], ["M9", 348.300, 138.790], ["M9", 348.300, 146.790], ["M9", 348.300, 154.790], ["M9", 359.100, 183.790], ["M9", 359.100, 191.790], ["M9", 359.100, 199.790], ["M9", 348.300, 183.790], ["M9", 348.300, 191.790], ["M9", 348.300, 199.790], ["M9", 402.300, 3.790], ["M9", 402.300, 11.790], ["M9", 402.300, 19.790], ["M9", 391.500, 3.790], ["M9", 391.500, 11.790], ["M9", 391.500, 19.790], ["M9", 402.300, 48.790], ["M9", 402.300, 56.790], ["M9", 402.300, 64.790], ["M9", 391.500, 48.790], ["M9", 391.500, 56.790], ["M9", 391.500, 64.790], ["M9", 402.300, 93.790], ["M9", 402.300, 101.790], ["M9", 402.300, 109.790], ["M9", 391.500, 93.790], ["M9", 391.500, 101.790], ["M9", 391.500, 109.790], ["M9", 402.300, 138.790], ["M9", 402.300, 146.790], ["M9", 402.300, 154.790], ["M9", 391.500, 138.790], ["M9", 391.500, 146.790], ["M9", 391.500, 154.790], ["M9", 402.300, 183.790], ["M9", 402.300, 191.790], ["M9", 402.300, 199.790], ["M9", 391.500, 183.790], ["M9", 391.500, 191.790], ["M9", 391.500, 199.790], ["M9", 445.500, 3.790], ["M9", 445.500, 11.790], ["M9", 445.500, 19.790], ["M9", 445.500, 48.790], ["M9", 445.500, 56.790], ["M9", 445.500, 64.790], ["M9", 445.500, 93.790], ["M9", 445.500, 101.790], ["M9", 445.500, 109.790], ["M9", 445.500, 138.790], ["M9", 445.500, 146.790], ["M9", 445.500, 154.790], ["M9", 445.500, 183.790], ["M9", 445.500, 191.790], ["M9", 445.500, 199.790], ["M9", 488.700, 3.790], ["M9", 488.700, 11.790], ["M9", 488.700, 19.790], ["M9", 488.700, 48.790], ["M9", 488.700, 56.790], ["M9", 488.700, 64.790], ["M9", 488.700, 93.790], ["M9", 488.700, 101.790], ["M9", 488.700, 109.790], ["M9", 488.700, 138.790], ["M9", 488.700, 146.790], ["M9", 488.700, 154.790], ["M9", 488.700, 183.790], ["M9", 488.700, 191.790], ["M9", 488.700, 199.790]]

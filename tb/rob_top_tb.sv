@@ -906,6 +906,36 @@ module rob_top_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Pulse the core reset from start_ns to start_ns + width_ns after the
+  // rising edge that opens pulse_cycle, with no edge inside the pulse. The
+  // sampling point may miss such a pulse, so the reset is noted here. The L2
+  // interface and the register file are reset with the core, so their valids
+  // and credits drop with it.
+  task automatic core_reset_short_pulse(longint pulse_cycle, real start_ns, real width_ns);
+    wait_until_cycle(pulse_cycle - 1);
+    if (cycle != pulse_cycle - 1)
+      fail($sformatf("reset pulse planned for cycle %0d, already in cycle %0d", pulse_cycle, cycle));
+    #(0.02 + start_ns);
+    core_rst_n = 1'b0;
+    fill0_valid = 1'b0;
+    fill1_valid = 1'b0;
+    ret0_credit = 1'b0;
+    ret1_credit = 1'b0;
+    credit_owed[0] = 0;
+    credit_owed[1] = 0;
+    if (!core_in_reset) begin
+      core_in_reset = 1;
+      core_resets_seen++;
+      core_reset_flush();
+    end
+    #(width_ns);
+    if (cycle != pulse_cycle)
+      fail($sformatf("reset pulse of cycle %0d ends in cycle %0d", pulse_cycle, cycle));
+    core_rst_n = 1'b1;
+    core_in_reset = 0;
+    core_release_cycle = cycle;
+  endtask
+
   // TRAFFIC GENERATORS
   function automatic void queue_spread_traffic(int count, int acquire_percent, int same_line_percent,
                                                int latency_min, int latency_max, int bank_mask = 8'hff);
@@ -1814,6 +1844,127 @@ module rob_top_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID after core resets");
   endtask
 
+  // Core reset pulses shorter than a cycle, while sectors wait for the ports
+  // and an acquire is being released. Across the rounds the release moves
+  // from two cycles before the pulse's cycle to two cycles after it, the
+  // credits come back up to three cycles before the pulse, and the pulse
+  // moves across the cycle.
+  task automatic test_reset_pulse();
+    localparam int ROUNDS = 12;
+    int latency;
+    int release_delay;
+
+    // fill to release in an idle bank
+    measure_fill_to_return(0, latency);
+    release_delay = latency - 6;
+    $display("fill to release %0d cycles in an idle bank", release_delay);
+    if (release_delay < 3)
+      fail($sformatf("fill to return %0d cycles leaves no room to place the pulse", latency));
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      logic [4:0]  wave;
+      int          acquire_bank;
+      int          slip;
+      int          lead;
+      int          held;
+      int          waited;
+      real         start_ns;
+      real         width_ns;
+      longint      fill_cycle;
+      longint      pulse_cycle;
+      int unsigned acquire;
+      int unsigned queued[$];
+      int unsigned younger[$];
+      int unsigned first_load;
+      int unsigned fresh_acquire;
+      int unsigned fresh_younger;
+
+      wave = 5'(7 * round + 3);
+      acquire_bank = (3 * round + 1) % 8;
+      slip = round % 5 - 2;
+      lead = (round + round / 5) % 4;
+      start_ns = period_ns * (0.03 + 0.8 * (real'((5 * round) % ROUNDS) + real'(rand_below(1000)) / 1000.0) /
+                              real'(ROUNDS));
+      width_ns = 0.05 + (period_ns - 0.09 - start_ns) * real'(rand_below(1000)) / 1000.0;
+
+      default_traffic_settings();
+      miss_ready_mode = MISS_READY_HIGH;
+      wait_drained(300);
+      waited = 0;
+      while (credit_outstanding[0] + credit_outstanding[1] > 0) begin
+        @(sample_tick);
+        if (++waited > 100) begin
+          fail("credits not given back within 100 cycles");
+          break;
+        end
+      end
+      credits_withheld = 1;
+
+      // sectors queued in the other banks, older loads of the wave among them
+      for (int k = 0; k < 2 * RET_CREDITS + 28; k++) begin
+        int bank;
+        bank = (acquire_bank + 1 + k % 7) % 8;
+        queued.push_back(offer_load(chance(25) ? wave : 5'(rand_below(32)), line_in_bank(bank), 2'(rand32()), 0,
+                                    rand_range(1, 12)));
+      end
+
+      // the acquire, held, and younger loads of its wave behind it
+      acquire = offer_load(wave, line_in_bank(acquire_bank), 2'(rand32()), 1, -1);
+      for (int k = 0; k < 4; k++)
+        younger.push_back(offer_load(wave, line_in_bank((acquire_bank + 2 * k) % 8), 2'(rand32()), 0,
+                                     rand_range(1, 6)));
+      foreach (queued[k])
+        wait_filled(queued[k], 300);
+      foreach (younger[k])
+        wait_filled(younger[k], 300);
+      wait_missed(acquire, 300);
+      wait_cycles(10);
+
+      held = 0;
+      foreach (queued[k])
+        if (!model.is_returned(queued[k]))
+          held++;
+      if (held < 16)
+        fail($sformatf("round %0d: only %0d sectors wait for the ports", round, held));
+
+      // acquire fill and pulse placement
+      fill_cycle = cycle + 8;
+      fill_at(acquire, fill_cycle);
+      pulse_cycle = fill_cycle + release_delay - slip;
+      wait_until_cycle(pulse_cycle - 1 - lead);
+      credits_withheld = 0;
+
+      // loads offered from the first cycle after the pulse
+      first_load = offer_load(wave, line_in_bank(round % 8), 2'(rand32()), 0, 0, -1, pulse_cycle + 1);
+      fresh_acquire = offer_load(wave, line_in_bank(acquire_bank), 2'(rand32()), 1, -1);
+      fresh_younger = offer_load(wave, line_in_bank((acquire_bank + 4) % 8), 2'(rand32()), 0, 0);
+
+      wait_until_cycle(pulse_cycle - 1);
+      if (model.fill_cycle_of(acquire) != fill_cycle)
+        fail($sformatf("round %0d: acquire %0d filled in cycle %0d, planned for %0d", round, acquire,
+                       model.fill_cycle_of(acquire), fill_cycle));
+      $display("reset pulse %0d: %0.3f to %0.3f ns into cycle %0d, acquire of wave %0d in bank %0d release %0d cycles from the pulse, credits back %0d cycles ahead, %0d sectors held",
+               round, start_ns, start_ns + width_ns, pulse_cycle, wave, acquire_bank, slip, lead, held);
+      core_reset_short_pulse(pulse_cycle, start_ns, width_ns);
+
+      // the wave again, youngest filled first
+      wait_filled(fresh_younger, 100);
+      wait_cycles(8);
+      fill_now(fresh_acquire);
+      wait_returned(first_load, 100);
+      wait_returned(fresh_acquire, 100);
+      wait_returned(fresh_younger, 100);
+
+      // every wave, an acquire between an older and a younger load
+      for (int w = 0; w < 32; w++) begin
+        void'(offer_load(5'(w), line_in_bank((w + 5) % 8), 2'd0, 0, rand_range(20, 40)));
+        void'(offer_load(5'(w), line_in_bank(w % 8), 2'd1, 1, rand_range(10, 30)));
+        void'(offer_load(5'(w), line_in_bank((w + 3) % 8), 2'd2, 0, rand_range(1, 5)));
+      end
+      wait_drained(600);
+    end
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] count;
@@ -2449,8 +2600,8 @@ module rob_top_tb;
   bit    test_started = 0;
   bit    test_finished;
   bit    test_known;
-  string known_tests[10] = '{"workload", "uncontended", "same_line", "acquire_order", "contention", "core_reset",
-                             "apb", "errors", "backpressure", "random"};
+  string known_tests[11] = '{"workload", "uncontended", "same_line", "acquire_order", "contention", "core_reset",
+                             "reset_pulse", "apb", "errors", "backpressure", "random"};
 
   initial begin
     wait (test_started);
@@ -2496,6 +2647,14 @@ module rob_top_tb;
     wait (test_started);
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_pulse") begin
+      test_reset_pulse();
       test_finished = 1;
     end
   end

@@ -36,15 +36,15 @@ export ADDER_MAP_FILE =
 
 # FLOORPLAN
 # Outline from the bank outline, band height and channel width (flow/rob_top/geometry.tcl).
-export TOP_BAND_HEIGHT   ?= 70.2
+export TOP_BAND_HEIGHT   ?= 77.22
 export TOP_CHANNEL_WIDTH ?= 10.8
 export TOP_KEEPOUT       ?= 2.16
 export MACRO_ROWS_HALO_X  = $(TOP_KEEPOUT)
 export MACRO_ROWS_HALO_Y  = $(TOP_KEEPOUT)
-TOP_OUTLINE := $(shell TOP_BAND_HEIGHT=$(TOP_BAND_HEIGHT) TOP_CHANNEL_WIDTH=$(TOP_CHANNEL_WIDTH) \
-  TOP_KEEPOUT=$(TOP_KEEPOUT) tclsh $(TOP_FLOW)/geometry.tcl $(BANK_LEF) 2>/dev/null)
-export DIE_AREA  = $(TOP_OUTLINE)
-export CORE_AREA = $(TOP_OUTLINE)
+TOP_GEOMETRY = TOP_BAND_HEIGHT=$(TOP_BAND_HEIGHT) TOP_CHANNEL_WIDTH=$(TOP_CHANNEL_WIDTH) \
+  TOP_KEEPOUT=$(TOP_KEEPOUT) tclsh $(TOP_FLOW)/geometry.tcl $(BANK_LEF)
+export DIE_AREA  := $(shell $(TOP_GEOMETRY) 2>/dev/null)
+export CORE_AREA := $(shell $(TOP_GEOMETRY) core 2>/dev/null)
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl

@@ -1,4 +1,4 @@
-set top_band_height [expr {[info exists ::env(TOP_BAND_HEIGHT)] ? $::env(TOP_BAND_HEIGHT) : 70.2}]
+set top_band_height [expr {[info exists ::env(TOP_BAND_HEIGHT)] ? $::env(TOP_BAND_HEIGHT) : 77.22}]
 set top_channel     [expr {[info exists ::env(TOP_CHANNEL_WIDTH)] ? $::env(TOP_CHANNEL_WIDTH) : 10.8}]
 set top_edge        [expr {[info exists ::env(TOP_KEEPOUT)] ? $::env(TOP_KEEPOUT) : 2.16}]
 
@@ -49,9 +49,18 @@ proc lef_macro_size {lef_file macro} {
   error "no SIZE of $macro in $lef_file"
 }
 
-# Run by tclsh from config.mk, the script prints the die area for a bank LEF.
+# Run by tclsh from config.mk, the script prints the die area for a bank LEF, or with
+# "core" the core area. The core stops one row short of the south and north edges,
+# because the grid drops the rail that would lie on the die edge and cuts off the
+# channel rows beneath it.
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   lassign [lef_macro_size [lindex $argv 0] rob_bank] bank_width bank_height
   set geometry [top_geometry $bank_width $bank_height]
-  puts [format "0 0 %.3f %.3f" [dict get $geometry width] [dict get $geometry height]]
+  set width [dict get $geometry width]
+  set height [dict get $geometry height]
+  if {[lindex $argv 1] eq "core"} {
+    puts [format "0 0.270 %.3f %.3f" $width [expr {$height - 0.27}]]
+  } else {
+    puts [format "0 0 %.3f %.3f" $width $height]
+  }
 }

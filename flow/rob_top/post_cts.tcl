@@ -98,6 +98,9 @@ detailed_placement
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 
+# The repair's buffers join the supply nets here, since the flow connects them only at the end.
+global_connect
+
 # CLOCK ARRIVALS
 foreach {column arrivals} [column_arrivals] {
   utl::info FLW 947 [format "column %d after repair: registers %.1f ps, bank flops %.1f ps" $column {*}$arrivals]

@@ -15,6 +15,7 @@ for {set y [expr {$height / 2.0}]} {$y > $half} {set y [expr {$y - $pitch}]} { s
 for {set y [expr {$height / 2.0 + $pitch}]} {$y < $height - $half} {set y [expr {$y + $pitch}]} { lappend ys $y }
 set out [open $::env(SOURCE_TOML) w]
 puts $out "# taps at x [join [lmap x $xs {format %.1f $x}] {, }] and y [join [lmap y $ys {format %.1f $y}] {, }] um"
+puts $out "\[power\]"
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set straps {}
