@@ -57,7 +57,7 @@ Each row gives the run that covers it and its result, or is marked planned where
    * - DR-9
      - The band's worst cut carries about 1,450 horizontal wires. A band of 55 to 60 um gives 1,394 to 1,521 usable tracks on M4 and M6, 95% to 104% full before local wiring.
      - serious
-     - The band starts at about 70 um (70.2 um in the flow) and is then set from the global-route congestion map.
+     - The band starts at about 70 um (70.2 um in the first placed top) and is then set from the global-route congestion map, which gave 77.22 um.
      - global route of the top with no overflow, and its congestion map in the run record, planned
    * - DR-10
      - One tap per column drives both banks and the column's top registers. The top registers are clocked about 120 ps after the tap and the bank flops about 285 ps after it, 165 ps of skew against 100, and some 3,200 top-to-bank inputs miss hold at FF by about 100 ps.

@@ -1,7 +1,7 @@
 Digenite-ROB integration notes
 ==============================
 
-``rob_top`` is delivered as one hard macro of 525.74 by 196.56 um that holds eight copies of the hardened partition ``rob_bank`` and 56 SRAM macros. It is placed with its west edge towards the L1 tag stage and the register file, which are adjacent, and its east edge towards the L2 interface across the multiprocessor. The ports and their protocols are given in the interface document (Interface of Digenite-ROB).
+``rob_top`` is delivered as one hard macro of 525.74 by 203.58 um that holds eight copies of the hardened partition ``rob_bank`` and 56 SRAM macros. It is placed with its west edge towards the L1 tag stage and the register file, which are adjacent, and its east edge towards the L2 interface across the multiprocessor. The ports and their protocols are given in the interface document (Interface of Digenite-ROB).
 
 Placement and pins
 ------------------

@@ -25,7 +25,7 @@ Ports, protocols, registers and the outcome wherever two requests meet are bindi
    * - cells
      - planned at about 22,000 per bank and 16,000 in the top's own logic. Synthesis gives 22,029 per bank and 32,518 in the top, and the placed top has 38,799 (see Sizes).
    * - outlines
-     - bank 122.04 x 61.02 um, top 525.74 x 196.56 um (see Sizes)
+     - bank 122.04 x 61.02 um, top 525.74 x 203.58 um (see Sizes)
    * - power
      - about 130 mW (estimate, see Power)
 
@@ -369,10 +369,10 @@ Top outline
 The top flow derives its outline from the bank LEF by the rule in its geometry script. The bank's size is rounded up to 0.432 um in x (122.256 um) and to the 0.27 um row in y (61.02 um).
 
 - width: 4 banks of 122.256 um, 3 channels of 10.8 um and 2 keep-outs of 2.16 um = 525.74 um
-- height: 2 banks of 61.02 um, the band of 70.2 um and 2 keep-outs of 2.16 um = 196.56 um
-- aspect 2.67:1 and area 0.103 mm\ :sup:`2`
+- height: 2 banks of 61.02 um, the band of 77.22 um and 2 keep-outs of 2.16 um = 203.58 um
+- aspect 2.58:1 and area 0.107 mm\ :sup:`2`
 
-The channel between two bank outlines is 11.02 um, the 10.8 um channel and the 0.216 um of rounding. The placed top so far was built on the 32-entry bank's LEF (128.52 x 64.26 um), which gave 551.66 x 203.04 um, and has not yet been rebuilt on the 29-entry outline.
+The channel between two bank outlines is 11.02 um, the 10.8 um channel and the 0.216 um of rounding. The core stops one row (0.27 um) short of the south and north die edges. The grid builds no rail on the die edge itself, so the channel rows along it would otherwise have no ground rail.
 
 Band height
 ~~~~~~~~~~~
@@ -382,19 +382,19 @@ The banks block M1 to M6, M7 runs vertically and M8 carries power, so every hori
 - tracks: M4 at 48 nm gives 20.8 per um, M6 at 64 nm gives 15.6 per um
 - M6 power straps of the top's grid take about 6% of M6, leaving 35.5 tracks per um
 - the global router's 0.25 layer adjustment leaves 26.6 usable tracks per um
-- height for 80% use: 1,480 / (0.8 x 26.6) = 70 um, set to 70.2 um (260 rows)
+- height for 80% use: 1,480 / (0.8 x 26.6) = 70 um, set to 70.2 um (260 rows) for the first placed top
 
-The band is then set from the global-route congestion map of the placed top.
+The band is then set from the global-route congestion map of the placed top. At 70.2 um the first global route overflowed horizontally over the band's whole height west of the centre (x = 180 to 220 um), where the return trunk, the fill channels and the acquire broadcast cross, and cleared it only after 21 extra iterations. The band is therefore 77.22 um (286 rows), which puts the same cut at about 72% use.
 
 West-edge pins
 ~~~~~~~~~~~~~~
 
-The west edge holds allocation (96), both return ports (606), APB (81) and the clocks and resets (4), 787 pins, and 21 scan pins, 808 in all. They must lie within the band's height because the banks block the layers above and below it. Pins are kept 2.16 um off the band's outer tracks, which leaves 65.9 um.
+The west edge holds allocation (96), both return ports (606), APB (81) and the clocks and resets (4), 787 pins, and 21 scan pins, 808 in all. They must lie within the band's height because the banks block the layers above and below it. Pins are kept 2.16 um off the band's outer tracks, which leaves 72.9 um.
 
-- M4 alone, at two-track spacing (96 nm): 686 slots, too few for 808
-- M4 and M6 (128 nm): 686 + 514 = 1,200 slots, 67% used
+- M4 alone, at two-track spacing (96 nm): 759 slots, too few for 808
+- M4 and M6 (128 nm): 759 + 569 = 1,328 slots, 61% used
 
-The east edge holds fill (532) and miss (58), 590 pins in the same 1,200 slots.
+The east edge holds fill (532) and miss (58), 590 pins in the same 1,328 slots.
 
 Bank pins
 ~~~~~~~~~
@@ -412,7 +412,7 @@ The bank is a 2:1 rectangle, 122.04 by 61.02 um, routed on M1 to M6 with its sup
 Top
 ~~~
 
-The top is 525.74 by 196.56 um. Four columns of two banks sit on either side of the central band, the south row at R0 and the north row mirrored (MX), so that every bank's port edge faces the band. Channels between columns are 11.02 um wide between the bank outlines, within the 12 um limit. The allocation stage, acquire tracker and return arbiter sit at the centre of the band, about equally far from every bank. The west edge holds allocation, return, APB, clock, reset and scan pins on M4 and M6 within the band's height, with ``core_clk`` at its mid-height. The east edge holds the fill and miss pins. Signals route up to M7, and M8 and M9 carry power.
+The top is 525.74 by 203.58 um. Four columns of two banks sit on either side of the central band, the south row at R0 and the north row mirrored (MX), so that every bank's port edge faces the band. Channels between columns are 11.02 um wide between the bank outlines, within the 12 um limit. The allocation stage, acquire tracker and return arbiter sit at the centre of the band, about equally far from every bank. The west edge holds allocation, return, APB, clock, reset and scan pins on M4 and M6 within the band's height, with ``core_clk`` at its mid-height. The east edge holds the fill and miss pins. Signals route up to M7, and M8 and M9 carry power.
 
 Port budgets
 ------------

@@ -26,7 +26,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-final \
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-final \
   top-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
@@ -54,7 +54,22 @@ top-grt: $(BANK_VIEWS)
 	$(TOP_ORFS) do-5_1_grt
 
 top-route: $(BANK_VIEWS)
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# The routed top is extracted, and slew, capacitance and hold are repaired on
+# those parasitics. The changed nets are routed again, and the result stands
+# in for the router's 5_route. The margin of 20% on slew and capacitance
+# covers the wire that the router adds to new buffers.
+TOP_ECO_HOLD_MARGIN   = 12
+TOP_ECO_DESIGN_MARGIN = 20
+top-eco: $(BANK_VIEWS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  EXTRACT_INPUT=5_3_fillcell EXTRACT_INPUT_SDC=5_1_grt.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(TOP_RESULTS)/5_3_fillcell.spef \
+	  ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN)
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 # Fill, final report and the GDS with the banks merged from their own.
 top-final: $(BANK_VIEWS) $(BANK_GDS)

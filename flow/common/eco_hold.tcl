@@ -28,6 +28,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+# At the top, the global route's own repair left slew misses on long nets
+# to pairs of bank pins, so they are repaired here on extracted wires, with a
+# margin for the wire that the router adds to the new buffers.
+if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 set locked {}
@@ -99,3 +108,4 @@ puts "After the hold repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
