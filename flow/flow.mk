@@ -89,34 +89,34 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 # VIEWS
 # Each Liberty view is written by an OpenROAD run with its corner alone. The
 # abstract comes from the slow run.
-BANK_VIEWS = $(abspath build/views)
+BANK_VIEW_FOLDER = $(abspath build/views)
 BANK_VIEW_RUN = $(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
 	VIEW_ODB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
-	VIEW_FLOW_SDC=$(abspath flow/common/flow.sdc) VIEW_DIR=$(BANK_VIEWS)
+	VIEW_FLOW_SDC=$(abspath flow/common/flow.sdc) VIEW_DIR=$(BANK_VIEW_FOLDER)
 
-$(BANK_VIEWS)/rob_bank_ss.lib $(BANK_VIEWS)/rob_bank.lef &: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
+$(BANK_VIEW_FOLDER)/rob_bank_ss.lib $(BANK_VIEW_FOLDER)/rob_bank.lef &: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
 	$(BANK_VIEW_RUN) VIEW_CORNER=ss VIEW_LEF=1 RUN_LOG_NAME_STEM=views_ss
 
-$(BANK_VIEWS)/rob_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
+$(BANK_VIEW_FOLDER)/rob_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
 	$(BANK_VIEW_RUN) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$*
 
-$(BANK_VIEWS)/rob_bank.gds: $(BANK_RESULTS)/6_final.gds
+$(BANK_VIEW_FOLDER)/rob_bank.gds: $(BANK_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BANK_VIEWS)/rob_bank.v: $(BANK_RESULTS)/6_final.odb
+$(BANK_VIEW_FOLDER)/rob_bank.v: $(BANK_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BANK_RESULTS)/6_final.v $@
 
-$(BANK_VIEWS)/rob_bank.spef: $(BANK_RESULTS)/6_final.odb
+$(BANK_VIEW_FOLDER)/rob_bank.spef: $(BANK_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BANK_RESULTS)/6_final.spef $@
 
-$(BANK_VIEWS)/rob_bank.sdc: constraints/rob_bank.func.sdc
+$(BANK_VIEW_FOLDER)/rob_bank.sdc: constraints/rob_bank.func.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BANK_VIEWS)/rob_bank.shift.sdc: constraints/rob_bank.shift.sdc
+$(BANK_VIEW_FOLDER)/rob_bank.shift.sdc: constraints/rob_bank.shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -132,7 +132,7 @@ bank-route: $(BANK_RESULTS)/5_3_fillcell.odb
 bank-eco: $(BANK_RESULTS)/5_route.odb
 bank-final: $(BANK_RESULTS)/6_final.odb
 bank-gds: $(BANK_RESULTS)/6_final.gds
-bank-views: $(addprefix $(BANK_VIEWS)/,rob_bank.lef rob_bank.gds rob_bank_ss.lib rob_bank_tt.lib \
+bank-views: $(addprefix $(BANK_VIEW_FOLDER)/,rob_bank.lef rob_bank.gds rob_bank_ss.lib rob_bank_tt.lib \
 	rob_bank_ff.lib rob_bank.v rob_bank.spef rob_bank.sdc rob_bank.shift.sdc)
 
 # Layout picture for the run record
