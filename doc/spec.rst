@@ -239,7 +239,7 @@ Each crossing path is bounded to one ``core_clk`` period, so its skew stays well
 Clocks
 ------
 
-``core_clk`` enters on the west edge at the band's mid-height. A designed trunk on M6, at double width and spacing, runs to the centre of the band and splits into four column taps. Each tap drives the north bank, the south bank and the column's top registers. A delay branch below each tap brings the top registers to the arrival of the bank flops, since the top registers are reached about 120 ps after the tap and the bank flops about 285 ps after it, which alone would leave 165 ps of skew.
+``core_clk`` enters on the west edge at the band's mid-height. A designed trunk of placed buffers, routed at double spacing, runs to the centre of the band and splits into four column taps. Its wires are left to the router rather than fixed on M6. The trunk keeps the default width, because double-width wires landing on the bank clock pins made shapes that the rect-only rule of M2 to M7 forbids, and the router could not clear them. Each tap drives the north bank, the south bank and the column's top registers. A delay branch below each tap brings the top registers to the arrival of the bank flops, since the top registers are reached about 120 ps after the tap and the bank flops about 285 ps after it, which alone would leave 165 ps of skew.
 
 The SRAM clock pins are taken off the macro tree that the tree builder would make and hung on the register tree at a shallower point, so they are clocked slightly early. The SRAM inputs need 50 ps of hold at every corner (55 ps with the derate), and clocking the macros about 45 ps early covers most of it without buffering several thousand inputs.
 

@@ -117,9 +117,11 @@ foreach column {0 1 2 3} {
 }
 
 # TRUNK WIRES
-# Double width and spacing on every trunk net, against crosstalk from the
-# band's buses.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing on every trunk net, against crosstalk from the band's buses.
+# A double-width wire that lands on a pin or via makes a shape that is not a
+# rectangle, which M2 to M7 forbid, and the router left such shapes at the
+# bank clock pins, so the width stays at the default.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

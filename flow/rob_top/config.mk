@@ -65,6 +65,12 @@ export SCAN_REPORT = $(REPORTS_DIR)/scan_chains.rpt
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.60
+
+# Slew and capacitance are repaired with a 20% margin at every stage. Without
+# it the global route's repair left 33 slew misses on nets to pairs of bank
+# pins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export GPL_TIMING_DRIVEN             = 1
 
 # Routability mode spent 25 minutes in inflation rounds on an early trial of the band.

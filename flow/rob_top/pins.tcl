@@ -47,4 +47,26 @@ place_pin -pin_name core_clk -layer M6 -location [list [expr {[lindex $clock_pin
 set_io_pin_constraint -pin_names $west -region left:$pin_low-$pin_high
 set_io_pin_constraint -pin_names $east -region right:$pin_low-$pin_high
 
-puts [format "pins: %d west, %d east, band %.2f to %.2f um" [expr {[llength $west] + 1}] [llength $east] $band_low $band_high]
+# STRAP CLEARANCE
+# The grid's M6 straps run to both die edges, and a pin on an M6 track beside
+# one breaks its spacing. Every edge interval under an M6 strap, widened by
+# 0.2 um, is kept free of pins on both edges.
+set clearance [ord::microns_to_dbu 0.2]
+set die [$block getDieArea]
+set excluded 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMin] > [$die xMin]} {
+        continue
+      }
+      set low [ord::dbu_to_microns [expr {[$box yMin] - $clearance}]]
+      set high [ord::dbu_to_microns [expr {[$box yMax] + $clearance}]]
+      append ::env(PLACE_PINS_ARGS) " -exclude left:$low-$high -exclude right:$low-$high"
+      incr excluded
+    }
+  }
+}
+
+puts [format "pins: %d west, %d east, band %.2f to %.2f um, %d M6 straps kept clear" [expr {[llength $west] + 1}] \
+  [llength $east] $band_low $band_high $excluded]
