@@ -106,3 +106,23 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 28,628 router violations after the first pass
      - 63.1%, 45,973 cells
      - the 70.2 um band routes with no margin; the top is not yet routed
+   * - second run (runs/rob_top_routing.rst)
+     - top, 77.22 um band
+     - detailed route, stopped after 11 passes
+     - +0.3 at global route
+     - 0 at global route
+     - +10.0 at global route
+     - 0, after 10 extra iterations
+     - 80 router violations, stalled
+     - 61%
+     - pins clear of the M6 straps, trunk at default width, slew margins
+   * - third run (runs/rob_top_routing.rst)
+     - top, 77.22 um band
+     - detailed route; ECO stopped (DRT-1231)
+     - -28.7 extracted
+     - -405.3 extracted
+     - +2.9 extracted
+     - 0, after 10 extra iterations
+     - 1 router violation
+     - 61%, 65,225 um2 design area
+     - routed top; 466 slew misses on extracted wires; the ECO route needs the DRT-1231 fix

@@ -54,6 +54,11 @@ set_io_pin_constraint -pin_names $east -region right:$pin_low-$pin_high
 set clearance [ord::microns_to_dbu 0.2]
 set die [$block getDieArea]
 set excluded 0
+
+# The clock pin is placed above, so the placer is kept off it in the same way.
+set low [format %.3f [expr {$middle - [lindex $clock_pin_size 1] / 2 - 0.2}]]
+set high [format %.3f [expr {$middle + [lindex $clock_pin_size 1] / 2 + 0.2}]]
+append ::env(PLACE_PINS_ARGS) " -exclude left:$low-$high"
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {

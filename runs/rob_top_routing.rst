@@ -1,0 +1,114 @@
+rob_top, second and third runs to a routed top
+=============================================
+
+Both runs start from synthesis of the RTL with the bank reset fix, on the
+routed bank's views, with ``make -f flow/top.mk`` on six cores. The bank was
+rebuilt from its clock tree on the committed scripts beforehand and gave the
+same netlist, DEF, views and GDS content as its signed-off build, and its whole
+signoff run was repeated on it (SIGNOFF PASS, ``runs/rob_bank_signoff.txt``).
+
+Second run: taller band, core one row in
+----------------------------------------
+
+The first run's global route had overflowed west of the centre and its grid
+check had failed, so three things changed:
+
+- the band grew from 70.2 to 77.22 um (286 rows), 203.58 um of die height;
+- the core stops one row short of the south and north die edges, since the
+  grid built no rail on the die edge and left 12 channel-row taps without
+  ground;
+- ``post_cts.tcl`` connects the supply pins of the repair's buffers.
+
+Global routing then needed 10 extra iterations instead of 21. The overflow
+after the fifth was 17 gcells, one track each, between x = 172 and 195 um,
+where the acquire tracker, the return crossbar and the allocation stage meet.
+The whole global route stage took 12 minutes instead of 54::
+
+    [INFO GRT-0096] Final congestion report:
+    M4             1252747        597765           47.72%             0 /  0 /  0
+    M6              817462        325607           39.83%             0 /  0 /  0
+    Total          6995426       2165674           30.96%             0 /  0 /  0
+
+Setup was +0.34 ps and hold met its 10 ps margin at global route, but the
+report listed 33 slew misses at SS (up to 369 ps against 320 ps), all on
+buffers that drive a pair of bank pins (``release_vector``,
+``grant_vector`` and ``alloc_ahead`` to banks 0 and 4). A trial on that
+database with ``repair_design -slew_margin 20 -cap_margin 20`` cleared every
+one at no setup cost.
+
+Detailed routing went from 23,183 violations after the first pass (28,628
+in the first run) to 395 after the fourth, and then stalled::
+
+    [INFO DRT-0199]   Number of violations = 98.
+    [INFO DRT-0199]   Number of violations = 91.
+    [INFO DRT-0199]   Number of violations = 91.
+    [INFO DRT-0199]   Number of violations = 88.
+    [INFO DRT-0199]   Number of violations = 80.
+
+The report after the tenth pass had 88, of three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+     - where
+   * - rect-only
+     - 39
+     - double-width trunk and tap wires where they land on bank clock pins, buffer pins and vias
+   * - M6 spacing and shorts
+     - 30
+     - west and east edge pins on tracks beside the grid's M6 straps, which run to the die edge
+   * - M2 to M5 spacing and end of line
+     - 19
+     - the acquire tracker's corner of the band, and some trunk wires
+
+The run was stopped, since the first two kinds are fixed by the layout and
+would have lasted to the router's 64th pass. Fixes for the third run:
+
+- ``pins.tcl`` keeps every edge interval under an M6 strap, widened by
+  0.2 um, free of pins (14 straps; in a trial placement none of the 651 M6
+  pins lay near one);
+- the trunk rule keeps double spacing at the default width;
+- ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20 for every repair;
+- a new ECO stage (``top-eco``) repairs slew, capacitance and hold on the
+  extracted routed top.
+
+Third run
+---------
+
+The default-width trunk is slower: the column registers were balanced to
+497 to 506 ps at SS after the tree, against 446 to 458 ps in the second run,
+and the tree repair inserted 1,613 hold buffers instead of 859. Global
+routing again needed 10 extra iterations and ended with no overflow, setup
++0.46 ps, no hold miss within the 10 ps margin and no slew or capacitance
+miss (slew slack +25.2 ps).
+
+Detailed routing took 72 minutes and ended with one violation after its
+64 passes (21,946 after the first)::
+
+    violation type: Metal Spacing
+        srcs: net:core_clk net:ret1_data[176]
+        bbox = (0.0000, 101.7280) - (0.1280, 101.7580) on Layer M6
+
+The pin placer put ``ret1_data[176]`` on the M6 track beside the
+``core_clk`` pin, which ``pins.tcl`` places by hand. ``pins.tcl`` now keeps
+0.2 um on either side of the clock pin free as well; that change came after
+this run, which therefore has not been repeated with it.
+
+Extracted (``top-eco``, the extraction of ``5_3_fillcell``), before any ECO::
+
+    worst slack max -28.68
+    worst slack min 2.89
+    tns max -405.31
+    [INFO RSZ-0034] Found 466 slew violations.
+
+The ECO repaired slew and capacitance (95 buffers, 53 resized) and hold
+(454 buffers), but its incremental detailed route stopped::
+
+    [ERROR DRT-1231] Pin u_return_crossbar/ret_data\[481\]$_DFF_P_/SE does not have access point
+
+So the top has no ECO'd database, no GDS and no whole signoff run. The next
+step is to destroy the wires of the nets at pins without access points as
+well and route again, then repair setup (-28.7 ps at SS on extracted wires)
+in the same stage.

@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run; `rob_top` is not yet routed and has no whole signoff run. The open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run; `rob_top` is routed (third run, one router violation) but its ECO stage did not finish, so it has no GDS and no whole signoff run. The open items are in `signoff/pending`, and below.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 |---|---|---|---|
 | `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +37.4 ps | bank signoff after the hold ECO (runs/rob_bank_first_pass.rst) |
 | hold at FF, bank | >= 0 | +14.1 ps | same |
-| `core_clk` setup at SS, top | slack >= 0 | -39.9 ps at global route, one endpoint; not yet routed | top first pass (runs/rob_top_first_pass.rst) |
+| `core_clk` setup at SS, top | slack >= 0 | -28.7 ps (TNS -405.3 ps) on extracted wires before the ECO; hold +2.9 ps | top third run (runs/rob_top_routing.rst) |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
 | acquire return gap | <= 5 cycles | 4 | bench `+test=uncontended` |
@@ -26,7 +26,7 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 | static IR drop, top share | <= 2% | not run | |
 | SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the placed databases |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
-| top outline and channels | about 3:1, channels <= 12 um | 525.74 x 196.56 um (2.67:1), channels 11.02 um, 0 overflow at global route | `make check-floorplan-top` on the placed top; top first pass |
+| top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 10 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top third run |
 | cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29) | bank signoff (synth_cells) |
 | cells in the top's own logic | about 16,000 | 32,474 synthesized, 45,973 after global route: over the estimate | top first pass |
 
@@ -87,17 +87,17 @@ What is closed:
 - Specification, interface, integration notes and the design review table (`doc/`), with the two cases found on a second reading of the plan fixed: the acquire epoch is replaced by a saturating ahead count, and the core-ready flag reaches the APB logic only through two `apb_clk` flops.
 - Murphi models of the ordering rules (`make model`): both pass, and their variants show each counterexample, which the testbench covers.
 - Full-size RTL of both levels; `ENTRIES` = 29 comes nearest 22,000 cells per bank.
-- Testbench of eleven runs with a reference model; in signoff, bench, coverage (100% of lines and branches) and mutants (27 of 30, 17 of 20 in control logic) pass, and run in CI.
+- Testbench of twelve runs with a reference model; in signoff, bench, coverage (100% of lines and branches) and mutants (27 of 30, 17 of 20 in control logic) pass, and run in CI.
 - `rob_bank`: **SIGNOFF PASS** in a whole run (`runs/rob_bank_signoff.txt`, figures recorded in `runs/signoff.csv`), with its hand-off views written one corner per session.
 - Both levels placed on the designed floorplan with scan flops, chains and clock gates; the top's floorplan check passes all 11 items and the bank's all 7.
 - The four-state simulation passes; the scan shift simulation passes through every chain of both levels on the placed netlists; SLVT is 0% at both levels.
 
 What is open (`signoff/pending` lists each with its figure):
 
-- `rob_top` is not routed: its detailed route was stopped after the first pass (28,628 violations), so it has no GDS and no whole signoff run. At global route it had one setup miss of -39.9 ps and zero overflow, reached only after 21 extra iterations, so the 70.2 um band has no margin (about 77 um would give some).
-- The top's grid check fails on the clock-tree database: hold buffers added after the tree are not joined to the supplies, and 12 well-tap VSS pins at the row ends of the channels are cut off.
+- `rob_top` (third run, runs/rob_top_routing.rst) is routed with one violation, an M6 spacing between the `core_clk` pin and the next edge pin; `pins.tcl` keeps the clock pin clear since, but that has not been rerun. On extracted wires setup misses by 28.7 ps at SS and 466 slew misses remain. The ECO stage (`top-eco`) repaired them but its incremental route stopped with DRT-1231, so there is no GDS and no whole signoff run of the top.
+- The first run's grid faults (late buffers off the supplies, channel-row taps at the die edge) are fixed in the flow, and not yet checked on a routed top.
 - Flat timing across both levels and clock insertion on extracted parasitics wait for the routed top.
 - The top's own logic is about twice the requirements' estimate; the locked planned sizes are twice the estimates too, so the size check is looser than the specification.
 - The SRAMs are not clocked early as the specification's clock plan intends; their hold is met by buffers instead.
-- A review of the later changes found that a core reset pulse shorter than a cycle could restart the top on stale bank reports; the bank reset registers now clear with the synchronizer (design review R3-1). The top's first-pass databases predate that change, and the directed test that would show the old fault is still to be written.
+- A review of the later changes found that a core reset pulse shorter than a cycle could restart the top on stale bank reports; the bank reset registers now clear with the synchronizer (design review R3-1). `+test=reset_pulse` fails on the design before that fix and passes now.
 - RTL freeze is not declared yet: the top's routed timing may still call for RTL changes.
