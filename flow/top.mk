@@ -1,9 +1,12 @@
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME   ?= /opt/orfs/flow
 TOP_WORK    ?= $(TOP_ROOT)/build/rob_top
-TOP_RESULTS  = $(TOP_WORK)/results/asap7/rob_top/base
-TOP_LOGS     = $(TOP_WORK)/logs/asap7/rob_top/base
-TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rob_top/base
+# A variant (the flow's FLOW_VARIANT) holds a copy of the results, so that two
+# ways of finishing one stage can run side by side.
+TOP_VARIANT ?= base
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/rob_top/$(TOP_VARIANT)
+TOP_LOGS     = $(TOP_WORK)/logs/asap7/rob_top/$(TOP_VARIANT)
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rob_top/$(TOP_VARIANT)
 TOP_CPUS    ?= 8-13
 
 # BANK VIEWS
@@ -22,11 +25,11 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/rob_top/config.mk \
-  PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) NUM_CORES=6 \
+  PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=6 \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-final \
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco-repair top-eco-route top-final \
   top-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
@@ -56,20 +59,51 @@ top-grt: $(BANK_VIEWS)
 top-route: $(BANK_VIEWS)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
-# The routed top is extracted, and slew, capacitance and hold are repaired on
-# those parasitics. The changed nets are routed again, and the result stands
-# in for the router's 5_route. The margin of 20% on slew and capacitance
-# covers the wire that the router adds to new buffers.
+# The routed top is extracted, and slew, capacitance, setup and hold are
+# repaired on those parasitics (eco_repair.tcl). The changed nets are routed
+# again (eco_route.tcl), and the result stands in for the router's 5_route.
+# The margin of 20% on slew and capacitance and the setup margin cover the
+# wire that the router adds to new buffers.
+#
+# An incremental route stopped with DRT-1231 (a pin without access point) in
+# its second search-and-repair pass both times it was tried on a repair of a
+# few hundred cells: in the top's third run and on a copy of the routed bank
+# (runs/rob_top_routing.rst). Each such stop can name one more net to route
+# again, at the cost of a session; TOP_ECO_ROUTE_TRIES incremental sessions
+# are tried, and then every signal wire is removed and the repaired placement
+# is routed whole from its guides. The top starts with the whole route.
 TOP_ECO_HOLD_MARGIN   = 12
+TOP_ECO_SETUP_MARGIN  = 5
 TOP_ECO_DESIGN_MARGIN = 20
+TOP_ECO_ROUTE_TRIES  ?= 0
+TOP_ECO_EXTRA_PINS    = $(TOP_RESULTS)/5_4_eco_extra_pins.txt
+TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(TOP_RESULTS)/5_3_fillcell.spef \
+  ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS)
 top-eco: $(BANK_VIEWS)
+	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT)
+
+top-eco-repair: $(BANK_VIEWS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	  EXTRACT_INPUT=5_3_fillcell EXTRACT_INPUT_SDC=5_1_grt.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(TOP_RESULTS)/5_3_fillcell.spef \
-	  ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN)
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair \
+	  $(TOP_ECO_ARGS)
+	rm -f $(TOP_ECO_EXTRA_PINS)
+
+top-eco-route: $(BANK_VIEWS)
+	@for try in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)) all; do \
+	  if [ $$try = all ]; then extra=ECO_DESTROY_ALL=1; else extra=; fi; \
+	  log=$(TOP_LOGS)/5_4_eco_route_$$try.log; \
+	  if $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_route.tcl \
+	       RUN_LOG_NAME_STEM=5_4_eco_route_$$try $(TOP_ECO_ARGS) $$extra; then \
+	    cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc; \
+	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	    echo "ECO routed at try $$try"; exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log | head -n 1); \
+	  if [ -z "$$pin" ] || [ $$try = all ]; then echo "ECO route failed at try $$try"; exit 1; fi; \
+	  echo "$$pin" >> $(TOP_ECO_EXTRA_PINS); \
+	done
 
 # Fill, final report and the GDS with the banks merged from their own.
 top-final: $(BANK_VIEWS) $(BANK_GDS)

@@ -1,0 +1,118 @@
+# Top ECO, first session: repairs on the extracted routed top, placement of
+# the new and resized cells, and global routing of the changed nets. The
+# result (ECO_OUTPUT_placed.odb) is routed by eco_route.tcl in a session of
+# its own, which can be run again with more nets to route.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT_SDC)
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The routed top is extracted in an OpenROAD run of its own (extract.tcl),
+# because extraction drops the router's patches.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+puts "Before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+# The global route's estimates read slew on long nets to pairs of bank pins
+# lower than extraction does, so they are repaired here on extracted wires,
+# with a margin for the wire that the router adds to the new buffers.
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+
+# SETUP, THEN HOLD
+# New nets have no extracted wire, so setup is repaired with a margin for it.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Every cell that existed before is locked for the legalization, so that only
+# new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, resized or moved cell are removed, so
+# that the router connects the changed pins afresh.
+set changed {}
+set rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] $inst
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  lappend changed $inst
+}
+
+# An unchanged cell that abuts a changed one (within a site) may lose the
+# access points that its routed pins use, and the incremental route then
+# stops with DRT-1231. Its nets are routed again too.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set touched {}
+foreach inst $changed {
+  dict set touched [$inst getName] $inst
+  set box [$inst getBBox]
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - $site && [$other_box xMin] <= [$box xMax] + $site} {
+      dict set touched [$other getName] $other
+    }
+  }
+}
+
+set dirty {}
+foreach inst [dict values $touched] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+set changed [llength $changed]
+utl::info FLW 960 "[dict size $touched] cells changed or beside a changed cell"
+foreach net [dict values $dirty] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 961 "$changed cells new, resized or moved; [dict size $dirty] nets to route again"
+global_route -end_incremental
+
+puts "After the repair, changed nets on global-route estimates"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_placed.sdc
