@@ -1,5 +1,5 @@
-rob_top, second and third runs to a routed top
-=============================================
+rob_top, second to fourth runs to a routed top
+==============================================
 
 Both runs start from synthesis of the RTL with the bank reset fix, on the
 routed bank's views, with ``make -f flow/top.mk`` on six cores. The bank was
@@ -112,3 +112,52 @@ So the top has no ECO'd database, no GDS and no whole signoff run. The next
 step is to destroy the wires of the nets at pins without access points as
 well and route again, then repair setup (-28.7 ps at SS on extracted wires)
 in the same stage.
+
+Fourth run: a new machine, an empty build folder
+-------------------------------------------------
+
+The build folder was lost with the machine, so both levels were built again
+from the committed files (``make -f flow/flow.mk bank-views``, then
+``make -f flow/top.mk top-synth top-floorplan top-place top-cts top-grt
+top-route top-eco``). The bank came out with the same figures as its
+signed-off build: its whole signoff run gave SIGNOFF PASS, 28 passed, setup
++37.436 ps at SS and hold +14.122 ps at FF (``build/signoff/rob_bank``).
+
+The top differs from the third run only in ``pins.tcl``, which keeps 0.2 um
+either side of the ``core_clk`` pin free of other pins. After the tree::
+
+    [INFO FLW-0947] column 0 after repair: registers 502.1 ps, bank flops 501.5 ps
+    [INFO FLW-0947] column 1 after repair: registers 497.1 ps, bank flops 499.1 ps
+    [INFO FLW-0947] column 2 after repair: registers 503.6 ps, bank flops 498.8 ps
+    [INFO FLW-0947] column 3 after repair: registers 493.2 ps, bank flops 496.8 ps
+
+Setup +0.43 ps and hold +9.78 ps after the tree's repair. Global routing
+needed 9 extra iterations and ended with no overflow; its repair found 391
+slew misses (157 buffers, 107 resized) and ended at setup +0.69 ps and hold
++10.0 ps. Detailed routing took 77.5 minutes (4,650 s) and ended with no
+violation after 9 passes (22,006 after the first, then 3,983, 3,458, 269,
+70, 6, 1, 1, 0).
+
+Extracted, before the ECO (``5_4_eco_repair.log``)::
+
+    worst slack max -29.86
+    worst slack min 0.81
+    tns max -449.33
+    [INFO RSZ-0034] Found 483 slew violations.
+
+The ECO's repair (``eco_repair.tcl``) inserted 101 buffers and resized 39
+cells for slew and capacitance, resized 12 cells for setup (11 of them a
+faster threshold voltage), and inserted 405 hold buffers; 557 cells were new,
+resized or moved. With the changed nets on global-route estimates it read
+setup +5.44 ps and hold +12.02 ps.
+
+The incremental route of such an ECO was tried twice on a copy of the routed
+bank (412 hold buffers, 1,885 nets to route again, three threads). The
+first try stopped with DRT-1231 in the router's second search-and-repair
+pass, 24 minutes in, on ``u_entries.g_entry[24].lanes[9]$_DFF_P_/SI``, whose
+net still had its wires when the session began. The second try removed that
+net's wires as well, reached 0 violations, and then stopped with DRT-1231 on
+another such pin (``u_queue.above_payload[90]$_DFF_P_/SI``). One try per
+pin at half an hour each does not converge in the time of a run, so the top's
+ECO removes every signal wire and routes the repaired placement whole from
+its guides (``TOP_ECO_ROUTE_TRIES`` = 0).
