@@ -161,3 +161,33 @@ another such pin (``u_queue.above_payload[90]$_DFF_P_/SI``). One try per
 pin at half an hour each does not converge in the time of a run, so the top's
 ECO removes every signal wire and routes the repaired placement whole from
 its guides (``TOP_ECO_ROUTE_TRIES`` = 0).
+
+The whole route of the repaired placement took 81 minutes and ended with no
+violation after 8 passes (21,990 after the first, then 4,179, 3,466, 302,
+61, 9, 7, 0). Extracted, the result was far worse than before the ECO
+(``5_4_eco_route_all.log``)::
+
+    worst slack max -268.95
+    worst slack min 9.60
+    tns max -8852.50
+
+The worst path runs from ``u_fill_crossbar/issue_data[333]`` to
+``u_bank4/fill_data[77]`` through ``u_fill_crossbar/wire29924``, an
+HB1xp67 that the ECO's slew repair had inserted as a wire buffer: it drives
+35.2 fF of routed wire with 823 ps of slew and 355 ps of delay. The ECO
+session had not applied the flow's list of cells not to use (the flow's own
+stage scripts call ``set_dont_use``; ``eco_repair.tcl`` did not), so the
+repairs took the hold cells that the list bars: 29 HB1xp67 as wire buffers
+and 405 HB4xp67 as hold buffers. And it had read only the extracted SPEF,
+so the nets that the repair created had no wire at all in its timing, and it
+read +5.44 ps where the routed result reads -268.95 ps. The GDS of this
+database (``top-final``) is the one that the top's first whole signoff run
+judged.
+
+``eco_repair.tcl`` now calls ``set_dont_use`` with the flow's list, and
+makes the placement estimate before it reads the SPEF, so that changed and
+new nets get an estimate of their wire. The ECO was started again from the
+routed ``5_3_fillcell`` in a variant of its own (``TOP_VARIANT=eco2``).
+The bank's ECO script (``flow/common/eco_hold.tcl``) has the same omission
+of ``set_dont_use``; the bank's whole signoff run passes with it, and the
+bank was not rebuilt for it in this run.

@@ -126,3 +126,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 1 router violation
      - 61%, 65,225 um2 design area
      - routed top; 466 slew misses on extracted wires; the ECO route needs the DRT-1231 fix
+   * - fourth run (runs/rob_top_routing.rst)
+     - top, 77.22 um band, empty build folder
+     - GDS after a whole-route ECO; whole signoff run
+     - -29.9 extracted before the ECO, -269.0 after it
+     - -449.3 before, -8852.5 after
+     - +0.8 before, +9.6 after
+     - 0, after 9 extra iterations
+     - 0 router violations, before and after the ECO
+     - 61%
+     - the ECO must keep to the barred-cell list and estimate new wires; top drop 3.1%; n-wells without tap in the top's GDS

@@ -7,9 +7,19 @@ load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT_SDC)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# The repairs keep to the flow's list of cells not to use. Without it, the
+# first ECO of the fourth run used HB1xp67 as a wire buffer, which drove its
+# routed wire with 823 ps of slew.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # PARASITICS
 # The routed top is extracted in an OpenROAD run of its own (extract.tcl),
-# because extraction drops the router's patches.
+# because extraction drops the router's patches. The placement estimate is
+# made first, so that the nets that the repairs create or change get an
+# estimate of their wire; the extracted values then replace it on every other
+# net. Without it, new nets had no wire at all.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }

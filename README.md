@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run; `rob_top` is routed (third run, one router violation) but its ECO stage did not finish, so it has no GDS and no whole signoff run. The open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run (no router violation) and had its first whole signoff run, which fails: the first ECO on the routed top used barred hold cells as wire buffers (setup -268.95 ps), the top's static drop is 3.1% against 2%, and 1,976 n-wells of the top's GDS reach no tap. The ECO is being redone; the open items are in `signoff/pending`, and below.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 |---|---|---|---|
 | `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +37.4 ps | bank signoff after the hold ECO (runs/rob_bank_first_pass.rst) |
 | hold at FF, bank | >= 0 | +14.1 ps | same |
-| `core_clk` setup at SS, top | slack >= 0 | -28.7 ps (TNS -405.3 ps) on extracted wires before the ECO; hold +2.9 ps | top third run (runs/rob_top_routing.rst) |
+| `core_clk` setup at SS, top | slack >= 0 | -29.86 ps (TNS -449.3 ps) on extracted wires before the ECO; -268.95 ps after the first ECO, whose wire buffers were barred hold cells; hold met | top fourth run (runs/rob_top_routing.rst), whole signoff run |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
 | acquire return gap | <= 5 cycles | 4 | bench `+test=uncontended` |
@@ -23,10 +23,10 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 | clock skew, bank | <= 100 ps | 41.8 ps | bank signoff |
 | clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 422.6 to 481.8 ps at SS, spread 59.2 ps (estimate at global route; `make clock-tree` not yet run on extracted parasitics) | top first pass |
 | static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
-| static IR drop, top share | <= 2% | not run | |
+| static IR drop, top share | <= 2% | 3.12% on VDD, 3.04% on VSS: over | top fourth run, whole signoff run (`ir`) |
 | SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the placed databases |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
-| top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 10 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top third run |
+| top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 9 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top fourth run |
 | cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29) | bank signoff (synth_cells) |
 | cells in the top's own logic | about 16,000 | 32,474 synthesized, 45,973 after global route: over the estimate | top first pass |
 
@@ -94,9 +94,13 @@ What is closed:
 
 What is open (`signoff/pending` lists each with its figure):
 
-- `rob_top` (third run, runs/rob_top_routing.rst) is routed with one violation, an M6 spacing between the `core_clk` pin and the next edge pin; `pins.tcl` keeps the clock pin clear since, but that has not been rerun. On extracted wires setup misses by 28.7 ps at SS and 466 slew misses remain. The ECO stage (`top-eco`) repaired them but its incremental route stopped with DRT-1231, so there is no GDS and no whole signoff run of the top.
-- The first run's grid faults (late buffers off the supplies, channel-row taps at the die edge) are fixed in the flow, and not yet checked on a routed top.
-- Flat timing across both levels and clock insertion on extracted parasitics wait for the routed top.
+- `rob_top`, fourth run (runs/rob_top_routing.rst): routed with no violation and taken to GDS, then judged in a whole signoff run. Routing and the grid now pass; slack, electrical, clocks, ir and lvs fail. The first ECO on the routed top did not apply the flow's list of barred cells and gave new nets no wire in its timing, so it put HB1xp67 hold cells in as wire buffers: setup -268.95 ps and 198 slew misses at SS. `eco_repair.tcl` now applies the list and estimates new wires, and the ECO was started again from the routed database.
+- An incremental route after an ECO stops with DRT-1231 on nets it had not been asked to route (twice on a copy of the bank), so the top's ECO routes the repaired placement whole (81 minutes).
+- The top's static drop is 3.12% (VDD) and 3.04% (VSS) against 2%, worst over the north banks; the grid has not been strengthened yet.
+- In the top's GDS, 1,976 n-wells reach no tap by signoff's `lvs` check, the first five it lists in the middle of `u_bank7`; the bank alone passes that item, and the cause is not found yet.
+- Clock slew at TT reaches 85.4 ps against 60 at two register clock pins of the fill crossbar.
+- The bank's own ECO script (`flow/common/eco_hold.tcl`) also leaves out the barred-cell list; the bank passes its whole signoff run with it.
+- Flat timing, clock insertion and the scan shift on the final views of both levels (`make checks`) are listed in `signoff/pending` until they have run on a top that passes.
 - The top's own logic is about twice the requirements' estimate; the locked planned sizes are twice the estimates too, so the size check is looser than the specification.
 - The SRAMs are not clocked early as the specification's clock plan intends; their hold is met by buffers instead.
 - A review of the later changes found that a core reset pulse shorter than a cycle could restart the top on stale bank reports; the bank reset registers now clear with the synchronizer (design review R3-1). `+test=reset_pulse` fails on the design before that fix and passes now.
