@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run (no router violation) and had its first whole signoff run, which fails: the first ECO on the routed top used barred hold cells as wire buffers (setup -268.95 ps), the top's static drop is 3.1% against 2%, and 1,976 n-wells of the top's GDS reach no tap. The ECO is being redone; the open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run (no router violation) and had its first whole signoff run, which fails: the first ECO on the routed top used barred hold cells as wire buffers (setup -268.95 ps), the top's static drop is 3.1% against 2%, and signoff's well item counts the banks' n-wells without their taps (a `tool:` row; our own well tap check passes). The ECO is being redone; the open items are in `signoff/pending`, and below.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Other targets:
 | `make model` | both Murphi models and their failing variants (about 8 minutes; Debian package rumur) |
 | `make -f flow/flow.mk bank-views` | `rob_bank` to GDS and its hand-off views in `build/views/` |
 | `make top-place` | `rob_top` through placement on the bank views |
-| `make checks`, `make checks-bad` | flat timing, clock insertion and skew, scan shift, four-state, SLVT share, and their bad inputs |
+| `make checks`, `make checks-bad` | flat timing, clock insertion and skew, scan shift, four-state, SLVT share, well taps through the whole hierarchy, and their bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, then signoff and the checks above |
 
 ## Tools
@@ -97,7 +97,7 @@ What is open (`signoff/pending` lists each with its figure):
 - `rob_top`, fourth run (runs/rob_top_routing.rst): routed with no violation and taken to GDS, then judged in a whole signoff run. Routing and the grid now pass; slack, electrical, clocks, ir and lvs fail. The first ECO on the routed top did not apply the flow's list of barred cells and gave new nets no wire in its timing, so it put HB1xp67 hold cells in as wire buffers: setup -268.95 ps and 198 slew misses at SS. `eco_repair.tcl` now applies the list and estimates new wires, and the ECO was started again from the routed database.
 - An incremental route after an ECO stops with DRT-1231 on nets it had not been asked to route (twice on a copy of the bank), so the top's ECO routes the repaired placement whole (81 minutes).
 - The top's static drop is 3.12% (VDD) and 3.04% (VSS) against 2%, worst over the north banks; the grid has not been strengthened yet.
-- In the top's GDS, 1,976 n-wells reach no tap by signoff's `lvs` check, the first five it lists in the middle of `u_bank7`; the bank alone passes that item, and the cause is not found yet.
+- signoff's `lvs` item `wells` fails at the top with 1,976 n-wells that reach no tap: it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
 - Clock slew at TT reaches 85.4 ps against 60 at two register clock pins of the fill crossbar.
 - The bank's own ECO script (`flow/common/eco_hold.tcl`) also leaves out the barred-cell list; the bank passes its whole signoff run with it.
 - Flat timing, clock insertion and the scan shift on the final views of both levels (`make checks`) are listed in `signoff/pending` until they have run on a top that passes.
