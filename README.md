@@ -14,6 +14,7 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 |---|---|---|---|
 | `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +37.4 ps | bank signoff after the hold ECO (runs/rob_bank_first_pass.rst) |
 | hold at FF, bank | >= 0 | +14.1 ps | same |
+| flat timing across both levels | slack >= 0 at SS and FF, both modes | setup -296.4 ps at SS in the functional mode (the first ECO's wire buffers); hold +9.6 ps at FF; the shift mode passes | `make flat-timing` on the final views of the top fourth run (first ECO), runs/rob_top_checks.txt |
 | `core_clk` setup at SS, top | slack >= 0 | -29.86 ps (TNS -449.3 ps) on extracted wires before the ECO; -268.95 ps after the first ECO, whose wire buffers were barred hold cells; hold met | top fourth run (runs/rob_top_routing.rst), whole signoff run |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
@@ -21,14 +22,14 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 | same-line return gap | <= 1 cycle | 1 | bench `+test=uncontended` |
 | clock insertion, bank flops | top 265 + bank <= 595 ps | latest bank flop 251 ps at SS | bank signoff |
 | clock skew, bank | <= 100 ps | 41.8 ps | bank signoff |
-| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 422.6 to 481.8 ps at SS, spread 59.2 ps (estimate at global route; `make clock-tree` not yet run on extracted parasitics) | top first pass |
+| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 442.7 to 514.7 ps at SS (skew 72.0 ps), 278.8 to 342.7 ps at FF (64.0 ps), over all 50,721 flop and SRAM clock pins | `make clock-tree` on the final views of the top fourth run (first ECO), runs/rob_top_checks.txt |
 | static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
 | static IR drop, top share | <= 2% | 3.12% on VDD, 3.04% on VSS: over | top fourth run, whole signoff run (`ir`) |
-| SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the placed databases |
+| SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top fourth run, first ECO) |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 9 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top fourth run |
 | cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29) | bank signoff (synth_cells) |
-| cells in the top's own logic | about 16,000 | 32,474 synthesized, 45,973 after global route: over the estimate | top first pass |
+| cells in the top's own logic | about 16,000 | 32,474 synthesized, 40,831 placed: over the estimate | top fourth run, whole signoff run (`size`, `placement`) |
 
 Figures marked as estimates rest on the SRAM's single typical Liberty view or on stand-in bank views. The bank's figures come from its whole signoff run on the RTL of commit 1b4a0a8, which the bank's files have kept since; the top's from its first pass on the RTL of commit 2250869, before the bank reset fix of commit 8acbfa2; the bench figures hold on the current commit.
 
@@ -90,7 +91,7 @@ What is closed:
 - Testbench of twelve runs with a reference model; in signoff, bench, coverage (100% of lines and branches) and mutants (27 of 30, 17 of 20 in control logic) pass, and run in CI.
 - `rob_bank`: **SIGNOFF PASS** in a whole run (`runs/rob_bank_signoff.txt`, figures recorded in `runs/signoff.csv`), with its hand-off views written one corner per session.
 - Both levels placed on the designed floorplan with scan flops, chains and clock gates; the top's floorplan check passes all 11 items and the bank's all 7.
-- The four-state simulation passes; the scan shift simulation passes through every chain of both levels on the placed netlists; SLVT is 0% at both levels.
+- On the final views of both levels (top fourth run, first ECO; runs/rob_top_checks.txt): clock insertion and skew over all 50,721 flop and SRAM clock pins pass at SS and FF, the scan shift passes through all ten chains of the top and the bank's four, flat hold passes at SS and FF and flat timing in the shift mode passes; the four-state simulation passes; SLVT is 0% at both levels. The top's global route has no overflow after 9 extra iterations (runs/rob_top_congestion.png shows the markers after the fifth), and signoff's routing, grid, drc (0 violations), placement, macros, equiv, rtl, gatesim, crossings, power and sdc pass at the top.
 
 What is open (`signoff/pending` lists each with its figure):
 
