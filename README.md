@@ -8,6 +8,10 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 
 **Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run (no router violation) and had its first whole signoff run, which fails: the first ECO on the routed top used barred hold cells as wire buffers (setup -268.95 ps), the top's static drop is 3.1% against 2%, and signoff's well item counts the banks' n-wells without their taps (a `tool:` row; our own well tap check passes). The ECO is being redone; the open items are in `signoff/pending`, and below.
 
+![rob_top routed](runs/rob_top_fourth_run.png)
+
+The routed `rob_top` (525.74 x 203.58 um, fourth run): eight banks in two rows, the top's own cells in the band between them.
+
 ## Targets and results
 
 | target | limit | measured | run |
