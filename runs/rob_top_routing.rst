@@ -191,3 +191,21 @@ routed ``5_3_fillcell`` in a variant of its own (``TOP_VARIANT=eco2``).
 The bank's ECO script (``flow/common/eco_hold.tcl``) has the same omission
 of ``set_dont_use``; the bank's whole signoff run passes with it, and the
 bank was not rebuilt for it in this run.
+
+The second ECO (``TOP_VARIANT=eco2``), with the dont-use list and the wire
+estimate, repaired 483 slew misses (101 buffers, 39 resized, all BUF cells),
+15 setup endpoints (7 resized) and 403 hold endpoints (405 BUFx2), and read
+setup +5.44 ps and hold +12.02 ps before routing. The whole route took 88
+minutes (21,917 violations after the first pass, then 3,926, 3,234, 214,
+25, 11, 11, 0). Extracted after it (``5_4_eco_route_all.log`` of the
+variant)::
+
+    worst slack max -2.86
+    worst slack min 10.63
+    tns max -4.38
+
+with 14 slew misses left at SS, the worst 357 ps against 320 ps at
+``u_fill_crossbar/_6103_/Y``. The misses now lie within the size of the
+difference between the ECO's estimate for new wires and their routed
+extraction; closing them needs one more repair that keeps the routes, which
+the incremental route does not finish (DRT-1231).

@@ -136,3 +136,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations, before and after the ECO
      - 61%
      - the ECO must keep to the barred-cell list and estimate new wires; top drop 3.1%; n-wells without tap in the top's GDS
+   * - fourth run, second ECO (runs/rob_top_routing.rst)
+     - top, same placement as the fourth run
+     - GDS after a whole-route ECO with the dont-use list and wire estimates; signoff timing, routing and grid groups
+     - -2.86 extracted
+     - -4.38 extracted
+     - +10.6 extracted
+     - 0
+     - 0 router violations
+     - 61%
+     - setup short on 2 endpoints and 14 slew misses; the ECO needs a round that keeps the routes

@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run (no router violation) and had its first whole signoff run, which fails: the first ECO on the routed top used barred hold cells as wire buffers (setup -268.95 ps), the top's static drop is 3.1% against 2%, and signoff's well item counts the banks' n-wells without their taps (a `tool:` row; our own well tap check passes). The ECO is being redone; the open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run with no router violation. Its second ECO leaves setup 2.86 ps short at SS on 2 endpoints, 14 slew misses (at most 357 ps against 320) and a TT clock slew of 85 ps at 2 pins. The top's static drop, measured on the first ECO's GDS, is 3.1% against 2%. signoff's well item counts the banks' n-wells without their taps; this is a `tool:` row, and our own well tap check passes. The open items are in `signoff/pending`, and below.
 
 ![rob_top routed](runs/rob_top_fourth_run.png)
 
@@ -18,17 +18,17 @@ The routed `rob_top` (525.74 x 203.58 um, fourth run): eight banks in two rows, 
 |---|---|---|---|
 | `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +37.4 ps | bank signoff after the hold ECO (runs/rob_bank_first_pass.rst) |
 | hold at FF, bank | >= 0 | +14.1 ps | same |
-| flat timing across both levels | slack >= 0 at SS and FF, both modes | setup -296.4 ps at SS in the functional mode (the first ECO's wire buffers); hold +9.6 ps at FF; the shift mode passes | `make flat-timing` on the final views of the top fourth run (first ECO), runs/rob_top_checks.txt |
-| `core_clk` setup at SS, top | slack >= 0 | -29.86 ps (TNS -449.3 ps) on extracted wires before the ECO; -268.95 ps after the first ECO, whose wire buffers were barred hold cells; hold met | top fourth run (runs/rob_top_routing.rst), whole signoff run |
+| flat timing across both levels | slack >= 0 at SS and FF, both modes | setup -4.4 ps at SS in the functional mode; hold +10.6 ps at FF; setup at FF and the shift mode pass | `make flat-timing` on the final views of the top's second ECO, runs/rob_top_checks.txt |
+| `core_clk` setup at SS, top | slack >= 0 | -2.86 ps on 2 endpoints (TNS -4.38 ps) after the second ECO; -29.86 ps on extracted wires before the ECO; hold met | top fourth run (runs/rob_top_routing.rst), signoff timing groups (runs/rob_top_signoff.txt) |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
 | acquire return gap | <= 5 cycles | 4 | bench `+test=uncontended` |
 | same-line return gap | <= 1 cycle | 1 | bench `+test=uncontended` |
 | clock insertion, bank flops | top 265 + bank <= 595 ps | latest bank flop 251 ps at SS | bank signoff |
 | clock skew, bank | <= 100 ps | 41.8 ps | bank signoff |
-| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 442.7 to 514.7 ps at SS (skew 72.0 ps), 278.8 to 342.7 ps at FF (64.0 ps), over all 50,721 flop and SRAM clock pins | `make clock-tree` on the final views of the top fourth run (first ECO), runs/rob_top_checks.txt |
+| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 442.3 to 514.2 ps at SS (skew 71.9 ps), 278.5 to 342.3 ps at FF (63.8 ps), over all 50,721 flop and SRAM clock pins | `make clock-tree` on the final views of the top's second ECO, runs/rob_top_checks.txt |
 | static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
-| static IR drop, top share | <= 2% | 3.12% on VDD, 3.04% on VSS: over | top fourth run, whole signoff run (`ir`) |
+| static IR drop, top share | <= 2% | 3.12% on VDD, 3.04% on VSS: over | top fourth run, first ECO's GDS, whole signoff run (`ir`); not rerun on the second ECO |
 | SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top fourth run, first ECO) |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 9 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top fourth run |
@@ -99,7 +99,7 @@ What is closed:
 
 What is open (`signoff/pending` lists each with its figure):
 
-- `rob_top`, fourth run (runs/rob_top_routing.rst): routed with no violation and taken to GDS, then judged in a whole signoff run. Routing and the grid now pass; slack, electrical, clocks, ir and lvs fail. The first ECO on the routed top did not apply the flow's list of barred cells and gave new nets no wire in its timing, so it put HB1xp67 hold cells in as wire buffers: setup -268.95 ps and 198 slew misses at SS. `eco_repair.tcl` now applies the list and estimates new wires, and the ECO was started again from the routed database.
+- `rob_top`, fourth run (runs/rob_top_routing.rst, runs/rob_top_signoff.txt): routed with no violation and taken to GDS. The first ECO's GDS had a whole signoff run, in which routing, grid, drc and the function and logic checks pass. That ECO had not applied the barred-cell list and gave new nets no wire in its timing, so it put HB1xp67 hold cells in as wire buffers (setup -268.95 ps). The second ECO fixes both. Its GDS was judged by the timing, routing and grid groups only: setup -2.86 ps on 2 endpoints, 14 slew misses at SS, and a TT clock slew of 85.1 ps at 2 pins; routing and grid pass. No whole signoff run has been made of the second ECO's GDS.
 - An incremental route after an ECO stops with DRT-1231 on nets it had not been asked to route (twice on a copy of the bank), so the top's ECO routes the repaired placement whole (81 minutes).
 - The top's static drop is 3.12% (VDD) and 3.04% (VSS) against 2%, worst over the north banks; the grid has not been strengthened yet.
 - signoff's `lvs` item `wells` fails at the top with 1,976 n-wells that reach no tap: it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
