@@ -493,6 +493,8 @@ Grid
 
 The bank's grid runs M1 and M2 rails, M5 and M6 straps and a macro grid over the SRAMs, and its supply pins are its M6 straps. The top has its own rails and M5 and M6 straps in the band, M7 straps that join the banks' M6 pins, and an M8 and M9 mesh over the whole top. Its supply pins are its M9 straps.
 
+The top's M7, M8 and M9 straps repeat every 5.4 um for each net (0.544 um wide on M7, 1.6 um on M8 and M9). At 10.8 um the top dropped 3.1% (fourth run, first ECO), most of it in spreading each tap's current through M8 and M9 and down to the banks. A trial on the floorplan, with the banks' measured power and the same analysis, gave 2.1% with only M8 and M9 at 5.4 um and 1.6% with M7 at 5.4 um as well. M8 and M9 allow at most 2.0 um, and wider straps at 5.4 um gained little (1.6% at 1.7 um).
+
 Estimate
 ~~~~~~~~
 
@@ -542,7 +544,9 @@ The 3% static drop per rail is shared out between the levels, since a bank cell 
      - the M9 straps under each multiprocessor grid tap
      - 0.8%
 
-The multiprocessor grid's taps on M9 are modelled as the top's M9 straps under a tap at least 16 um wide, at a pitch of at most 45 um. The M9 straps repeat every 10.8 um, so each tap covers at least one strap of each net. The ASAP7 figures in the sign-off command's help (closing, section asap7 at 20,000 cells and more) give 2.7% at 1.6 W/mm\ :sup:`2` with one source point for each bump at a 50 um pitch, and 1.3% with the points on the straps under a 16 um pad. The first scales to about 2.1% at our power density, over the top's 2%, which is why the sources are modelled as straps. Scaled by power density and by the square of the pitch, 1.3% x (1.26 / 1.6) x (45 / 50)\ :sup:`2` gives the 0.8% above. Both estimates rest on the SRAM's assumed power.
+The multiprocessor grid's taps on M9 are modelled as the top's M9 straps under a tap at least 16 um wide, at a pitch of at most 45 um. The M9 straps repeat every 5.4 um, so each tap covers at least two straps of each net. The ASAP7 figures in the sign-off command's help (closing, section asap7 at 20,000 cells and more) give 2.7% at 1.6 W/mm\ :sup:`2` with one source point for each bump at a 50 um pitch, and 1.3% with the points on the straps under a 16 um pad. The first scales to about 2.1% at our power density, over the top's 2%, which is why the sources are modelled as straps. Scaled by power density and by the square of the pitch, 1.3% x (1.26 / 1.6) x (45 / 50)\ :sup:`2` gives the 0.8% above. Both estimates rest on the SRAM's assumed power.
+
+The measured power is far above the estimate. The whole signoff run of the top's fourth run (first ECO) gave 430.4 mW, of which 402.5 mW are the eight banks at their own run's 50.3 mW and 27.9 mW the top's own cells. Of a bank's 50.3 mW, 41.4 mW are its seven SRAMs. The sign-off command adds the limits' 1.2 mW for each SRAM to the power that the SRAM's Liberty gives, and that view charges 1.345 pJ for every edge on each of its two clock pins, about 4.7 mW at 850 MHz. Each SRAM is therefore counted at about 5.9 mW rather than the 1.2 mW of the requirements, and the drop is judged at about three times the estimated power.
 
 Threshold voltages
 ------------------

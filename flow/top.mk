@@ -63,7 +63,8 @@ top-route: $(BANK_VIEWS)
 # repaired on those parasitics (eco_repair.tcl). The changed nets are routed
 # again (eco_route.tcl), and the result stands in for the router's 5_route.
 # The margin of 20% on slew and capacitance and the setup margin cover the
-# wire that the router adds to new buffers.
+# wire that the router adds to new buffers, and the setup margin also the
+# change that the whole route brings elsewhere (8 ps in the fourth run).
 #
 # An incremental route stopped with DRT-1231 (a pin without access point) in
 # its second search-and-repair pass both times it was tried on a repair of a
@@ -73,13 +74,16 @@ top-route: $(BANK_VIEWS)
 # are tried, and then every signal wire is removed and the repaired placement
 # is routed whole from its guides. The top starts with the whole route.
 TOP_ECO_HOLD_MARGIN   = 12
-TOP_ECO_SETUP_MARGIN  = 5
+TOP_ECO_SETUP_MARGIN  = 12
 TOP_ECO_DESIGN_MARGIN = 20
+TOP_ECO_CLOCK_SLEW    = 60
+TOP_ECO_SLEW_BUFFER   = BUFx12f_ASAP7_75t_R
 TOP_ECO_ROUTE_TRIES  ?= 0
 TOP_ECO_EXTRA_PINS    = $(TOP_RESULTS)/5_4_eco_extra_pins.txt
 TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(TOP_RESULTS)/5_3_fillcell.spef \
   ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS)
+  ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS) \
+  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER)
 top-eco: $(BANK_VIEWS)
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT)
 

@@ -38,11 +38,86 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Puts a buffer halfway between a driver and the centre of the given loads,
+# which are iterms of one net.
+proc buffer_loads {master name driver loads} {
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  }
+  lassign [$driver getAvgXY] found x y
+  set x [ord::dbu_to_microns [expr {($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]]
+  set y [ord::dbu_to_microns [expr {($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]]
+  insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  return [[lindex $loads 0] getNet]
+}
+
+# CLOCK PIN SLEW
+# signoff holds register clock pins to 60 ps at the typical corner. The two
+# pins over it in the fourth run hung 100 um from their leaf buffer, where
+# the wire sets the slew, so the slow corner read nearly the same (91 ps
+# against 85). Pins over ECO_CLOCK_SLEW at the slow corner get a buffer of
+# the tree's kind between them and their driver.
+set far {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far [[$iterm getNet] getName] $iterm
+  }
+}
+set count 0
+dict for {name loads} $far {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set new [buffer_loads $::env(CTS_BUF_LIST) eco_clock_$count $driver $loads]
+  $new setSigType CLOCK
+  incr count
+}
+utl::info FLW 964 "$count clock nets with register pins over $::env(ECO_CLOCK_SLEW) ps buffered"
+
 # SLEW AND CAPACITANCE
 # The global route's estimates read slew on long nets to pairs of bank pins
 # lower than extraction does, so they are repaired here on extracted wires,
 # with a margin for the wire that the router adds to the new buffers.
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+
+# repair_design leaves some long nets from the fill crossbar to single bank
+# pins unrepaired (13 in the fourth run, 320 to 364 ps at the slow corner,
+# 482 ps at the bank pin). Each driver still over the limit less the margin
+# gets a buffer halfway to its loads.
+set target [expr {[sta::max_slew_check_limit] * (1.0 - $::env(ECO_DESIGN_MARGIN) / 100.0)}]
+set slow {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $target} {
+      lappend slow $iterm
+    }
+  }
+}
+set count 0
+foreach driver $slow {
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 0 && [llength [[$driver getNet] getBTerms]] == 0} {
+    buffer_loads $::env(ECO_SLEW_BUFFER) eco_slew_$count $driver $loads
+    incr count
+  }
+}
+utl::info FLW 965 "$count of [llength $slow] drivers over [format %.0f $target] ps after repair_design buffered"
 
 # SETUP, THEN HOLD
 # New nets have no extracted wire, so setup is repaired with a margin for it.

@@ -9,14 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5/M6 feed the cells of the band and channels. M6 straps are kept sparse because
 # the band's horizontal buses run on M4 and M6. M7 joins M6 in the band and the banks' own
 # M6 supply pins, and the M8/M9 mesh carries the supply over the whole top.
+# M7, M8 and M9 run at 5.4 um because the drop is mostly in spreading the
+# taps' current through M8 and M9 and down to the banks: at 10.8 um the
+# top dropped 3.1%. The straps stay at 1.6 um, whose 1.0 um wide-metal
+# spacing fits the pitch (M8 and M9 allow at most 2.0 um).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.35
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
