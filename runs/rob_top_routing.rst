@@ -209,3 +209,79 @@ with 14 slew misses left at SS, the worst 357 ps against 320 ps at
 difference between the ECO's estimate for new wires and their routed
 extraction; closing them needs one more repair that keeps the routes, which
 the incremental route does not finish (DRT-1231).
+
+Fifth run: top grid at 5.4 um
+-----------------------------
+
+The fourth run's whole signoff run read 3.12% of static drop on VDD, worst
+at the banks, against the top's 2%. The analysis feeds each bank's power
+(50.3 mW from the bank's own run) through its M6 pins, and the drop lies
+mostly in spreading each tap's current through the M8 and M9 mesh (1.6 um
+straps every 10.8 um, about 2.7 ohm a square for each net) and down the M7
+straps. A trial on the floorplan database with the same analysis and the
+banks' power gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch
+     - M8 and M9
+     - drop on VDD
+   * - 10.8 um
+     - 1.6 um every 10.8 um
+     - 3.10%
+   * - 10.8 um
+     - 1.6 um every 5.4 um
+     - 2.12%
+   * - 5.4 um
+     - 1.6 um every 5.4 um
+     - 1.63%
+   * - 5.4 um
+     - 1.7 um every 5.4 um
+     - 1.61%
+
+The top's M7, M8 and M9 straps now repeat every 5.4 um, and the power
+sources were written again from the new floorplan (495 points on VDD, 435 on
+VSS). Placement and the clock tree came out the same as in the fourth run,
+since the grid changes only M7 and above. Global routing had no overflow
+after 10 extra iterations (M7 has 11% fewer tracks and uses 2% of them), and
+detailed routing ended with no violation after 96 minutes, with the CI trial
+running beside it. Extracted before the ECO::
+
+    worst slack max -67.02
+    worst slack min -0.53
+    tns max -958.18
+
+The ECO now also buffers register clock pins over 60 ps at the slow corner
+(5 clock nets), and puts a buffer halfway on each net that repair_design
+leaves over its slew target, since the fourth run showed that repair_design
+did not repair the 13 long nets from the fill crossbar to single bank pins
+(363 ps at ``u_fill_crossbar/_6103_/Y`` before the ECO and after it). That
+step buffered 287 of 350 drivers. The ECO read setup +12.83 ps and hold
++12.00 ps on estimates, and the whole route ended with no violation.
+Extracted after it::
+
+    worst slack max -351.47
+    worst slack min 8.43
+    tns max -5451.00
+
+with 97 slew misses, the worst 1,087 ps at the input of
+``eco_slew_55_buffer30194``, which sits 66 um from its driver
+(``u_fill_crossbar/_6109_``, OA21x2). The placement estimate had read these
+nets well within the limit; why the routed wire is so much slower was not
+found in this run. The halfway buffers were taken out of ``eco_repair.tcl``
+after this run, and the 13 nets stay open. The clock pin step was not judged
+on its own, because the run's timing failed.
+
+The ir item alone was run on this GDS (``signoff run --only ir`` on a copy
+of the configuration naming the variant's files)::
+
+    FAIL  ir           1 of 2 items passed, 433 s
+            fail drop/VDD: 8.2701 % (at most 2), 57.9 mV at eco_slew_146_buffer30285 (86.994, 138.24)
+
+VSS drops 1.68%. At the banks VDD drops at most 11.5 mV (1.64%, ``u_bank3``),
+as the trial predicted, against 21.8 mV before. The 57.9 mV lie along one
+row of standard cells at y = 138.24 um, from x = 6.6 to 87.0 um, which all read
+0.642 V: that row's rail is fed only along its own M2 rail, and an ECO buffer
+in it draws current through it. Where that row loses its vias to the straps
+was not traced in this run; the row is open in ``signoff/pending``.

@@ -146,3 +146,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations
      - 61%
      - setup short on 2 endpoints and 14 slew misses; the ECO needs a round that keeps the routes
+   * - fifth run (runs/rob_top_routing.rst)
+     - top, M7 to M9 straps every 5.4 um
+     - GDS after a whole-route ECO with halfway slew buffers; signoff ir only
+     - -67.02 extracted before the ECO, -351.47 after it
+     - -958.18 before, -5451.00 after
+     - -0.53 before, +8.4 after
+     - 0, after 10 extra iterations
+     - 0 router violations, before and after the ECO
+     - 61%
+     - bank drop 1.64% (from 3.12%); one cell row fed only along its rail drops 8.27%; the halfway buffers routed with up to 1,087 ps of slew and were taken out

@@ -88,36 +88,8 @@ utl::info FLW 964 "$count clock nets with register pins over $::env(ECO_CLOCK_SL
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
 
 # repair_design leaves some long nets from the fill crossbar to single bank
-# pins unrepaired (13 in the fourth run, 320 to 364 ps at the slow corner,
-# 482 ps at the bank pin). Each driver still over the limit less the margin
-# gets a buffer halfway to its loads.
-set target [expr {[sta::max_slew_check_limit] * (1.0 - $::env(ECO_DESIGN_MARGIN) / 100.0)}]
-set slow {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] > $target} {
-      lappend slow $iterm
-    }
-  }
-}
-set count 0
-foreach driver $slow {
-  set loads {}
-  foreach iterm [[$driver getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] > 0 && [llength [[$driver getNet] getBTerms]] == 0} {
-    buffer_loads $::env(ECO_SLEW_BUFFER) eco_slew_$count $driver $loads
-    incr count
-  }
-}
-utl::info FLW 965 "$count of [llength $slow] drivers over [format %.0f $target] ps after repair_design buffered"
+# pins over the limit (13 in the fourth run). A buffer halfway on each, tried
+# in the fifth run, routed with up to 1,087 ps at its input, so they stay open.
 
 # SETUP, THEN HOLD
 # New nets have no extracted wire, so setup is repaired with a margin for it.

@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run with no router violation. Its second ECO leaves setup 2.86 ps short at SS on 2 endpoints, 14 slew misses (at most 357 ps against 320) and a TT clock slew of 85 ps at 2 pins. The top's static drop, measured on the first ECO's GDS, is 3.1% against 2%. signoff's well item counts the banks' n-wells without their taps; this is a `tool:` row, and our own well tap check passes. The open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS in its fourth run with no router violation. Its second ECO leaves setup 2.86 ps short at SS on 2 endpoints, 14 slew misses (at most 357 ps against 320) and a TT clock slew of 85 ps at 2 pins. The top's static drop was 3.1% against 2% on the fourth run's grid; with the M7 to M9 straps every 5.4 um (fifth run) the banks drop at most 1.64%, but one cell row fed only along its rail drops 8.27%, and that run's ECO left setup at -351.47 ps. signoff's well item counts the banks' n-wells without their taps; this is a `tool:` row, and our own well tap check passes. The open items are in `signoff/pending`, and below.
 
 ![rob_top routed](runs/rob_top_fourth_run.png)
 
@@ -28,7 +28,7 @@ The routed `rob_top` (525.74 x 203.58 um, fourth run): eight banks in two rows, 
 | clock skew, bank | <= 100 ps | 41.8 ps | bank signoff |
 | clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 442.3 to 514.2 ps at SS (skew 71.9 ps), 278.5 to 342.3 ps at FF (63.8 ps), over all 50,721 flop and SRAM clock pins | `make clock-tree` on the final views of the top's second ECO, runs/rob_top_checks.txt |
 | static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
-| static IR drop, top share | <= 2% | 3.12% on VDD, 3.04% on VSS: over | top fourth run, first ECO's GDS, whole signoff run (`ir`); not rerun on the second ECO |
+| static IR drop, top share | <= 2% | fifth run: 8.27% on VDD along one cell row (banks at most 1.64%), 1.68% on VSS: over; fourth run: 3.12% on VDD, 3.04% on VSS | top fifth run, `signoff --only ir` on its GDS; fourth run, first ECO's GDS, whole signoff run |
 | SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top fourth run, first ECO) |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 9 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top fourth run |
@@ -101,7 +101,9 @@ What is open (`signoff/pending` lists each with its figure):
 
 - `rob_top`, fourth run (runs/rob_top_routing.rst, runs/rob_top_signoff.txt): routed with no violation and taken to GDS. The first ECO's GDS had a whole signoff run, in which routing, grid, drc and the function and logic checks pass. That ECO had not applied the barred-cell list and gave new nets no wire in its timing, so it put HB1xp67 hold cells in as wire buffers (setup -268.95 ps). The second ECO fixes both. Its GDS was judged by the timing, routing and grid groups only: setup -2.86 ps on 2 endpoints, 14 slew misses at SS, and a TT clock slew of 85.1 ps at 2 pins; routing and grid pass. No whole signoff run has been made of the second ECO's GDS.
 - An incremental route after an ECO stops with DRT-1231 on nets it had not been asked to route (twice on a copy of the bank), so the top's ECO routes the repaired placement whole (81 minutes).
-- The top's static drop is 3.12% (VDD) and 3.04% (VSS) against 2%, worst over the north banks; the grid has not been strengthened yet.
+- The top's static drop was 3.12% (VDD) and 3.04% (VSS) against 2% on the fourth run's grid, worst at the banks. The fifth run puts the M7, M8 and M9 straps every 5.4 um: the banks then drop at most 1.64% and VSS 1.68%, but one row of cells at y = 138.24 um is fed only along its M2 rail and drops 8.27% at an ECO buffer (runs/rob_top_routing.rst). Why that row has no vias to the straps is not traced yet.
+- The fifth run's ECO also put a buffer halfway on every net that repair_design leaves over its slew target (287); routed, those buffers' inputs reached 1,087 ps and setup fell to -351.47 ps. The step was taken out again, so the committed ECO has not been run in its present form, and no GDS of the committed flow exists yet. The best top timing remains the fourth run's second ECO.
+- signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.4 mW against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
 - signoff's `lvs` item `wells` fails at the top with 1,976 n-wells that reach no tap: it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
 - Clock slew at TT reaches 85.4 ps against 60 at two register clock pins of the fill crossbar.
 - The bank's own ECO script (`flow/common/eco_hold.tcl`) also leaves out the barred-cell list; the bank passes its whole signoff run with it.
