@@ -29,7 +29,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco-repair top-eco-route top-final \
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco-repair top-eco-route top-final \
   top-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
@@ -77,30 +77,51 @@ TOP_ECO_HOLD_MARGIN   = 12
 TOP_ECO_SETUP_MARGIN  = 12
 TOP_ECO_DESIGN_MARGIN = 20
 TOP_ECO_CLOCK_SLEW    = 60
+TOP_ECO_BANK_BUFFER   = BUFx12f_ASAP7_75t_R
 TOP_ECO_ROUTE_TRIES  ?= 0
-TOP_ECO_EXTRA_PINS    = $(TOP_RESULTS)/5_4_eco_extra_pins.txt
-TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(TOP_RESULTS)/5_3_fillcell.spef \
-  ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+# The stage that an ECO round starts from and the one that it writes.
+TOP_ECO_INPUT        ?= 5_3_fillcell
+TOP_ECO_INPUT_SDC    ?= 5_1_grt.sdc
+TOP_ECO_OUTPUT       ?= 5_4_eco
+TOP_ECO_EXTRA_PINS    = $(TOP_RESULTS)/$(TOP_ECO_OUTPUT)_extra_pins.txt
+TOP_ECO_ARGS = ECO_INPUT=$(TOP_ECO_INPUT) ECO_INPUT_SDC=$(TOP_ECO_INPUT_SDC) ECO_SPEF=$(TOP_RESULTS)/$(TOP_ECO_INPUT).spef \
+  ECO_OUTPUT=$(TOP_ECO_OUTPUT) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS) \
-  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
+  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_BANK_BUFFER=$(TOP_ECO_BANK_BUFFER)
 top-eco: $(BANK_VIEWS)
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT)
 
+# SECOND ROUND
+# The whole route of the first round moves every wire, and the sixth run
+# came out at -52.39 ps against +12.83 on the round's estimates, with the
+# return arbiter's paths from the banks worst. The second round repairs the
+# routed first round on its own extraction and routes only the nets that it
+# changes, so that the other wires stay as they were measured; the whole
+# route is the last of its tries.
+top-eco2: $(BANK_VIEWS)
+	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
+	  TOP_ECO_INPUT=5_4_eco TOP_ECO_INPUT_SDC=5_4_eco.sdc TOP_ECO_OUTPUT=5_5_eco2 TOP_ECO_ROUTE_TRIES=3
+
+# A third round the same way, on the second round's routed result.
+top-eco3: $(BANK_VIEWS)
+	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
+	  TOP_ECO_INPUT=5_5_eco2 TOP_ECO_INPUT_SDC=5_5_eco2.sdc TOP_ECO_OUTPUT=5_6_eco3 TOP_ECO_ROUTE_TRIES=3
+
 top-eco-repair: $(BANK_VIEWS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	  EXTRACT_INPUT=5_3_fillcell EXTRACT_INPUT_SDC=5_1_grt.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_extract \
+	  EXTRACT_INPUT=$(TOP_ECO_INPUT) EXTRACT_INPUT_SDC=$(TOP_ECO_INPUT_SDC)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_repair.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_repair \
 	  $(TOP_ECO_ARGS)
 	rm -f $(TOP_ECO_EXTRA_PINS)
 
 top-eco-route: $(BANK_VIEWS)
 	@for try in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)) all; do \
 	  if [ $$try = all ]; then extra=ECO_DESTROY_ALL=1; else extra=; fi; \
-	  log=$(TOP_LOGS)/5_4_eco_route_$$try.log; \
+	  log=$(TOP_LOGS)/$(TOP_ECO_OUTPUT)_route_$$try.log; \
 	  if $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_route.tcl \
-	       RUN_LOG_NAME_STEM=5_4_eco_route_$$try $(TOP_ECO_ARGS) $$extra; then \
-	    cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc; \
-	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	       RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_route_$$try $(TOP_ECO_ARGS) $$extra; then \
+	    cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).sdc $(TOP_RESULTS)/5_route.sdc; \
+	    cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).odb $(TOP_RESULTS)/5_route.odb; \
 	    echo "ECO routed at try $$try"; exit 0; \
 	  fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log | head -n 1); \

@@ -1,5 +1,5 @@
-rob_top, second to fourth runs to a routed top
-==============================================
+rob_top, second to sixth runs to a routed top
+=============================================
 
 Both runs start from synthesis of the RTL with the bank reset fix, on the
 routed bank's views, with ``make -f flow/top.mk`` on six cores. The bank was
@@ -285,3 +285,87 @@ row of standard cells at y = 138.24 um, from x = 6.6 to 87.0 um, which all read
 0.642 V: that row's rail is fed only along its own M2 rail, and an ECO buffer
 in it draws current through it. Where that row loses its vias to the straps
 was not traced in this run; the row is open in ``signoff/pending``.
+
+Sixth run: the committed ECO, and a second round
+------------------------------------------------
+
+The fifth run's routed database before its ECO (``5_3_fillcell``, setup
+-67.02 ps, hold -0.53 ps extracted) was copied to a variant of its own and
+taken through the committed ECO (``make -f flow/top.mk top-eco top-final``):
+the clock pin step and the margins of the fifth run, without the halfway
+buffers. The result stands in the top's main variant, ``base``, and is the
+first GDS of the committed flow. The fourth run's results moved to a variant
+``fourth``.
+
+The repair buffered 5 clock nets, repaired slew on 449 nets (102 buffers, 39
+resized), setup on 88 endpoints and hold on 427 (428 buffers), and read
+setup +12.83 ps and hold +12.00 ps on its estimates. The whole route took
+101 minutes and ended with no violation (``5_4_eco_route_all.log``).
+Extracted after it::
+
+    worst slack max -52.39
+    worst slack min 9.45
+    tns max -680.29
+
+with 13 slew misses, all at fill crossbar drivers, the worst 337 ps at
+``u_fill_crossbar/_6342_/Y``. The worst path starts at the bank's
+``queue_wave1[3]`` (u_bank4, 464.5 ps from its clock pin into 22.9 fF) and
+ends at ``u_return_arbiter/available[1]``: after two buffers, a 78 ps wire
+to seven arbiter inputs (236 ps of slew at the first), then 520 ps of
+arbiter logic. 34 endpoints miss, all in the return arbiter, the acquire
+tracker and the centre buffer of the allocation stage.
+
+Whole signoff run on this GDS (``signoff run signoff/rob_top.toml --record``,
+``runs/rob_top_signoff.txt``): clocks now pass (the clock pin step ended the
+TT clock slew miss), ir passes with 1.88% on VDD and 1.68% on VSS, drc
+passes (3 of 3 items, on 223 of the die's 1,113 windows); slack fails (-52.39 ps, 34 endpoints), electrical fails (13 slew
+misses at SS), and lvs fails on its wells item, the tool row. The project's
+own checks on the run's final views (``make -k checks``,
+``runs/rob_top_checks.txt``) pass except flat setup at SS in the functional
+mode, -15.5 ps (TNS -72.1 ps), from the centre buffer of the allocation
+stage to the acquire tracker: clock insertion 454.9 to 525.8 ps at SS
+(skew 71.0 ps) over all 50,721 clock pins, flat hold +9.5 ps at FF, scan
+shift through all chains, four-state simulation, SLVT 0% and well taps.
+
+The worst VDD drop (13.2 mV at ``u_fill_crossbar/wire29547``) again lies in
+a row of cells along the keep-out of a bank, here the south edge of the band
+(y = 65.34 um), where the bank rows' keep-out and the grid's halo around the
+banks are both 2.16 um. The rows stop at the keep-out, so the outermost
+rows' VDD rails (y = 65.34 and 138.24 um) lie on its edge, and pdngen stops
+the M5 VDD straps inside the halo, at 65.857 and 137.723 um: those two rails
+get no via to the straps and are fed only along M2 from the channels. VSS
+straps reach 65.587 and 137.993 um and feed their rails. The fifth run's
+8.27% was the north one of these rails carrying an ECO buffer.
+
+pdn.tcl now gives the bank grid a halo one row (0.27 um) smaller in y than
+the keep-out, so that the M5 VDD straps run to 65.317 and 138.263 um. On a
+floorplan of that grid (variant ``pdnfix``) each of the two rails has 295
+vias, where it had none; global routing of that variant had no overflow,
+and it read setup +1.43 ps at global route. Its detailed route was stopped
+after 18 minutes to leave memory for the ECO rounds below, so the grid
+change has not been routed or judged by signoff.
+
+Second ECO round
+~~~~~~~~~~~~~~~~
+
+``top-eco2`` repairs the routed first round on its own extraction and routes
+only the nets that it changes (three incremental tries before a whole
+route). Its first try stopped at once with EST-0104 (inconsistent
+parasitics state) at the first repair; the same database repaired without
+error when the incremental global route was started before the parasitics
+were set, and ``eco_repair.tcl`` now starts it there. The round buffered 2
+clock nets, repaired slew on 382 nets (27 buffers, 7 resized), setup on 116
+endpoints (22 resized, 1 buffer) and hold on 62 (62 buffers): 121 cells new,
+resized or moved and 485 nets to route again. It read setup +12.80 ps and
+hold +12.00 ps on its estimates. The incremental route finished at its first
+try, in 58 minutes, with no violation (``5_5_eco2_route_1.log``), and read::
+
+    worst slack max -41.91
+    worst slack min 9.96
+    tns max -568.86
+
+The worst path is the same one: the repair had upsized one AND gate on it,
+and left the bank output's 22.9 fF net (464.5 ps from the clock) and the
+80 ps wire from ``u_return_arbiter/wire30136`` to its seven loads as they
+were. Both rounds read about 55 to 65 ps more slack on their estimates than
+the routed result shows.

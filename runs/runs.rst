@@ -156,3 +156,23 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations, before and after the ECO
      - 61%
      - bank drop 1.64% (from 3.12%); one cell row fed only along its rail drops 8.27%; the halfway buffers routed with up to 1,087 ps of slew and were taken out
+   * - sixth run, first ECO round (runs/rob_top_routing.rst)
+     - top, committed ECO on the fifth run's route
+     - GDS; whole signoff run; own checks
+     - -52.39 extracted
+     - -680.29
+     - +8.5 at FF
+     - 0, after 10 extra iterations
+     - 0 router violations; signoff drc passes
+     - -
+     - first GDS of the committed flow: clocks and ir (1.88%) pass; the repairs' estimates read 65 ps more slack than the route; the boundary rows' VDD rails are unfed
+   * - sixth run, second ECO round
+     - top, repair of the routed first round
+     - incremental route, GDS; signoff slack, electrical, clocks
+     - -41.91 extracted
+     - -568.86
+     - +10.0 extracted
+     - -
+     - 0 router violations, first incremental try
+     - -
+     - the incremental route works once the incremental global route starts before the parasitics; bank outputs on the worst paths stay slow

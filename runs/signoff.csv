@@ -37,3 +37,42 @@ rob_bank,setup_slack_ns,0.037436
 rob_bank,synth_cells,22022
 rob_bank,timed_endpoints,24102
 rob_bank,wire_length_um,202861
+rob_top,bench_acquire_return_gap_max,4
+rob_top,bench_alloc_stall_cycles,0
+rob_top,bench_contended_acquire_release_gap_max,4
+rob_top,bench_cycles,4784
+rob_top,bench_release_to_return_bank0_max,6
+rob_top,bench_release_to_return_bank0_mean,6
+rob_top,bench_release_to_return_bank1_max,6
+rob_top,bench_release_to_return_bank1_mean,6
+rob_top,bench_release_to_return_bank2_max,6
+rob_top,bench_release_to_return_bank2_mean,6
+rob_top,bench_release_to_return_bank3_max,6
+rob_top,bench_release_to_return_bank3_mean,6
+rob_top,bench_release_to_return_bank4_max,6
+rob_top,bench_release_to_return_bank4_mean,6
+rob_top,bench_release_to_return_bank5_max,6
+rob_top,bench_release_to_return_bank5_mean,6
+rob_top,bench_release_to_return_bank6_max,6
+rob_top,bench_release_to_return_bank6_mean,6
+rob_top,bench_release_to_return_bank7_max,6
+rob_top,bench_release_to_return_bank7_mean,6
+rob_top,bench_release_to_return_max,6
+rob_top,bench_release_to_return_spread,0
+rob_top,bench_same_line_return_gap_max,1
+rob_top,bench_sectors_per_kcycle,1000
+rob_top,bench_steady_end_ns,3287.6
+rob_top,bench_steady_start_ns,879.1
+rob_top,cell_area_um2,5493.95
+rob_top,core_area_um2,106747
+rob_top,die_area_um2,107031
+rob_top,excepted_endpoints,2706
+rob_top,exceptions,16
+rob_top,hold_slack_ns,0.008474
+rob_top,max_delays_ns,1.176
+rob_top,period_ns,1.176
+rob_top,power_mw,430.701
+rob_top,setup_slack_ns,-0.05239
+rob_top,synth_cells,32474
+rob_top,timed_endpoints,30812
+rob_top,wire_length_um,1.235e+06

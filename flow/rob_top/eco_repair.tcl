@@ -12,6 +12,18 @@ set_propagated_clock [all_clocks]
 # routed wire with 823 ps of slew.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# INCREMENTAL GLOBAL ROUTE
+# Started before the parasitics are set. Started after them (the order of
+# the sixth run's first round), it left the second round with an
+# inconsistent parasitics state (EST-0104) at its first repair.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
 # PARASITICS
 # The routed top is extracted in an OpenROAD run of its own (extract.tcl),
 # because extraction drops the router's patches. The placement estimate is
@@ -29,14 +41,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
-
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
 
 # Puts a buffer halfway between a driver and the centre of the given loads,
 # which are iterms of one net.
@@ -80,6 +84,51 @@ dict for {name loads} $far {
   incr count
 }
 utl::info FLW 964 "$count clock nets with register pins over $::env(ECO_CLOCK_SLEW) ps buffered"
+
+# BANK OUTPUTS ON LATE PATHS
+# A bank's output drives its routed wire through the bank's own output cell.
+# In the sixth run the worst path left u_bank4 at queue_wave1[3] 464.5 ps
+# after the clock, into 22.9 fF of wire to the first buffer, where the bank's
+# slow view gives 388 ps into 1.44 fF; the repairs left that net alone in both
+# rounds. Each bank output whose setup slack is under the margin gets a
+# buffer at its pin, so that the bank drives only the buffer's input.
+set late {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN)} {
+      lappend late $iterm
+    }
+  }
+}
+set count 0
+foreach iterm $late {
+  set pins {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(ECO_BANK_BUFFER) -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_bank_${count}_buffer -net_name eco_bank_${count}_net
+  incr count
+}
+utl::info FLW 966 "$count bank outputs under the setup margin buffered at their pins"
 
 # SLEW AND CAPACITANCE
 # The global route's estimates read slew on long nets to pairs of bank pins

@@ -73,12 +73,12 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_maze.log -verbose 1 {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 967 "nets are left unrouted after the ECO"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)

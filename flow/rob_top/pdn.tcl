@@ -33,7 +33,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
 # Joins the top's M7 straps to the M6 supply pins of every bank copy, in either orientation.
-set halo [list $::env(TOP_KEEPOUT) $::env(TOP_KEEPOUT) $::env(TOP_KEEPOUT) $::env(TOP_KEEPOUT)]
+# The rows stop TOP_KEEPOUT from the banks, so the outermost rows' VDD rails
+# lie on the edge of the keep-out. In y the grid's halo is one row smaller,
+# so that the M5 straps reach those rails: with the full halo they stopped
+# 0.52 um short, the rails were fed only along M2 from the channels, and
+# the worst drop of the fifth run (8.27%) and the sixth (1.88%) lay on them.
+set halo_y [expr {$::env(TOP_KEEPOUT) - 0.27}]
+set halo [list $::env(TOP_KEEPOUT) $halo_y $::env(TOP_KEEPOUT) $halo_y]
 define_pdn_grid -name bank -macro -cells rob_bank -voltage_domains CORE -halo $halo -grid_over_boundary
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
