@@ -369,3 +369,49 @@ and left the bank output's 22.9 fF net (464.5 ps from the clock) and the
 80 ps wire from ``u_return_arbiter/wire30136`` to its seven loads as they
 were. Both rounds read about 55 to 65 ps more slack on their estimates than
 the routed result shows.
+
+Third ECO round
+~~~~~~~~~~~~~~~
+
+``top-eco3`` repairs the routed second round the same way, with one more
+step ahead of the repairs: each bank output whose setup slack is under the
+margin gets a BUFx12f at its pin, so that the bank's output cell drives only
+the buffer's input. It buffered 2 clock nets and 10 bank outputs; setup
+repair then began at +3.98 ps on its estimates (from -41.91 ps) and resized
+12 cells, and hold took 11 buffers: 34 cells new, resized or moved and 121
+nets to route again. The incremental route finished at its first try in
+59 minutes with no violation (``5_6_eco3_route_1.log``) and read::
+
+    worst slack max 2.75
+    worst slack min 12.00
+    tns max 0.00
+
+The 13 slew misses at the fill crossbar drivers are unchanged (at most
+337 ps). These three rounds ran on the scripts as they stood at each round:
+the first with the incremental global route started after the parasitics
+and without the bank output step, the second without the bank output step.
+``make`` now runs all three rounds with both, which has not been run from
+the first round on.
+
+signoff on the third round's GDS (``signoff run --only
+slack,electrical,clocks,ir``, ``build/signoff/rob_top_eco3``)::
+
+    FAIL  slack        42 of 43 items passed
+            fail pending/*: nothing fails under the pending row rob_top:slack: remove the row
+    OPEN  electrical   11 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    figures: period_ns=1.176 setup_slack_ns=0.002753 hold_slack_ns=0.01141
+
+Setup is met at every corner and mode (+2.75 ps at SS), hold +11.4 ps, and
+the drop is 1.86% on VDD and 1.68% on VSS. Routing, drc, lvs and the other
+groups were not run again on this GDS; the round changed 34 cells and
+routed 121 nets with no router violation.
+
+Flat timing on the third round's final views (``make flat-timing`` on the
+views of ``signoff run --only parasitics``, ``runs/rob_top_checks.txt``)
+misses setup at SS in the functional mode by 15.7 ps (TNS -231.5 ps), from
+the input ``miss_ready`` to ``u_miss_buffer/data[154]``; hold (+11.5 ps at
+FF), setup at FF and the shift mode pass. signoff on the top alone reads
++2.75 ps on the same GDS; the cause of the difference on this path, which
+no bank touches, was not traced in this run.

@@ -176,3 +176,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations, first incremental try
      - -
      - the incremental route works once the incremental global route starts before the parasitics; bank outputs on the worst paths stay slow
+   * - sixth run, third ECO round
+     - top, repair of the routed second round, bank outputs buffered
+     - incremental route, GDS; signoff slack, electrical, clocks, ir
+     - +2.75 extracted
+     - 0
+     - +11.4 at FF
+     - -
+     - 0 router violations, first incremental try
+     - -
+     - setup met at the top: a buffer at each late bank output; 13 slew misses stay
