@@ -404,9 +404,11 @@ slack,electrical,clocks,ir``, ``build/signoff/rob_top_eco3``)::
     figures: period_ns=1.176 setup_slack_ns=0.002753 hold_slack_ns=0.01141
 
 Setup is met at every corner and mode (+2.75 ps at SS), hold +11.4 ps, and
-the drop is 1.86% on VDD and 1.68% on VSS. Routing, drc, lvs and the other
-groups were not run again on this GDS; the round changed 34 cells and
-routed 121 nets with no router violation.
+the drop is 1.86% on VDD and 1.68% on VSS. ``signoff run --only
+routing,grid`` on the same GDS (``build/signoff/rob_top_eco3r``) passes
+both (6 of 6 and 7 of 7 items). drc, lvs and the other groups were not run
+again on this GDS; the round changed 34 cells and routed 121 nets with no
+router violation.
 
 Flat timing on the third round's final views (``make flat-timing`` on the
 views of ``signoff run --only parasitics``, ``runs/rob_top_checks.txt``)

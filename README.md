@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS through the committed flow in its sixth run, and that GDS had a whole signoff run (runs/rob_top_signoff.txt): 24 groups pass, among them drc, routing, grid, clocks and ir (1.88% on VDD, 1.68% on VSS). Setup misses at SS by 52.39 ps on 34 endpoints of the return arbiter, 13 fill crossbar drivers are over the slew limit (at most 337 ps against 320), and signoff's well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). Two more ECO rounds on the routed top, routed incrementally, bring setup to +2.75 ps at SS (third round, which buffers late bank outputs at their pins; signoff's slack, clocks and ir pass on its GDS, ir at 1.86%); the 13 slew misses remain, and the other groups were not run again on that GDS. The open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS through the committed flow in its sixth run, and that GDS had a whole signoff run (runs/rob_top_signoff.txt): 24 groups pass, among them drc, routing, grid, clocks and ir (1.88% on VDD, 1.68% on VSS). Setup misses at SS by 52.39 ps on 34 endpoints of the return arbiter, 13 fill crossbar drivers are over the slew limit (at most 337 ps against 320), and signoff's well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). Two more ECO rounds on the routed top, routed incrementally, bring setup to +2.75 ps at SS (third round, which buffers late bank outputs at their pins; signoff's slack, clocks, ir, routing and grid pass on its GDS, ir at 1.86%); the 13 slew misses remain, and the other groups were not run again on that GDS. The open items are in `signoff/pending`, and below.
 
 ![rob_top routed](runs/rob_top_sixth_run.png)
 
@@ -100,7 +100,7 @@ What is closed:
 
 What is open (`signoff/pending` lists each with its figure):
 
-- `rob_top` setup at SS is met after the third ECO round of the sixth run (+2.75 ps; runs/rob_top_routing.rst), but only the slack, electrical, clocks and ir groups ran on that GDS; the last whole signoff run is the first round's (-52.39 ps). The three rounds ran on the ECO scripts as they stood at each round (the bank output step came with the third, the changed order of the incremental global route with the second), and `make` now runs all three with both, which has not been run from the first round on. The repairs' estimates read 55 to 65 ps more slack than the routed result in the first two rounds.
+- `rob_top` setup at SS is met after the third ECO round of the sixth run (+2.75 ps; runs/rob_top_routing.rst), but only the slack, electrical, clocks, ir, routing and grid groups ran on that GDS (routing and grid pass); the last whole signoff run is the first round's (-52.39 ps). The three rounds ran on the ECO scripts as they stood at each round (the bank output step came with the third, the changed order of the incremental global route with the second), and `make` now runs all three with both, which has not been run from the first round on. The repairs' estimates read 55 to 65 ps more slack than the routed result in the first two rounds.
 - 13 fill crossbar drivers stay over the slew limit at SS (at most 337 ps against 320): repair_design leaves them in every round, and the fifth run's halfway buffers on such nets routed far worse.
 - The outermost cell rows along the banks' keep-out (y = 65.34 and 138.24 um) have VDD rails with no via to the M5 straps, since the grid's halo around the banks stops the straps 0.52 um short; the sixth run's worst drop (1.88%) and the fifth run's 8.27% lie on them. `flow/rob_top/pdn.tcl` now makes the halo one row smaller in y, which feeds both rails (295 vias each on a floorplan of it) and routes globally with no overflow, but that grid has not been through detailed routing or signoff.
 - signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.7 mW (sixth run) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
