@@ -204,6 +204,7 @@ module rob_top_tb;
   bit          credit_owed[2];        // the credit driven now frees a returned sector
   bit          surplus_credits;       // also drive credits that the register file does not owe
   bit          port_withheld[2];
+  longint      credit_plan[2][$];     // cycles that each give back one withheld credit
   longint      returns_total;
   longint      returns_port[2];
 
@@ -377,9 +378,14 @@ module rob_top_tb;
   endfunction
 
   function automatic void drive_credits();
-    for (int port = 0; port < 2; port++)
-      credit_owed[port] = !credits_withheld && !port_withheld[port] && core_rst_n && credit_due[port].size() > 0 &&
-                          credit_due[port][0] <= cycle;
+    for (int port = 0; port < 2; port++) begin
+      bit planned;
+      while (credit_plan[port].size() > 0 && credit_plan[port][0] < cycle)
+        void'(credit_plan[port].pop_front());
+      planned = credit_plan[port].size() > 0 && credit_plan[port][0] == cycle;
+      credit_owed[port] = core_rst_n && credit_due[port].size() > 0 &&
+                          (planned || (!credits_withheld && !port_withheld[port] && credit_due[port][0] <= cycle));
+    end
     ret0_credit = credit_owed[0] || (surplus_credits && chance(50));
     ret1_credit = credit_owed[1] || (surplus_credits && chance(50));
   endfunction
@@ -398,6 +404,7 @@ module rob_top_tb;
     for (int port = 0; port < 2; port++) begin
       credit_outstanding[port] = 0;
       credit_due[port].delete();
+      credit_plan[port].delete();
     end
   endfunction
 
@@ -715,6 +722,21 @@ module rob_top_tb;
     end
   endtask
 
+  // Withhold the credits and spend every one that the unit still holds on
+  // plain loads of two banks. Nothing else may be on its way to the ports.
+  task automatic spend_credits(int bank_a, int bank_b);
+    int unsigned loads[$];
+    credits_withheld = 1;
+    for (int k = 0; k < 2 * RET_CREDITS - credit_outstanding[0] - credit_outstanding[1]; k++)
+      loads.push_back(offer_load(5'(1 + rand_below(6)), line_in_bank(k % 2 == 0 ? bank_a : bank_b), 2'd0, 0, 0));
+    foreach (loads[k])
+      wait_returned(loads[k], 300);
+    wait_cycles(2);
+    if (credit_outstanding[0] + credit_outstanding[1] != 2 * RET_CREDITS)
+      fail($sformatf("%0d credits still held after spending them", 2 * RET_CREDITS - credit_outstanding[0] -
+                     credit_outstanding[1]));
+  endtask
+
   function automatic bit traffic_idle();
     return alloc_queue.size() == 0 && !offer_active && model.pending() == 0 && !fill_offer_active[0] &&
            !fill_offer_active[1];
@@ -935,6 +957,100 @@ module rob_top_tb;
     core_in_reset = 0;
     core_release_cycle = cycle;
   endtask
+
+  // ORDER TRIALS
+  // The loads of a trial are queued with every credit out. One credit on
+  // one port is then given back for each planned single grant, and credits
+  // on both ports from the opening offset on. The single grants must go to
+  // the planned loads in the planned cycles, and the next return must come
+  // at the opening, or the trial has not reached the state it was written
+  // for. A load marked settle is offered once the loads before it are
+  // filled and released, so that it has no wait on them.
+  typedef struct {
+    int         bank;
+    logic [4:0] wave;
+    bit         acquire;
+    bit         settle;
+    int         fill_delay;
+  } trial_load_t;
+
+  task automatic order_trial(input trial_load_t loads[$], input int single_port, input int single_load[$],
+                             input int single_offset[$], input int open_offset, input string what);
+    int unsigned serial[$];
+    int unsigned by_return[$];
+    longint      start;
+    longint      first;
+    int          singles;
+
+    foreach (loads[k]) begin
+      if (loads[k].settle) begin
+        foreach (serial[j])
+          wait_filled(serial[j], 200);
+        wait_cycles(8);
+      end
+      serial.push_back(offer_load(loads[k].wave, line_in_bank(loads[k].bank), 2'(k), loads[k].acquire,
+                                  loads[k].fill_delay));
+    end
+    foreach (serial[k])
+      wait_filled(serial[k], 200);
+    wait_cycles(16);
+    singles = single_offset.size();
+    if (!credits_withheld || credit_outstanding[single_port] < singles + 2 ||
+        credit_outstanding[1 - single_port] < 2) begin
+      fail($sformatf("%s: credits not all out before the trial (%0d and %0d to give)", what, credit_outstanding[0],
+                     credit_outstanding[1]));
+      return;
+    end
+
+    start = cycle + 2;
+    foreach (single_offset[k])
+      credit_plan[single_port].push_back(start + single_offset[k]);
+    for (int k = 0; k < 2; k++)
+      for (int port = 0; port < 2; port++)
+        credit_plan[port].push_back(start + open_offset + k);
+    foreach (serial[k])
+      wait_returned(serial[k], 100);
+    wait_until_cycle(start + open_offset + 2);
+
+    by_return = serial;
+    by_return.sort() with (model.return_cycle(item));
+    first = model.return_cycle(by_return[0]);
+    for (int k = 0; k < singles; k++)
+      if (by_return[k] != serial[single_load[k]] ||
+          model.return_cycle(by_return[k]) != first + single_offset[k] - single_offset[0])
+        fail($sformatf("%s: single grant %0d returned load %0d in cycle %0d, planned load %0d in cycle %0d", what, k,
+                       by_return[k], model.return_cycle(by_return[k]), serial[single_load[k]],
+                       first + single_offset[k] - single_offset[0]));
+    if (model.return_cycle(by_return[singles]) != first + open_offset - single_offset[0])
+      fail($sformatf("%s: first return after the single grants in cycle %0d, the opening is in cycle %0d", what,
+                     model.return_cycle(by_return[singles]), first + open_offset - single_offset[0]));
+  endtask
+
+  // Partner of every entry in one round of a round-robin schedule, -1 for
+  // the entry left unpaired. Over entry_count rounds every two entries meet
+  // once.
+  function automatic void pair_entries(int round, output int partner[32]);
+    int player[32];
+    int players;
+    players = entry_count + entry_count % 2;
+    for (int k = 0; k < players; k++)
+      player[k] = k == 0 ? 0 : 1 + (k - 1 + round) % (players - 1);
+    for (int k = 0; k < players / 2; k++) begin
+      int first;
+      int second;
+      first = player[k];
+      second = player[players - 1 - k];
+      if (first < entry_count && second < entry_count) begin
+        partner[first] = second;
+        partner[second] = first;
+      end else begin
+        if (first < entry_count)
+          partner[first] = -1;
+        if (second < entry_count)
+          partner[second] = -1;
+      end
+    end
+  endfunction
 
   // TRAFFIC GENERATORS
   function automatic void queue_spread_traffic(int count, int acquire_percent, int same_line_percent,
@@ -1218,28 +1334,9 @@ module rob_top_tb;
     miss_ready_mode = MISS_READY_HIGH;
     for (int round = 0; round < entry_count; round++) begin
       int          partner[32];
-      int          player[32];
       int unsigned loads[8][32];
-      int          players;
       int unsigned last_younger;
-      players = entry_count + entry_count % 2;
-      for (int k = 0; k < players; k++)
-        player[k] = k == 0 ? 0 : 1 + (k - 1 + round) % (players - 1);
-      for (int k = 0; k < players / 2; k++) begin
-        int first;
-        int second;
-        first = player[k];
-        second = player[players - 1 - k];
-        if (first < entry_count && second < entry_count) begin
-          partner[first] = second;
-          partner[second] = first;
-        end else begin
-          if (first < entry_count)
-            partner[first] = -1;
-          if (second < entry_count)
-            partner[second] = -1;
-        end
-      end
+      pair_entries(round, partner);
       for (int bank = 0; bank < bank_count; bank++) begin
         logic [45:0] pair_line[32];
         logic [4:0]  pair_wave[32];
@@ -1270,6 +1367,64 @@ module rob_top_tb;
       for (int bank = 0; bank < bank_count; bank++)
         for (int entry = 0; entry < entry_count; entry++)
           if (partner[entry] > entry)
+            fill_now(loads[bank][entry]);
+      wait_drained(400);
+      wait_cycles(4);
+    end
+
+    // The same schedule with the older load of each pair in the higher
+    // entry. Each bank is allocated in entry order, with placeholders in the
+    // lower entries of the pairs and in the unpaired one. The lower
+    // placeholders are then filled, and the younger loads take the entries
+    // that they free.
+    for (int round = 0; round < entry_count; round++) begin
+      int          partner[32];
+      int unsigned loads[8][32];
+      logic [45:0] pair_line[8][32];
+      logic [4:0]  pair_wave[8][32];
+      pair_entries(round, partner);
+      for (int entry = 0; entry < entry_count; entry++)
+        for (int bank = 0; bank < bank_count; bank++) begin
+          if (partner[entry] > entry) begin
+            loads[bank][entry] = offer_load(5'(rand32()), line_in_bank(bank), 2'd0, 0, -1);
+          end else if (partner[entry] >= 0) begin
+            pair_line[bank][entry] = line_in_bank(bank);
+            pair_wave[bank][entry] = 5'(rand32());
+            loads[bank][entry] = offer_load(pair_wave[bank][entry], pair_line[bank][entry], 2'(entry), 0, -1);
+          end else begin
+            loads[bank][entry] = offer_load(5'(rand32()), line_in_bank(bank), 2'd0, 0, -1);
+          end
+        end
+      wait_missed(loads[bank_count - 1][entry_count - 1], 600);
+      for (int entry = 0; entry < entry_count; entry++)
+        for (int bank = 0; bank < bank_count; bank++)
+          if (partner[entry] > entry)
+            fill_now(loads[bank][entry]);
+      for (int entry = 0; entry < entry_count; entry++)
+        for (int bank = 0; bank < bank_count; bank++)
+          if (partner[entry] > entry)
+            wait_returned(loads[bank][entry], 300);
+      wait_cycles(4);
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int entry = 0; entry < entry_count; entry++)
+          if (partner[entry] > entry)
+            loads[bank][entry] = offer_load(pair_wave[bank][partner[entry]], pair_line[bank][partner[entry]],
+                                            2'(entry), 0, -1);
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int entry = 0; entry < entry_count; entry++) begin
+          logic [7:0] tag;
+          wait_missed(loads[bank][entry], 300);
+          tag = model.tag_of(loads[bank][entry]);
+          if (tag[4:0] != 5'(entry))
+            fail($sformatf("load %0d took entry %0d of bank %0d, expected %0d", loads[bank][entry], tag[4:0], bank,
+                           entry));
+          if (partner[entry] > entry)
+            fill_now(loads[bank][entry]);
+        end
+      wait_cycles(12);
+      for (int bank = 0; bank < bank_count; bank++)
+        for (int entry = 0; entry < entry_count; entry++)
+          if (partner[entry] < entry)
             fill_now(loads[bank][entry]);
       wait_drained(400);
       wait_cycles(4);
@@ -1470,6 +1625,129 @@ module rob_top_tb;
       wait_missed(acquires[7], 100);
       for (int k = 0; k < bank_count; k++)
         fill_now(acquires[k]);
+    end
+
+    // Grants that a younger load must not count. Its older acquires and a
+    // decoy are queued with every credit out, each held back until the
+    // one before it is granted, so that one credit on one port grants
+    // exactly the planned entry. The decoy is an acquire of another wave,
+    // or one or two of the load's own acquires. When both ports open, the
+    // load is at its bank's head or behind an entry granted in the last
+    // cycle, and the recent grants leave it exactly one acquire short.
+    // Every trial runs with the load's wave 0, where the idle port's empty
+    // grant also reads wave 0, and again with a random wave. The decoy's
+    // wave differs from it in one bit.
+    wait_drained(300);
+    spend_credits(1, 6);
+    for (int younger_bank = 0; younger_bank < bank_count; younger_bank++)
+      for (int port = 0; port < 2; port++)
+        for (int trial = 0; trial < 28; trial++) begin
+          int          pattern;
+          trial_load_t loads[$];
+          int          single_load[$];
+          int          single_offset[$];
+          int          opening;
+          int          pool[$];
+          int          banks[3];
+          logic [4:0]  own;
+          logic [4:0]  foreign;
+          for (int bank = 0; bank < bank_count; bank++)
+            if (bank != younger_bank)
+              pool.push_back(bank);
+          for (int k = 0; k < 3; k++) begin
+            int pick;
+            pick = rand_below(pool.size());
+            banks[k] = pool[pick];
+            pool.delete(pick);
+          end
+          pattern = trial / 2;
+          own = trial % 2 == 0 ? 5'd0 : 5'(7 + rand_below(25));
+          foreign = own ^ (5'd1 << rand_below(5));
+          single_load = '{0};
+          single_offset = '{0};
+          // bank, wave, acquire, settle, fill delay
+          case (pattern)
+            0, 1, 2: begin
+              loads = '{'{banks[0], foreign, 1, 0, 0}, '{banks[1], foreign, 0, 1, 0}, '{banks[1], own, 1, 0, 3},
+                        '{younger_bank, own, 0, 0, 0}};
+              opening = pattern + 1;
+            end
+            3: begin
+              loads = '{'{younger_bank, foreign, 1, 0, 0}, '{banks[1], foreign, 0, 1, 0}, '{banks[1], own, 1, 0, 3},
+                        '{younger_bank, own, 0, 0, 0}};
+              opening = 1;
+            end
+            4, 5: begin
+              loads = '{'{banks[0], foreign, 1, 0, 0}, '{banks[1], foreign, 0, 1, 0},
+                        '{younger_bank, foreign, 0, 0, 0}, '{banks[1], own, 1, 0, 3}, '{younger_bank, own, 0, 0, 0}};
+              opening = pattern - 3;
+            end
+            6: begin
+              loads = '{'{younger_bank, own, 1, 0, 0}, '{banks[1], own, 1, 0, 0}, '{younger_bank, own, 0, 0, 0}};
+              opening = 1;
+            end
+            7, 8, 9: begin
+              loads = '{'{banks[0], own, 1, 0, 0}, '{banks[1], own, 1, 0, 0}, '{younger_bank, own, 0, 0, 0}};
+              opening = pattern - 6;
+            end
+            10: begin
+              loads = '{'{banks[0], own, 1, 0, 0}, '{younger_bank, own, 1, 0, 0}, '{banks[1], own, 1, 0, 0},
+                        '{younger_bank, own, 0, 0, 0}};
+              single_load = '{0, 1};
+              single_offset = '{0, 1};
+              opening = 2;
+            end
+            default: begin
+              loads = '{'{banks[0], own, 1, 0, 0}, '{banks[2], own, 1, 0, 0}, '{banks[1], own, 1, 0, 0},
+                        '{younger_bank, own, 0, 0, 0}};
+              single_load = '{0, 1};
+              single_offset = pattern == 13 ? '{0, 2} : '{0, 1};
+              opening = pattern == 11 ? 2 : 3;
+            end
+          endcase
+          order_trial(loads, port, single_load, single_offset, opening,
+                      $sformatf("order trial %0d, younger load of wave %0d in bank %0d, single grants on port %0d",
+                                pattern, own, younger_bank, port));
+          spend_credits((younger_bank + 3) % 8, (younger_bank + 5) % 8);
+        end
+    credits_withheld = 0;
+    wait_drained(200);
+
+    // Younger loads behind four to seven ungranted acquires of their wave,
+    // so that every bit of the ahead count is set in some round. The
+    // acquires use one half of the banks and the younger loads the other,
+    // then the halves swap. Held placeholders move the younger loads up one
+    // entry a round.
+    for (int half = 0; half < 2; half++) begin
+      int unsigned holders[$];
+      for (int round = 0; round < entry_count; round++) begin
+        int unsigned younger[$];
+        int          acquires;
+        logic [4:0]  wave;
+        acquires = 4 + round % 4;
+        wave = 5'(8 + (round + 7 * half) % 24);
+        spend_credits(4 * (1 - half), 4 * (1 - half) + 1);
+        for (int k = 0; k < acquires; k++)
+          void'(offer_load(wave, line_in_bank(4 * (1 - half) + k % 4), 2'(k), 1, 0));
+        for (int bank = 4 * half; bank < 4 * half + 4; bank++)
+          younger.push_back(offer_load(wave, line_in_bank(bank), 2'd3, 0, 0));
+        foreach (younger[k]) begin
+          logic [7:0] tag;
+          wait_filled(younger[k], 200);
+          tag = model.tag_of(younger[k]);
+          if (tag[4:0] != 5'(round))
+            fail($sformatf("load %0d took entry %0d of bank %0d, expected %0d", younger[k], tag[4:0], tag[7:5], round));
+        end
+        wait_cycles(16);
+        credits_withheld = 0;
+        wait_until_drained_except(holders.size(), 300);
+        for (int bank = 0; bank < bank_count; bank++)
+          holders.push_back(offer_load(5'(rand32()), line_in_bank(bank), 2'd0, 0, -1));
+        wait_missed(holders[holders.size() - 1], 200);
+      end
+      foreach (holders[k])
+        fill_now(holders[k]);
+      wait_drained(600);
     end
 
     queue_spread_traffic(300, 25, 30, 1, 40);
@@ -2774,7 +3052,8 @@ module rob_top_tb;
       "random":        watchdog_ns = 12000.0;
       "backpressure":  watchdog_ns = 30000.0;
       "contention":    watchdog_ns = 30000.0;
-      "same_line":     watchdog_ns = 30000.0;
+      "same_line":     watchdog_ns = 50000.0;
+      "acquire_order": watchdog_ns = 60000.0;
       default:         watchdog_ns = 10000.0;
     endcase
     watchdog_ns = watchdog_ns * period_ns;
