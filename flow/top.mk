@@ -29,7 +29,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco-repair top-eco-route top-final \
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco-repair top-eco-route top-final \
   top-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
@@ -78,6 +78,11 @@ TOP_ECO_SETUP_MARGIN  = 12
 TOP_ECO_DESIGN_MARGIN = 20
 TOP_ECO_CLOCK_SLEW    = 60
 TOP_ECO_BANK_BUFFER   = BUFx12f_ASAP7_75t_R
+# Outputs over this slew at the slow corner get a buffer at their pin:
+# signoff's limit is 320 ps, and 30 ps of it are left for the changes that
+# the incremental route brings.
+TOP_ECO_DRIVER_SLEW   = 290
+TOP_ECO_DRIVER_BUFFER = BUFx6f_ASAP7_75t_R
 TOP_ECO_ROUTE_TRIES  ?= 0
 # The stage that an ECO round starts from and the one that it writes.
 TOP_ECO_INPUT        ?= 5_3_fillcell
@@ -87,7 +92,8 @@ TOP_ECO_EXTRA_PINS    = $(TOP_RESULTS)/$(TOP_ECO_OUTPUT)_extra_pins.txt
 TOP_ECO_ARGS = ECO_INPUT=$(TOP_ECO_INPUT) ECO_INPUT_SDC=$(TOP_ECO_INPUT_SDC) ECO_SPEF=$(TOP_RESULTS)/$(TOP_ECO_INPUT).spef \
   ECO_OUTPUT=$(TOP_ECO_OUTPUT) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS) \
-  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_BANK_BUFFER=$(TOP_ECO_BANK_BUFFER)
+  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_BANK_BUFFER=$(TOP_ECO_BANK_BUFFER) \
+  ECO_DRIVER_SLEW=$(TOP_ECO_DRIVER_SLEW) ECO_DRIVER_BUFFER=$(TOP_ECO_DRIVER_BUFFER)
 top-eco: $(BANK_VIEWS)
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT)
 
@@ -106,6 +112,25 @@ top-eco2: $(BANK_VIEWS)
 top-eco3: $(BANK_VIEWS)
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
 	  TOP_ECO_INPUT=5_5_eco2 TOP_ECO_INPUT_SDC=5_5_eco2.sdc TOP_ECO_OUTPUT=5_6_eco3 TOP_ECO_ROUTE_TRIES=3
+
+# FOURTH ROUND
+# Flat timing across both levels measures the input budgets from the mean
+# clock arrival over the banks' flops as well, which lies later than the
+# top's own registers: on the third round it read -15.7 ps on paths from
+# miss_ready into the miss buffer, where the top alone with the bank views
+# reads +22.0 ps, about 38 ps apart. The fourth round repairs setup with a
+# margin of 45 ps, which covers that difference.
+top-eco4: $(BANK_VIEWS)
+	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
+	  TOP_ECO_INPUT=5_6_eco3 TOP_ECO_INPUT_SDC=5_6_eco3.sdc TOP_ECO_OUTPUT=5_7_eco4 TOP_ECO_ROUTE_TRIES=3 \
+	  TOP_ECO_SETUP_MARGIN=45
+
+# A fifth round the same way. In the sixth run it took out the buffers that
+# the fourth round had stacked on the third round's at bank pins.
+top-eco5: $(BANK_VIEWS)
+	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
+	  TOP_ECO_INPUT=5_7_eco4 TOP_ECO_INPUT_SDC=5_7_eco4.sdc TOP_ECO_OUTPUT=5_8_eco5 TOP_ECO_ROUTE_TRIES=3 \
+	  TOP_ECO_SETUP_MARGIN=45
 
 top-eco-repair: $(BANK_VIEWS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_extract \

@@ -417,3 +417,61 @@ the input ``miss_ready`` to ``u_miss_buffer/data[154]``; hold (+11.5 ps at
 FF), setup at FF and the shift mode pass. signoff on the top alone reads
 +2.75 ps on the same GDS; the cause of the difference on this path, which
 no bank touches, was not traced in this run.
+
+A whole signoff run on the third round's GDS (``runs/rob_top_signoff.txt``)
+then passed 27 groups, drc, routing, mutants and coverage among them, and
+left open only electrical (the 13 slew misses) and the lvs item ``wells``
+(1,952, the ``tool:`` row, tried again with signoff 1.6d).
+
+Why flat timing differs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register clock pin nearest the mean clock
+arrival over all registers (``at_mean_arrival``). On the top alone with the
+bank views, the registers are the top's own, and the pin chosen is
+``u_return_crossbar/west_sector[597]``. Flat, the banks' 43,000 flops
+dominate the mean, and ``flat_timing.tcl`` (which now prints the pin) chose
+``u_bank0/u_dependency...waiting`` at 502.6 ps. The top's registers are
+clocked earlier than the banks' flops, so every input path into a top
+register has less time flat, about 38 ps on the ``miss_ready`` paths
+(+22.0 ps on the top alone, -15.7 ps flat).
+
+Fourth ECO round
+~~~~~~~~~~~~~~~~
+
+``top-eco4`` adds one step and a larger margin:
+
+- Each output whose slew at SS is over 290 ps gets a BUFx6f at its own pin.
+  The 13 misses were OA21x2 cells of the fill crossbar (the only size of
+  that function), each driving about 130 um and 39 fF of wire to one bank
+  pin, with 88 ps or more of setup slack. repair_design counted 358 such
+  nets as repaired in the third round without changing a cell.
+- Setup is repaired with a margin of 45 ps, to cover the 38 ps by which
+  flat timing reads input paths worse.
+
+It buffered 105 outputs and 52 bank outputs, resized 69 cells and read
++45.39 ps on its estimates; 224 cells new, resized or moved and 756 nets to
+route again. The incremental route finished at its first try in 49 minutes.
+signoff on its GDS (``--only parasitics,slack,electrical,clocks,ir``,
+``build/signoff/rob_top_eco4``)::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row rob_top:electrical: remove the row
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.013717 ns (at least 0), u_bank4/queue_wave1[2] to u_return_arbiter/available[1]$_SDFF_PN1_/D; 7 of 14680 endpoints miss, by 0.04901 ns in all
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+
+No pin is over the slew limit any more, and flat timing in the functional
+mode at SS passes at +5.9 ps (``u_alloc_stage/u_centre_buffer/out_data[94]``
+to ``u_acquire_tracker/unreleased[89]``; the ``miss_ready`` paths are no
+longer the worst). Setup on the top alone fell to -13.72 ps: the bank
+output step had put a second BUFx12f in front of each of seven that the
+third round had placed at the same pins, which added 22 ps up to
+``u_return_arbiter/wire30135`` on the worst path::
+
+    third round    u_bank4/queue_wave1[2] -> eco_bank_8_buffer -> ... wire30135/Y at 873.7 ps
+    fourth round   u_bank4/queue_wave1[2] -> eco4_bank_34_buffer -> eco_bank_8_buffer -> ... wire30135/Y at 895.7 ps
+
+The step now leaves a bank output alone when its only load is a buffer
+within 10 um of the pin.

@@ -99,6 +99,17 @@ if {[catch {
   puts "bank: $bank_dir"
   puts "top: $top_dir"
 
+  # The port budgets count from the register clock pin nearest the mean
+  # arrival over all registers, the banks' flops included, so flat timing
+  # may choose a later pin than signoff does on the top with the bank views.
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      set pin $::clock_arrival::chosen($key)
+      puts [format "budget reference %s: %s, arrival %.1f ps" [lindex [split $key ,] 0] \
+        [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+
   # CLOCKED REGISTERS
   set unclocked {}
   foreach pin [all_registers -clock_pins] {

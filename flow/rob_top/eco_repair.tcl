@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 # routed wire with 823 ps of slew.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# New cells are named after the round (eco, eco2, ...), so that a later
+# round does not reuse an earlier round's names.
+regsub {^[0-9_]+} $::env(ECO_OUTPUT) {} round
+
 # INCREMENTAL GLOBAL ROUTE
 # Started before the parasitics are set. Started after them (the order of
 # the sixth run's first round), it left the second round with an
@@ -62,6 +66,26 @@ proc buffer_loads {master name driver loads} {
   return [[lindex $loads 0] getNet]
 }
 
+# Puts a buffer at an output pin, in front of every input that its net
+# drives, so that the pin drives only the buffer. Returns 0 if the net drives
+# no cell input.
+proc buffer_at_pin {iterm master name} {
+  set pins {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $master -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  return 1
+}
+
 # CLOCK PIN SLEW
 # signoff holds register clock pins to 60 ps at the typical corner. The two
 # pins over it in the fourth run hung 100 um from their leaf buffer, where
@@ -79,11 +103,81 @@ set count 0
 dict for {name loads} $far {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  set new [buffer_loads $::env(CTS_BUF_LIST) eco_clock_$count $driver $loads]
+  set new [buffer_loads $::env(CTS_BUF_LIST) ${round}_clock_$count $driver $loads]
   $new setSigType CLOCK
   incr count
 }
 utl::info FLW 964 "$count clock nets with register pins over $::env(ECO_CLOCK_SLEW) ps buffered"
+
+# Returns the one cell input that the net of an output pin drives if that
+# cell is a buffer within 10 um of the pin, and an empty string otherwise.
+proc buffer_at {iterm} {
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+    return ""
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [$load getAvgXY] found load_x load_y
+  if {abs($x - $load_x) + abs($y - $load_y) > [ord::microns_to_dbu 10]} {
+    return ""
+  }
+  return $load
+}
+
+# STACKED BANK BUFFERS
+# The fourth round of the sixth run put a second buffer in front of ten that
+# the third round had placed at the same bank pins, which added about 31 ps
+# to the worst path (u_bank4/queue_wave1[2]). The first of two such buffers
+# is taken out, and the net from the pin is routed again.
+set stacked {}
+set rewired {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set first [buffer_at $iterm]
+    if {$first eq ""} {
+      continue
+    }
+    set first_out [[$first getInst] findITerm Y]
+    if {$first_out eq "NULL" || [$first_out getNet] eq "NULL" || [llength [[$first_out getNet] getBTerms]] > 0} {
+      continue
+    }
+    if {[buffer_at $first_out] eq ""} {
+      continue
+    }
+    lappend stacked [[$first getInst] getName]
+    lappend rewired $iterm
+  }
+}
+# The buffers are taken out by hand: remove_buffers stopped here with
+# GRT-0703 on the incremental global route.
+foreach iterm $rewired {
+  set first [buffer_at $iterm]
+  set first_inst [$first getInst]
+  set inner [[$first_inst findITerm Y] getNet]
+  set second [buffer_at [$first_inst findITerm Y]]
+  set net [$iterm getNet]
+  $second disconnect
+  $second connect $net
+  odb::dbInst_destroy $first_inst
+  odb::dbNet_destroy $inner
+}
+utl::info FLW 970 "[llength $stacked] stacked buffers at bank outputs taken out"
 
 # BANK OUTPUTS ON LATE PATHS
 # A bank's output drives its routed wire through the bank's own output cell.
@@ -102,7 +196,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[llength [$net getBTerms]] > 0} {
+    if {[llength [$net getBTerms]] > 0 || [buffer_at $iterm] ne ""} {
       continue
     }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -113,20 +207,9 @@ foreach inst [$block getInsts] {
 }
 set count 0
 foreach iterm $late {
-  set pins {}
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-    }
+  if {[buffer_at_pin $iterm $::env(ECO_BANK_BUFFER) ${round}_bank_$count]} {
+    incr count
   }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $::env(ECO_BANK_BUFFER) -load_pins $pins \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_bank_${count}_buffer -net_name eco_bank_${count}_net
-  incr count
 }
 utl::info FLW 966 "$count bank outputs under the setup margin buffered at their pins"
 
@@ -136,9 +219,41 @@ utl::info FLW 966 "$count bank outputs under the setup margin buffered at their 
 # with a margin for the wire that the router adds to the new buffers.
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
 
-# repair_design leaves some long nets from the fill crossbar to single bank
-# pins over the limit (13 in the fourth run). A buffer halfway on each, tried
-# in the fifth run, routed with up to 1,087 ps at its input, so they stay open.
+# DRIVERS OVER THE SLEW LIMIT
+# repair_design leaves some long nets over the limit: in the sixth run's
+# third round, 13 nets from OA21x2 cells of the fill crossbar (the only size
+# of that function), each to one bank pin about 130 um away over 39 fF of
+# wire, up to 337 ps against signoff's 320, with 88 ps or more of setup
+# slack. A buffer halfway on such a wire, tried in the fifth run, routed
+# with up to 1,087 ps at its input. Here each output over ECO_DRIVER_SLEW at
+# the slow corner gets a strong buffer at its own pin, which leaves the wire
+# where it runs and drives it from the buffer.
+set slow {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $::env(ECO_DRIVER_SLEW)} {
+      lappend slow $iterm
+    }
+  }
+}
+set count 0
+foreach iterm $slow {
+  if {[buffer_at_pin $iterm $::env(ECO_DRIVER_BUFFER) ${round}_drive_$count]} {
+    incr count
+  }
+}
+utl::info FLW 967 "$count outputs over $::env(ECO_DRIVER_SLEW) ps of slew buffered at their pins"
 
 # SETUP, THEN HOLD
 # New nets have no extracted wire, so setup is repaired with a margin for it.
@@ -203,6 +318,10 @@ foreach inst [dict values $touched] {
       dict set dirty [$net getName] $net
     }
   }
+}
+foreach iterm $rewired {
+  set net [$iterm getNet]
+  dict set dirty [$net getName] $net
 }
 set changed [llength $changed]
 utl::info FLW 960 "[dict size $touched] cells changed or beside a changed cell"
