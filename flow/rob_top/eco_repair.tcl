@@ -134,8 +134,8 @@ proc buffer_at {iterm} {
 }
 
 # STACKED BANK BUFFERS
-# The fourth round of the sixth run put a second buffer in front of ten that
-# the third round had placed at the same bank pins, which added about 31 ps
+# The fourth round of the sixth run put a second buffer in front of seven that
+# the third round had placed at the same bank pins, which added about 22 ps
 # to the worst path (u_bank4/queue_wave1[2]). The first of two such buffers
 # is taken out, and the net from the pin is routed again.
 set stacked {}
