@@ -29,7 +29,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco-repair top-eco-route top-final \
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco-repair top-eco-route top-final \
   top-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
@@ -130,6 +130,13 @@ top-eco4: $(BANK_VIEWS)
 top-eco5: $(BANK_VIEWS)
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
 	  TOP_ECO_INPUT=5_7_eco4 TOP_ECO_INPUT_SDC=5_7_eco4.sdc TOP_ECO_OUTPUT=5_8_eco5 TOP_ECO_ROUTE_TRIES=3 \
+	  TOP_ECO_SETUP_MARGIN=45
+
+# A sixth round the same way. In the sixth run it took out the ECO clock
+# buffers in front of the bank clock pins.
+top-eco6: $(BANK_VIEWS)
+	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
+	  TOP_ECO_INPUT=5_8_eco5 TOP_ECO_INPUT_SDC=5_8_eco5.sdc TOP_ECO_OUTPUT=5_9_eco6 TOP_ECO_ROUTE_TRIES=3 \
 	  TOP_ECO_SETUP_MARGIN=45
 
 top-eco-repair: $(BANK_VIEWS)

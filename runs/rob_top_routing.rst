@@ -475,3 +475,39 @@ third round had placed at the same pins, which added 22 ps up to
 
 The step now leaves a bank output alone when its only load is a buffer
 within 10 um of the pin.
+
+Fifth ECO round
+~~~~~~~~~~~~~~~
+
+``top-eco5`` took out the seven stacked buffers (by hand in the database:
+``remove_buffers`` stopped with GRT-0703 on the incremental global route),
+buffered 15 more outputs over 290 ps and read +45.20 ps on its estimates;
+38 cells new, resized or moved and 168 nets to route again. The incremental
+route finished at its first try in 46 minutes (30.1 GB peak) and read::
+
+    worst slack max 14.60
+    worst slack min 12.01
+    tns max 0.00
+
+The whole signoff run on its GDS (``runs/rob_top_signoff.txt``) passes 28
+groups and leaves open only the lvs item ``wells`` (1,952, the ``tool:``
+row): setup +14.6 ps at SS, hold +11.0 ps at FF, no slew or capacitance
+miss, drop 1.87% on VDD and 1.68% on VSS, mutants 28 of 30 with the new
+bench. Our own checks on its views (``runs/rob_top_checks.txt``) pass flat
+timing in both modes at SS and FF (setup +8.7 ps at SS, from ``miss_ready``),
+both scan shifts, the four-state simulation, SLVT (0%) and the well taps.
+The clock tree check fails at SS:
+
+    every sink             count  50721  min  451.8  mean  509.8  max  590.1  spread  138.3 ps
+    FAIL skew SS 138.3 ps, from 451.8 to 590.1 (at most 100)
+
+The clock pin step counts the banks' clock pins among the register clock
+pins, since the bank views make them registers. Their slew at SS was over
+60 ps, and every round put one more buffer in front of some of them: five
+in front of ``u_bank2/clk`` (about 80 ps), four in front of ``u_bank6``.
+signoff's clocks group judges slew at TT, and the bank pins pass it without
+the buffers. The step now leaves block pins alone, and a new step takes out
+each ECO clock buffer that feeds only bank clock pins (ten), which gives the
+banks the tree that CTS built. That is the sixth round (``top-eco6``); its
+repair read +54.42 ps and 62 nets to route again, and it has not been
+routed or judged in this record.

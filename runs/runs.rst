@@ -186,3 +186,23 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations, first incremental try
      - -
      - setup met at the top: a buffer at each late bank output; 13 slew misses stay
+   * - sixth run, fourth ECO round
+     - top, repair of the routed third round, 45 ps setup margin, slow outputs buffered at their pins
+     - incremental route, GDS; signoff slack, electrical, clocks, ir; flat timing func SS
+     - -13.72 extracted
+     - -49.01
+     - +11.0 at FF
+     - -
+     - 0 router violations, first incremental try
+     - -
+     - no slew miss left; flat timing at SS passes; a second buffer stacked at seven bank pins cost 22 ps
+   * - sixth run, fifth ECO round
+     - top, repair of the routed fourth round, stacked bank buffers taken out
+     - incremental route, GDS; whole signoff run; own checks
+     - +14.6 extracted and in signoff
+     - 0
+     - +11.0 at FF
+     - -
+     - 0 router violations, first incremental try; signoff drc passes
+     - -
+     - 28 signoff groups pass, only the well item (tool row) open; flat timing passes; the clock tree check fails at SS (138.3 ps) on clock buffers stacked at bank pins

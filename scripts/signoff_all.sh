@@ -34,7 +34,7 @@ step bank_views make -f flow/flow.mk bank-views
 step bank_signoff signoff run signoff/rob_bank.toml -j "$JOBS" --out build/signoff/rob_bank
 
 # TOP
-step top_flow make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final
+step top_flow make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final
 step top_signoff signoff run signoff/rob_top.toml -j "$JOBS" --out build/signoff/rob_top
 
 # OWN CHECKS

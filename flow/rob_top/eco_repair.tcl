@@ -86,6 +86,63 @@ proc buffer_at_pin {iterm master name} {
   return 1
 }
 
+# ECO CLOCK BUFFERS AT BANKS
+# The clock pin step below once took the banks' clock pins for register
+# pins. Every round then put one more buffer in front of some of them: in the
+# sixth run's fifth round u_bank2's clock passed five, and the banks' flops
+# spread over 138 ps at SS. Each ECO clock buffer that feeds only bank clock
+# pins, directly or through other such buffers, is taken out, which gives the
+# banks the tree that CTS built.
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^eco[0-9]*_clock_[0-9]+_buffer} [$inst getName]]} {
+    dict set candidates [$inst getName] $inst
+  }
+}
+set changed_any 1
+while {$changed_any} {
+  set changed_any 0
+  dict for {name inst} $candidates {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {![[$load_inst getMaster] isBlock] && ![dict exists $candidates [$load_inst getName]]} {
+        set candidates [dict remove $candidates $name]
+        set changed_any 1
+        break
+      }
+    }
+  }
+}
+set bank_clock_pins {}
+dict for {name inst} $candidates {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend bank_clock_pins $load
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+utl::info FLW 971 "[dict size $candidates] ECO clock buffers in front of bank clock pins taken out"
+
+# repair_design stopped with EST-0104 after these edits, so the parasitics
+# are set again as above.
+if {[dict size $candidates] > 0} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+
 # CLOCK PIN SLEW
 # signoff holds register clock pins to 60 ps at the typical corner. The two
 # pins over it in the fourth run hung 100 um from their leaf buffer, where
@@ -94,8 +151,11 @@ proc buffer_at_pin {iterm master name} {
 # the tree's kind between them and their driver.
 set far {}
 foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-    set iterm [sta::sta_to_db_pin $pin]
     dict lappend far [[$iterm getNet] getName] $iterm
   }
 }
@@ -319,7 +379,7 @@ foreach inst [dict values $touched] {
     }
   }
 }
-foreach iterm $rewired {
+foreach iterm [concat $rewired $bank_clock_pins] {
   set net [$iterm getNet]
   dict set dirty [$net getName] $net
 }
