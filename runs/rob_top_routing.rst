@@ -508,6 +508,63 @@ in front of ``u_bank2/clk`` (about 80 ps), four in front of ``u_bank6``.
 signoff's clocks group judges slew at TT, and the bank pins pass it without
 the buffers. The step now leaves block pins alone, and a new step takes out
 each ECO clock buffer that feeds only bank clock pins (ten), which gives the
-banks the tree that CTS built. That is the sixth round (``top-eco6``); its
-repair read +54.42 ps and 62 nets to route again, and it has not been
-routed or judged in this record.
+banks the tree that CTS built. That is the sixth round (``top-eco6``).
+
+Sixth ECO round
+~~~~~~~~~~~~~~~
+
+The first try stopped with EST-0104 at repair_design after the clock
+buffers were taken out; setting the parasitics again after that step (the
+placement estimate, then the extraction) cleared it. The round took out ten
+clock buffers and changed nothing else of note: 14 cells new, resized or
+moved, 62 nets to route again, +54.42 ps on its estimates. The incremental
+route finished at its first try in 42 minutes (27.5 GB peak) and read
++14.22 ps and hold +11.58 ps.
+
+The whole signoff run on its GDS (``runs/rob_top_signoff.txt``) again
+passes 28 groups with only the well item open: setup +14.2 ps at SS, hold
++11.6 ps at FF, drop 1.87%. Every own check passes on its views
+(``runs/rob_top_checks.txt``)::
+
+    every sink             count  50721  min  450.2  mean  476.2  max  505.1  spread   54.9 ps
+    PASS skew SS 54.9 ps, from 450.2 to 505.1 (at most 100)
+    PASS skew FF 48.7 ps, from 285.4 to 334.1 (at most 100)
+    PASS setup func SS WNS 15.9 ps TNS 0.0 ps
+    PASS hold func FF WNS 9.2 ps TNS 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at SS, ps
+     - hold at FF, ps
+     - slew misses
+     - flat setup at SS, ps
+     - skew at SS, ps
+   * - third
+     - +2.75
+     - +11.4
+     - 13
+     - -15.7
+     - not run
+   * - fourth
+     - -13.72
+     - +11.0
+     - 0
+     - +5.9
+     - not run
+   * - fifth
+     - +14.6
+     - +11.0
+     - 0
+     - +8.7
+     - 138.3
+   * - sixth
+     - +14.2
+     - +11.6
+     - 0
+     - +15.9
+     - 54.9
+
+Flat hold at FF is +9.2 ps, against +11.6 ps on the top alone with the
+bank views.

@@ -206,3 +206,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations, first incremental try; signoff drc passes
      - -
      - 28 signoff groups pass, only the well item (tool row) open; flat timing passes; the clock tree check fails at SS (138.3 ps) on clock buffers stacked at bank pins
+   * - sixth run, sixth ECO round
+     - top, ECO clock buffers in front of bank clock pins taken out
+     - incremental route, GDS; whole signoff run; own checks
+     - +14.2 extracted and in signoff
+     - 0
+     - +11.6 at FF
+     - -
+     - 0 router violations, first incremental try; signoff drc passes
+     - -
+     - 28 signoff groups pass, only the well item (tool row) open; every own check passes, skew 54.9 ps at SS

@@ -6,11 +6,11 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS through the committed flow in its sixth run, and five ECO rounds on the routed top, the last four routed incrementally, brought it to a whole signoff run in which 28 groups pass and only signoff's well item stays open (runs/rob_top_signoff.txt, fifth round): setup +14.6 ps at SS, hold +11.0 ps at FF, no slew miss, drop 1.87% on VDD. The well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). Our own clock tree check fails on that layout (skew 138.3 ps at SS against 100), because the ECO had stacked clock buffers in front of some bank clock pins; the sixth ECO round that takes them out is not yet routed. The open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run, repeated in the fourth run from an empty build folder with the same figures. `rob_top` reached GDS through the committed flow in its sixth run, and six ECO rounds on the routed top, the last five routed incrementally, brought it to a whole signoff run in which 28 groups pass and only signoff's well item stays open (runs/rob_top_signoff.txt, sixth round): setup +14.2 ps at SS, hold +11.6 ps at FF, no slew miss, drop 1.87% on VDD. The well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). Every one of our own checks passes on that layout, flat timing and clock skew across both levels (54.9 ps at SS) among them. The open items are in `signoff/pending`, and below.
 
 ![rob_top routed](runs/rob_top_sixth_run.png)
 
-The routed `rob_top` (525.74 x 203.58 um, sixth run, fifth ECO round): eight banks in two rows, the top's own cells in the band between them.
+The routed `rob_top` (525.74 x 203.58 um, sixth run, sixth ECO round): eight banks in two rows, the top's own cells in the band between them.
 
 ## Targets and results
 
@@ -18,18 +18,18 @@ The routed `rob_top` (525.74 x 203.58 um, sixth run, fifth ECO round): eight ban
 |---|---|---|---|
 | `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +37.4 ps | bank signoff after the hold ECO (runs/rob_bank_first_pass.rst) |
 | hold at FF, bank | >= 0 | +14.1 ps | same |
-| flat timing across both levels | slack >= 0 at SS and FF, both modes | setup +8.7 ps at SS in the functional mode (from `miss_ready`), hold +31.3 ps at SS and +11.5 ps at FF; the third ECO round missed by 15.7 ps | `make checks` on the final views of the top's sixth run, fifth ECO round, runs/rob_top_checks.txt |
-| `core_clk` setup at SS, top | slack >= 0 | **+14.6 ps** after the fifth ECO round (hold +11.0 ps at FF); -52.39 ps after the first, +2.75 ps after the third, -13.72 ps after the fourth | sixth run, whole signoff runs on the first, third and fifth rounds (runs/rob_top_routing.rst, runs/rob_top_signoff.txt) |
+| flat timing across both levels | slack >= 0 at SS and FF, both modes | setup +15.9 ps at SS in the functional mode, hold +31.3 ps at SS and +9.2 ps at FF; the third ECO round missed by 15.7 ps | `make checks` on the final views of the top's sixth run, sixth ECO round, runs/rob_top_checks.txt |
+| `core_clk` setup at SS, top | slack >= 0 | **+14.2 ps** after the sixth ECO round (hold +11.6 ps at FF); -52.39 ps after the first, +2.75 ps after the third, -13.72 ps after the fourth, +14.6 ps after the fifth | sixth run, whole signoff runs on the first, third, fifth and sixth rounds (runs/rob_top_routing.rst, runs/rob_top_signoff.txt) |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
 | acquire return gap | <= 5 cycles | 4 | bench `+test=uncontended` |
 | same-line return gap | <= 1 cycle | 1 | bench `+test=uncontended` |
 | clock insertion, bank flops | top 265 + bank <= 595 ps | latest bank flop 251 ps at SS | bank signoff |
 | clock skew, bank | <= 100 ps | 41.8 ps | bank signoff |
-| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | fifth ECO round: 451.8 to 590.1 ps at SS (skew **138.3 ps, a miss**), 288.0 to 387.4 ps at FF (99.4 ps); first round: 454.9 to 525.8 ps at SS (71.0 ps) | `make clock-tree` on the final views of the top's sixth run, runs/rob_top_checks.txt |
+| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | sixth ECO round: 450.2 to 505.1 ps at SS (skew 54.9 ps), 285.4 to 334.1 ps at FF (48.7 ps), over all 50,721 flop and SRAM clock pins; the fifth round missed at 138.3 ps | `make clock-tree` on the final views of the top's sixth run, runs/rob_top_checks.txt |
 | static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
-| static IR drop, top share | <= 2% | 1.87% on VDD after the fifth ECO round (at a cell row along a bank's keep-out), 1.68% on VSS | top sixth run, whole signoff run on the fifth round |
-| SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top sixth run, fifth ECO round) |
+| static IR drop, top share | <= 2% | 1.87% on VDD after the sixth ECO round (at a cell row along a bank's keep-out), 1.68% on VSS | top sixth run, whole signoff run on the sixth round |
+| SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top sixth run, sixth ECO round) |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 9 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top fourth run |
 | cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29) | bank signoff (synth_cells) |
@@ -95,17 +95,16 @@ What is closed:
 - Testbench of twelve runs with a reference model; in signoff, bench, coverage (100% of lines and branches) and mutants pass, and run in CI. Mutants: 28 of 30 and 20 of 20 in control logic at the top, 30 of 30 and 20 of 20 at the bank (runs/mutants.txt, where order trials with planned single credits killed four survivors of the top's draw and one of the bank's).
 - `rob_bank`: **SIGNOFF PASS** in a whole run (`runs/rob_bank_signoff.txt`, figures recorded in `runs/signoff.csv`), with its hand-off views written one corner per session. The bench has changed since that run; the bank's design, bench, coverage and mutants groups pass on the new one (runs/mutants.txt).
 - Both levels placed on the designed floorplan with scan flops, chains and clock gates; the top's floorplan check passes all 11 items and the bank's all 7.
-- On the final views of both levels (top sixth run, fifth ECO round; runs/rob_top_checks.txt): flat timing passes in both modes at SS and FF, the scan shift passes through all ten chains of the top and the bank's four, the four-state simulation passes, SLVT is 0% at both levels and every n-well reaches a tap. The top's global route has no overflow after 10 extra iterations, and every signoff group but the well item passes at the top (sixth run, fifth ECO round, whole signoff run).
+- On the final views of both levels (top sixth run, sixth ECO round; runs/rob_top_checks.txt): flat timing passes in both modes at SS and FF, clock insertion and skew pass at SS and FF (54.9 ps at SS), the scan shift passes through all ten chains of the top and the bank's four, the four-state simulation passes, SLVT is 0% at both levels and every n-well reaches a tap. The top's global route has no overflow after 10 extra iterations, and every signoff group but the well item passes at the top (sixth run, fifth and sixth ECO rounds, whole signoff runs).
 - **RTL freeze** is declared at commit 59770e8, the last commit that changed `rtl/`. Coverage (100% of lines and branches) runs in CI. No run since has called for an RTL change: the top's setup, whose worst paths run from the bank outputs into the return arbiter, was met by the ECO rounds. Later RTL changes need a reason from a report, a review or a failing test.
 
 What is open (`signoff/pending` lists each with its figure):
 
-- The clock tree check fails on the fifth ECO round: skew 138.3 ps at SS against 100 ps (FF 99.4 ps). The ECO's clock pin step took the banks' clock pins for register pins and put a buffer in front of some of them in every round, five in front of `u_bank2/clk`. The step now leaves block pins alone and the sixth round (`top-eco6`) takes those ten buffers out; that round is not yet routed or judged.
-- The rounds ran on the ECO scripts as they stood at each round, and `make` now runs all six with every step, which has not been run from the first round on. The repairs' estimates read 55 to 65 ps more slack than the routed result in the first two rounds, and 59 ps more in the fourth (runs/rob_top_routing.rst).
+- The rounds ran on the ECO scripts as they stood at each round, and `make` now runs all six with every step, which has not been run from the first round on. The fourth and fifth rounds each undid a fault of the round before (buffers stacked at bank pins, then clock buffers in front of bank clock pins). The repairs' estimates read 55 to 65 ps more slack than the routed result in the first two rounds, and 59 ps more in the fourth (runs/rob_top_routing.rst).
 - The outermost cell rows along the banks' keep-out (y = 65.34 and 138.24 um) have VDD rails with no via to the M5 straps, since the grid's halo around the banks stops the straps 0.52 um short; the worst drop (1.87%) lies on one of them. `flow/rob_top/pdn.tcl` now makes the halo one row smaller in y, which feeds both rails (295 vias each on a floorplan of it) and routes globally with no overflow, but that grid has not been through detailed routing or signoff.
 - Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). Both are argued to change no output of `rob_top`; the property check and the reset watcher behind that ran in scratch folders that are not in the repository.
-- signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (sixth run, fifth ECO round) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
-- signoff's `lvs` item `wells` fails at the top with 1,952 n-wells that reach no tap (whole runs on the first, third and fifth ECO rounds, signoff 1.6d; 1,976 in the fourth run): it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
+- signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (sixth run, sixth ECO round) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
+- signoff's `lvs` item `wells` fails at the top with 1,952 n-wells that reach no tap (whole runs on the first, third, fifth and sixth ECO rounds, signoff 1.6d; 1,976 in the fourth run): it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
 - The bank's own ECO script (`flow/common/eco_hold.tcl`) also leaves out the barred-cell list; the bank passes its whole signoff run with it.
 - The top's own logic is about twice the requirements' estimate; the locked planned sizes are twice the estimates too, so the size check is looser than the specification.
 - The SRAMs are not clocked early as the specification's clock plan intends; their hold is met by buffers instead.
