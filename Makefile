@@ -29,6 +29,7 @@ bench-bank:
 -include flow/flow.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include tests/equivalence/equivalence.mk
 
 ci:
 	bash scripts/ci.sh

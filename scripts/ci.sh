@@ -43,6 +43,10 @@ BANK_PLACED=build/rob_bank/results/asap7/rob_bank/base/3_place.odb
 signoff_step top_function signoff/rob_top.toml --only lock,design,bench,mutants,coverage
 signoff_step bank_function signoff/rob_bank.toml --only lock,design,bench
 
+# SURVIVING MUTANTS
+step mutant_proofs make mutant-proofs
+step mutant_proofs_bad make mutant-proofs-bad
+
 # FOUR-STATE SIMULATION
 step four_state make four-state
 step four_state_bad make four-state-bad

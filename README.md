@@ -52,7 +52,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`, lock, design and bench on `rob_bank`, the four-state simulation and its bad case, the bank flow through detailed placement with its checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it, and a bad SDC under `tests/cases/` is seen to fail), the floorplan check and its bad case, and signoff's early checks on both levels. It ends with one line, `ci: N passed, M failed`.
+It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`, lock, design and bench on `rob_bank`, the checks behind the two surviving mutants and their bad inputs, the four-state simulation and its bad case, the bank flow through detailed placement with its checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it, and a bad SDC under `tests/cases/` is seen to fail), the floorplan check and its bad case, and signoff's early checks on both levels. It ends with one line, `ci: N passed, M failed`.
 
 Other targets:
 
@@ -63,6 +63,7 @@ Other targets:
 | `make -f flow/flow.mk bank-views` | `rob_bank` to GDS and its hand-off views in `build/views/` |
 | `make top-place` | `rob_top` through placement on the bank views |
 | `make checks`, `make checks-bad` | flat timing, clock insertion and skew, scan shift, four-state, SLVT share, well taps through the whole hierarchy, and their bad inputs |
+| `make mutant-proofs`, `make mutant-proofs-bad` | the checks behind the top's two surviving mutants, and their bad inputs (about 2 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, then signoff and the checks above |
 
 ## Tools
@@ -84,6 +85,7 @@ The project needs the `signoff` command (sign-off of both levels; only `SIGNOFF 
 | `doc/` | specification, interface, integration notes, design review, ordering models |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | bad inputs that the project's checks must reject |
+| `tests/equivalence/` | checks that the top's surviving mutants change no output of `rob_top` |
 
 ## Closed and open
 
@@ -102,7 +104,7 @@ What is open (`signoff/pending` lists each with its figure):
 
 - The rounds ran on the ECO scripts as they stood at each round, and `make` now runs all six with every step, which has not been run from the first round on. The fourth and fifth rounds each undid a fault of the round before (buffers stacked at bank pins, then clock buffers in front of bank clock pins). The repairs' estimates read 55 to 65 ps more slack than the routed result in the first two rounds, and 59 ps more in the fourth (runs/rob_top_routing.rst).
 - The outermost cell rows along the banks' keep-out (y = 65.34 and 138.24 um) have VDD rails with no via to the M5 straps, since the grid's halo around the banks stops the straps 0.52 um short; the worst drop (1.87%) lies on one of them. `flow/rob_top/pdn.tcl` now makes the halo one row smaller in y, which feeds both rails (295 vias each on a floorplan of it) and routes globally with no overflow, but that grid has not been through detailed routing or signoff.
-- Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). Both are argued to change no output of `rob_top`; the property check and the reset watcher behind that ran in scratch folders that are not in the repository.
+- Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). `make mutant-proofs` (in CI) backs the argument that neither changes an output of `rob_top`, and `make mutant-proofs-bad` shows each of its checks failing on a bad input. For mutant 28 a property check (the pdr engine of yosys-abc, under sby) proves the bank's output queue equal to its mutated copy, with `head_age` compared only while the queue holds an entry; both copies start from the same all-zero state, and that the top reads `head_age` only from a non-empty queue is argued, not checked. For mutant 29 a watcher bound into the return arbiter of the RTL bench sees 44 first cycles after an arbiter reset over the twelve runs, none with a request or a queue entry. That is an observation over the bench runs, not a proof.
 - signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (sixth run, sixth ECO round) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
 - signoff's `lvs` item `wells` fails at the top with 1,952 n-wells that reach no tap (whole runs on the first, third, fifth and sixth ECO rounds, signoff 1.6d; 1,976 in the fourth run): it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
 - The bank's own ECO script (`flow/common/eco_hold.tcl`) also leaves out the barred-cell list; the bank passes its whole signoff run with it.
