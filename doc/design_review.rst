@@ -3,7 +3,7 @@ Digenite-ROB design review
 
 The plan was reviewed before any design work by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Each finding was then fixed in the plan, which is now the specification. A second reading of the fixed plan found R2-1 and R2-2, and their fixes changed the acquire ordering and the core-ready flag.
 
-Each row gives the run that covers it and its result, or is marked planned where that run has not been made yet. Placed-top figures rest on stand-in bank views and are estimates.
+Each row gives the run that covers it and its result. Figures of the top come from its routed layout on the routed bank's views.
 
 .. list-table::
    :header-rows: 1
@@ -48,27 +48,27 @@ Each row gives the run that covers it and its result, or is marked planned where
      - ``alloc_ready`` is a flop with a synchronous reset. When ``core_rst_n`` falls mid-cycle the ready stays high to the next edge, and the L1 hands over a load that the skid buffer drops as it resets. ``fillN_ready`` and ``miss_valid`` behave alike.
      - moderate
      - Every port ready and valid is gated by the reset synchronizer's output, which asserts asynchronously. The path is bounded by ``set_max_delay`` with a written reason.
-     - ``+test=core_reset`` passes. In the mutant run's delay-free reading of the RTL the fill readies stay high after the reset asserts, which stands as pending. Timing of the gated paths is planned.
+     - ``+test=core_reset`` passes. In the mutant run's delay-free reading of the RTL the fill readies stay high after the reset asserts, which stands as pending. The gated paths are timed in the top's whole signoff run (sixth run, sixth ECO round), whose slack group passes.
    * - DR-8
      - Arbitration, the distributed mux and the first register in one cycle need about 1,240 ps at the west end against 1,141 ps, and the west half of the centre would carry about 2,050 wires.
      - serious
      - The arbiter decides one cycle ahead from registered occupancy and registers the grant. The next cycle pops, muxes and registers at the west end in about 700 ps.
-     - Placement run 3 of the arbiter rework has +18.5 ps at SS (estimate). ``+test=uncontended`` gives 6 cycles, spread 0.
+     - The routed top (sixth run, sixth ECO round) meets setup at SS by +14.2 ps in signoff and by +15.9 ps in flat timing across both levels. Its worst paths run from the bank outputs into the return arbiter, which took three ECO rounds. ``+test=uncontended`` gives 6 cycles, spread 0.
    * - DR-9
      - The band's worst cut carries about 1,450 horizontal wires. A band of 55 to 60 um gives 1,394 to 1,521 usable tracks on M4 and M6, 95% to 104% full before local wiring.
      - serious
      - The band starts at about 70 um (70.2 um in the first placed top) and is then set from the global-route congestion map, which gave 77.22 um.
-     - global route of the top with no overflow, and its congestion map in the run record, planned
+     - The first pass's congestion map (in its run record) showed the overflow west of the centre of the 70.2 um band, which then went to 77.22 um. The sixth run's global route ends with no overflow on any layer.
    * - DR-10
      - One tap per column drives both banks and the column's top registers. The top registers are clocked about 120 ps after the tap and the bank flops about 285 ps after it, 165 ps of skew against 100, and some 3,200 top-to-bank inputs miss hold at FF by about 100 ps.
      - serious
      - A delay branch below each tap brings the top registers to the bank flops, with budgets by sink (bank clock pins 265 ps, flops and top registers 515 ps, SRAM clock pins 470 ps).
-     - the insertion and skew script across both levels, and flat hold timing at FF, planned
+     - ``make clock-tree`` on the top's final views (sixth run, sixth ECO round) gives 450.2 to 505.1 ps at SS over all 50,721 flop and SRAM clock pins (skew 54.9 ps) and 48.7 ps of skew at FF. Flat hold at FF is +9.2 ps.
    * - DR-11
      - About 130 mW over about 0.105 mm\ :sup:`2` scales the published ASAP7 drop to about 2.1% with one source point for each tap at 50 um, against the top's 2%.
      - moderate
      - The power estimate is stated, and each M9 tap is modelled as the straps under a tap at least 16 um wide at a pitch of at most 45 um.
-     - the top's ``ir`` check with those sources, planned
+     - signoff's ``ir`` with those sources passes at both levels: 0.84% in the bank, 1.87% on VDD and 1.68% on VSS at the top (sixth run, sixth ECO round).
    * - DR-12
      - The west edge needs about 790 pins plus scan within the band's height. M4 alone at two-track spacing has 572 to 625 slots, so pin placement fails.
      - moderate
@@ -83,7 +83,7 @@ Each row gives the run that covers it and its result, or is marked planned where
      - The core-ready flag, cleared asynchronously by a core reset, feeds running APB logic. The state flop and the request flop can sample it differently in one cycle, which leaves a request high that nothing withdraws and hangs the APB port.
      - serious
      - The APB side reads the flag only through two ``apb_clk`` synchronizer flops, and the core-side access logic is held in reset until the APB side has seen the reset and lowered its request.
-     - ``+test=apb`` passes. The ``crossings`` check of the top is planned.
+     - ``+test=apb`` passes, and so does signoff's ``crossings`` group in the top's whole runs.
    * - R3-1
      - Review of the later changes (release loop, three-cycle grant correction, east reset copy, 29 entries). The banks reached reset through two registers after the top's synchronizer, so a core reset pulse shorter than a cycle put the top in reset at two edges and the banks at the two edges after. The top then left reset on bank reports loaded before the reset: a queued head could be granted and returned as a stale sector, or a bank's acquire release met a tracker count already cleared, which wrapped the wave's unreleased count to 7 and hung the wave.
      - serious

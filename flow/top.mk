@@ -29,7 +29,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco-repair top-eco-route top-final \
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco-repair top-eco-route top-final \
   top-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
@@ -66,15 +66,22 @@ top-route: $(BANK_VIEWS)
 # wire that the router adds to new buffers, and the setup margin also the
 # change that the whole route brings elsewhere (8 ps in the fourth run).
 #
-# An incremental route stopped with DRT-1231 (a pin without access point) in
-# its second search-and-repair pass both times it was tried on a repair of a
-# few hundred cells: in the top's third run and on a copy of the routed bank
-# (runs/rob_top_routing.rst). Each such stop can name one more net to route
-# again, at the cost of a session; TOP_ECO_ROUTE_TRIES incremental sessions
-# are tried, and then every signal wire is removed and the repaired placement
-# is routed whole from its guides. The top starts with the whole route.
+# An incremental route can stop with DRT-1231 (a pin without access point)
+# in a later search-and-repair pass (runs/rob_top_routing.rst). Each such
+# stop names one more net to route again, at the cost of a session;
+# TOP_ECO_ROUTE_TRIES incremental sessions are tried, and then every signal
+# wire is removed and the repaired placement is routed whole from its guides.
+#
+# Both rounds route only the nets that they change, so that the other wires
+# stay as they were extracted. In the sixth run a first round routed whole
+# moved every wire and read -52.39 ps against +12.83 ps on its estimates.
+#
+# The setup margin of 45 ps covers the 38 ps by which flat timing across
+# both levels reads input paths worse than the top alone: flat, the port
+# budgets count from the mean clock arrival over the banks' flops as well,
+# which lies later than the top's own registers.
 TOP_ECO_HOLD_MARGIN   = 12
-TOP_ECO_SETUP_MARGIN  = 12
+TOP_ECO_SETUP_MARGIN  = 45
 TOP_ECO_DESIGN_MARGIN = 20
 TOP_ECO_CLOCK_SLEW    = 60
 TOP_ECO_BANK_BUFFER   = BUFx12f_ASAP7_75t_R
@@ -83,7 +90,7 @@ TOP_ECO_BANK_BUFFER   = BUFx12f_ASAP7_75t_R
 # the incremental route brings.
 TOP_ECO_DRIVER_SLEW   = 290
 TOP_ECO_DRIVER_BUFFER = BUFx6f_ASAP7_75t_R
-TOP_ECO_ROUTE_TRIES  ?= 0
+TOP_ECO_ROUTE_TRIES  ?= 3
 # The stage that an ECO round starts from and the one that it writes.
 TOP_ECO_INPUT        ?= 5_3_fillcell
 TOP_ECO_INPUT_SDC    ?= 5_1_grt.sdc
@@ -94,50 +101,17 @@ TOP_ECO_ARGS = ECO_INPUT=$(TOP_ECO_INPUT) ECO_INPUT_SDC=$(TOP_ECO_INPUT_SDC) ECO
   ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS) \
   ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_BANK_BUFFER=$(TOP_ECO_BANK_BUFFER) \
   ECO_DRIVER_SLEW=$(TOP_ECO_DRIVER_SLEW) ECO_DRIVER_BUFFER=$(TOP_ECO_DRIVER_BUFFER)
+
+# FIRST ROUND
+# On the extraction of the routed top.
 top-eco: $(BANK_VIEWS)
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT)
 
 # SECOND ROUND
-# The whole route of the first round moves every wire, and the sixth run
-# came out at -52.39 ps against +12.83 on the round's estimates, with the
-# return arbiter's paths from the banks worst. The second round repairs the
-# routed first round on its own extraction and routes only the nets that it
-# changes, so that the other wires stay as they were measured; the whole
-# route is the last of its tries.
+# On the extraction of the first round, for what its new wires cost.
 top-eco2: $(BANK_VIEWS)
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
-	  TOP_ECO_INPUT=5_4_eco TOP_ECO_INPUT_SDC=5_4_eco.sdc TOP_ECO_OUTPUT=5_5_eco2 TOP_ECO_ROUTE_TRIES=3
-
-# A third round the same way, on the second round's routed result.
-top-eco3: $(BANK_VIEWS)
-	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
-	  TOP_ECO_INPUT=5_5_eco2 TOP_ECO_INPUT_SDC=5_5_eco2.sdc TOP_ECO_OUTPUT=5_6_eco3 TOP_ECO_ROUTE_TRIES=3
-
-# FOURTH ROUND
-# Flat timing across both levels measures the input budgets from the mean
-# clock arrival over the banks' flops as well, which lies later than the
-# top's own registers: on the third round it read -15.7 ps on paths from
-# miss_ready into the miss buffer, where the top alone with the bank views
-# reads +22.0 ps, about 38 ps apart. The fourth round repairs setup with a
-# margin of 45 ps, which covers that difference.
-top-eco4: $(BANK_VIEWS)
-	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
-	  TOP_ECO_INPUT=5_6_eco3 TOP_ECO_INPUT_SDC=5_6_eco3.sdc TOP_ECO_OUTPUT=5_7_eco4 TOP_ECO_ROUTE_TRIES=3 \
-	  TOP_ECO_SETUP_MARGIN=45
-
-# A fifth round the same way. In the sixth run it took out the buffers that
-# the fourth round had stacked on the third round's at bank pins.
-top-eco5: $(BANK_VIEWS)
-	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
-	  TOP_ECO_INPUT=5_7_eco4 TOP_ECO_INPUT_SDC=5_7_eco4.sdc TOP_ECO_OUTPUT=5_8_eco5 TOP_ECO_ROUTE_TRIES=3 \
-	  TOP_ECO_SETUP_MARGIN=45
-
-# A sixth round the same way. In the sixth run it took out the ECO clock
-# buffers in front of the bank clock pins.
-top-eco6: $(BANK_VIEWS)
-	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
-	  TOP_ECO_INPUT=5_8_eco5 TOP_ECO_INPUT_SDC=5_8_eco5.sdc TOP_ECO_OUTPUT=5_9_eco6 TOP_ECO_ROUTE_TRIES=3 \
-	  TOP_ECO_SETUP_MARGIN=45
+	  TOP_ECO_INPUT=5_4_eco TOP_ECO_INPUT_SDC=5_4_eco.sdc TOP_ECO_OUTPUT=5_5_eco2
 
 top-eco-repair: $(BANK_VIEWS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_extract \

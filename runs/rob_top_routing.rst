@@ -568,3 +568,44 @@ passes 28 groups with only the well item open: setup +14.2 ps at SS, hold
 
 Flat hold at FF is +9.2 ps, against +11.6 ps on the top alone with the
 bank views.
+
+Seventh run: the grid's halo fix, routed
+----------------------------------------
+
+The variant ``pdnfix`` (floorplan to global route on the committed
+``pdn.tcl``, with the banks' grid halo one row smaller in y) was taken
+through detailed routing (``make -f flow/top.mk top-route
+TOP_VARIANT=pdnfix``). The route took 89 minutes (23.9 GB peak) and ended
+with no violation. Extracted before any ECO::
+
+    worst slack max -26.46
+    worst slack min 3.93
+    tns max -808.87
+
+That is 40 ps better than the fifth run's routed database (-67.02 ps).
+
+The first ECO round then ran with the committed scripts and every step from
+the start (``make -f flow/top.mk top-eco``): 1 clock net and 28 bank
+outputs buffered, slew on 443 nets (94 buffers, 36 resized), 87 outputs over
+290 ps buffered at their pins, setup on 491 endpoints (41 resized, 2 cloned,
+1 pin swap) and 407 hold buffers. That is 696 cells new, resized or moved and
+2,631 nets to route again, with +47.78 ps and +12.00 ps on the estimates.
+The round now routes incrementally. Its route took 69 minutes and ended
+with no violation, and then the check that every net has a wire stopped it
+before the database was written, without naming a net.
+``eco_route.tcl`` now names such nets and writes the database first. A
+second try of the same route (70 minutes, again no violation) named one
+net, ``core_clk``, from the port to the trunk's root buffer. A changed cell
+beside ``clock_trunk_root`` had put that net among the neighbours' nets
+whose wires are removed. The net has its global-route guides and the
+trunk's double-spacing rule, and the router left it without a wire, for a
+reason that its log does not give. The ECO now leaves a neighbour's nets that
+carry a non-default rule as they are routed, and the round was started
+again on that script. At the time of this record its route has not
+finished, so no routed ECO round of the seventh run exists yet, and signoff
+has not judged any of it.
+
+The flow in ``flow/top.mk`` is now two ECO rounds, both incremental and both
+with the 45 ps setup margin, in place of the sixth run's six. The sixth
+run's rounds remain the signed-off layout above, made with the scripts as
+they stood at each round.

@@ -216,3 +216,33 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations, first incremental try; signoff drc passes
      - -
      - 28 signoff groups pass, only the well item (tool row) open; every own check passes, skew 54.9 ps at SS
+   * - bank rebuild from a clean checkout
+     - bank, commit 11310c3
+     - GDS and hand-off views; whole signoff run
+     - +37.4
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 router violations
+     - -
+     - the same views byte for byte and the same GDS in a layout compare; SIGNOFF PASS on the current bench, also in the main build folder
+   * - seventh run, routed
+     - top, the grid's bank halo one row smaller in y
+     - detailed route, fill, extraction
+     - -26.46 extracted
+     - -808.87
+     - +3.93 at FF
+     - 0
+     - 0 router violations, 89 minutes
+     - -
+     - the boundary rows' VDD rails reach the straps; 40 ps better routed than the fifth run's -67.02 ps
+   * - seventh run, first ECO round
+     - top, the committed ECO with every step, 45 ps setup margin, incremental route
+     - repair (+47.78 on estimates), incremental route twice
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations both times, 69 and 70 minutes
+     - -
+     - both tries stopped at the unrouted-net check: the router left core_clk, whose wire the ECO had removed beside the trunk's root buffer, without a wire; a neighbour's trunk nets now keep their wires

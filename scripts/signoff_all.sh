@@ -34,12 +34,14 @@ step bank_views make -f flow/flow.mk bank-views
 step bank_signoff signoff run signoff/rob_bank.toml -j "$JOBS" --out build/signoff/rob_bank
 
 # TOP
-step top_flow make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final
+step top_flow make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-final
 step top_signoff signoff run signoff/rob_top.toml -j "$JOBS" --out build/signoff/rob_top
 
 # OWN CHECKS
 step checks make -k checks
 step checks_bad make -k checks-bad
+step mutant_proofs make mutant-proofs
+step mutant_proofs_bad make mutant-proofs-bad
 
 echo
 if ((failed > 0)); then

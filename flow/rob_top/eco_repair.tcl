@@ -367,16 +367,28 @@ foreach inst $changed {
   }
 }
 
+# A neighbour's nets with a non-default rule (the clock trunk) keep their
+# wires. In the seventh run the router left core_clk unrouted once its wire
+# had been removed because a changed cell abutted the trunk's root buffer.
+set moved {}
+foreach inst $changed {
+  dict set moved [$inst getName] 1
+}
 set dirty {}
 foreach inst [dict values $touched] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set neighbour [expr {![dict exists $moved [$inst getName]]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
     }
+    if {$neighbour && [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    dict set dirty [$net getName] $net
   }
 }
 foreach iterm [concat $rewired $bank_clock_pins] {

@@ -75,8 +75,64 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_maze.log -verbose 1 {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 967 "nets are left unrouted after the ECO"
+
+# UNROUTED NETS
+# A net that the router leaves without wire is accepted only where its pins
+# overlap, so that they are joined without one. Any other stops the round,
+# with the database written for a look.
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  return $boxes
+}
+
+proc boxes_overlap {boxes} {
+  set first [lindex $boxes 0]
+  foreach box [lrange $boxes 1 end] {
+    if {[$box xMin] > [$first xMax] || [$box xMax] < [$first xMin] ||
+        [$box yMin] > [$first yMax] || [$box yMax] < [$first yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set unrouted {}
+set joined {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set boxes [pin_boxes $net]
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  if {[boxes_overlap $boxes]} {
+    lappend joined [$net getName]
+  } else {
+    lappend unrouted [$net getName]
+  }
+}
+utl::info FLW 968 "[llength $joined] nets without wire have overlapping pins: [lrange $joined 0 9]"
+if {[llength $unrouted]} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_unrouted.odb
+  foreach name [lrange $unrouted 0 49] {
+    set net [$block findNet $name]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    puts "unrouted $name: $pins"
+  }
+  utl::error FLW 967 "[llength $unrouted] nets are left unrouted after the ECO"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 
