@@ -601,9 +601,11 @@ whose wires are removed. The net has its global-route guides and the
 trunk's double-spacing rule, and the router left it without a wire, for a
 reason that its log does not give. The ECO now leaves a neighbour's nets that
 carry a non-default rule as they are routed, and the round was started
-again on that script. At the time of this record its route has not
-finished, so no routed ECO round of the seventh run exists yet, and signoff
-has not judged any of it.
+again on that script (the same repair, 2,629 nets to route). That third
+try came down to 3 violations by its fifth pass and then stopped with
+DRT-0206 (checkConnectivity error), an error inside the router, after about
+80 minutes. The cause was not traced in this run. No routed ECO round of
+the seventh run exists yet, and signoff has not judged any of it.
 
 The flow in ``flow/top.mk`` is now two ECO rounds, both incremental and both
 with the 45 ps setup margin, in place of the sixth run's six. The sixth

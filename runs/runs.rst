@@ -238,11 +238,11 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - the boundary rows' VDD rails reach the straps; 40 ps better routed than the fifth run's -67.02 ps
    * - seventh run, first ECO round
      - top, the committed ECO with every step, 45 ps setup margin, incremental route
-     - repair (+47.78 on estimates), incremental route twice
+     - repair (+47.78 on estimates), incremental route three times
      - -
      - -
      - -
      - -
-     - 0 router violations both times, 69 and 70 minutes
+     - 0 router violations in the first two tries, 3 and DRT-0206 in the third
      - -
-     - both tries stopped at the unrouted-net check: the router left core_clk, whose wire the ECO had removed beside the trunk's root buffer, without a wire; a neighbour's trunk nets now keep their wires
+     - both tries stopped at the unrouted-net check: the router left core_clk, whose wire the ECO had removed beside the trunk's root buffer, without a wire; a neighbour's trunk nets now keep their wires, and the third try stopped inside the router (DRT-0206)
