@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
-FLOW_CORES = 6
-BANK_CPUS ?= 2-7
+FLOW_CORES = 12
+BANK_CPUS ?= 0-11
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common/eco_route.mk
 
 # ROB_BANK
 BANK_WORK = $(abspath build/rob_bank)
@@ -27,7 +29,8 @@ bank_place_inputs = flow/rob_bank/place.mk flow/rob_bank/pins.tcl flow/common/sc
 	flow/common/check_placed.tcl constraints/rob_bank.func.sdc constraints/rob_bank.shift.sdc
 bank_cts_inputs = flow/rob_bank/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
 bank_grt_inputs = flow/rob_bank/route.mk
-bank_eco_inputs = flow/common/eco_hold.tcl flow/common/extract.tcl
+bank_eco_inputs = flow/common/eco_hold.tcl flow/common/eco_nets.tcl flow/common/extract.tcl
+bank_eco_route_inputs = flow/common/eco_route.tcl flow/common/eco_route.mk
 bank_views_inputs = flow/common/write_views.tcl flow/common/flow.sdc constraints/rob_bank.func.sdc
 
 # Each stamp holds the checksums of a stage's inputs and is rewritten only
@@ -61,18 +64,27 @@ $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(BANK_STAMPS)/grt.md5
 $(BANK_RESULTS)/5_3_fillcell.odb: $(BANK_RESULTS)/5_1_grt.odb
 	$(BANK_FLOW) do-5_2_route do-5_3_fillcell
 
-# Hold is repaired once more on extracted parasitics, and the changed nets
-# are routed again. The result stands in for the router's 5_route.
+# Hold is repaired once more on extracted parasitics (eco_hold.tcl), and the
+# changed nets and their neighbours' are routed again in sessions of their
+# own (eco_route.mk). The result stands in for the router's 5_route.
 # Extraction after detailed routing read fast-corner hold 7 ps below the
 # global-route estimate, so the repair aims at 15 ps to keep 10 ps at the end
 # for flat timing at the top.
 BANK_ECO_HOLD_MARGIN = 15
-$(BANK_RESULTS)/5_4_eco.odb: $(BANK_RESULTS)/5_3_fillcell.odb $(BANK_STAMPS)/eco.md5
+BANK_ECO_EXTRA_PINS = $(BANK_RESULTS)/5_4_eco_extra_pins.txt
+BANK_ECO_ARGS = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(BANK_RESULTS)/5_3_fillcell.spef \
+	ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_EXTRA_PINS=$(BANK_ECO_EXTRA_PINS) \
+	ECO_NETS_SCRIPT=$(abspath flow/common/eco_nets.tcl)
+BANK_ECO_ROUTE_TRIES = 3
+
+$(BANK_RESULTS)/5_4_eco_placed.odb: $(BANK_RESULTS)/5_3_fillcell.odb $(BANK_STAMPS)/eco.md5
 	$(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
 	  EXTRACT_INPUT=5_3_fillcell EXTRACT_INPUT_SDC=5_1_grt.sdc
 	$(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(BANK_RESULTS)/5_3_fillcell.spef \
-	  ECO_OUTPUT=5_4_eco ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN)
+	  $(BANK_ECO_ARGS)
+
+$(BANK_RESULTS)/5_4_eco.odb: $(BANK_RESULTS)/5_4_eco_placed.odb $(BANK_STAMPS)/eco_route.md5
+	$(call eco_route_tries,$(BANK_FLOW),$(BANK_ECO_ARGS),$(BANK_WORK)/logs/asap7/rob_bank/base,5_4_eco,$(BANK_ECO_EXTRA_PINS),$(BANK_ECO_ROUTE_TRIES))
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_4_eco.odb
 	cp $(BANK_RESULTS)/5_4_eco.sdc $(BANK_RESULTS)/5_route.sdc

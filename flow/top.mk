@@ -7,7 +7,10 @@ TOP_VARIANT ?= base
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/rob_top/$(TOP_VARIANT)
 TOP_LOGS     = $(TOP_WORK)/logs/asap7/rob_top/$(TOP_VARIANT)
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rob_top/$(TOP_VARIANT)
-TOP_CPUS    ?= 8-13
+TOP_CPUS    ?= 0-11
+TOP_CORES   ?= 12
+
+include $(TOP_ROOT)/flow/common/eco_route.mk
 
 # BANK VIEWS
 # The placed bank's abstract and one Liberty view per corner, each written in a session of its own.
@@ -25,7 +28,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/rob_top/config.mk \
-  PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=6 \
+  PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -70,7 +73,8 @@ top-route: $(BANK_VIEWS)
 # in a later search-and-repair pass (runs/rob_top_routing.rst). Each such
 # stop names one more net to route again, at the cost of a session;
 # TOP_ECO_ROUTE_TRIES incremental sessions are tried, and then every signal
-# wire is removed and the repaired placement is routed whole from its guides.
+# wire is removed and the repaired placement is routed whole from its guides
+# (flow/common/eco_route.mk). Any other stop goes to the whole route at once.
 #
 # Both rounds route only the nets that they change, so that the other wires
 # stay as they were extracted. In the sixth run a first round routed whole
@@ -100,7 +104,8 @@ TOP_ECO_ARGS = ECO_INPUT=$(TOP_ECO_INPUT) ECO_INPUT_SDC=$(TOP_ECO_INPUT_SDC) ECO
   ECO_OUTPUT=$(TOP_ECO_OUTPUT) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS) \
   ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_BANK_BUFFER=$(TOP_ECO_BANK_BUFFER) \
-  ECO_DRIVER_SLEW=$(TOP_ECO_DRIVER_SLEW) ECO_DRIVER_BUFFER=$(TOP_ECO_DRIVER_BUFFER)
+  ECO_DRIVER_SLEW=$(TOP_ECO_DRIVER_SLEW) ECO_DRIVER_BUFFER=$(TOP_ECO_DRIVER_BUFFER) \
+  ECO_NETS_SCRIPT=$(TOP_ROOT)/flow/common/eco_nets.tcl
 
 # FIRST ROUND
 # On the extraction of the routed top.
@@ -118,22 +123,11 @@ top-eco-repair: $(BANK_VIEWS)
 	  EXTRACT_INPUT=$(TOP_ECO_INPUT) EXTRACT_INPUT_SDC=$(TOP_ECO_INPUT_SDC)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_repair.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_repair \
 	  $(TOP_ECO_ARGS)
-	rm -f $(TOP_ECO_EXTRA_PINS)
 
 top-eco-route: $(BANK_VIEWS)
-	@for try in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)) all; do \
-	  if [ $$try = all ]; then extra=ECO_DESTROY_ALL=1; else extra=; fi; \
-	  log=$(TOP_LOGS)/$(TOP_ECO_OUTPUT)_route_$$try.log; \
-	  if $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_route.tcl \
-	       RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_route_$$try $(TOP_ECO_ARGS) $$extra; then \
-	    cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).sdc $(TOP_RESULTS)/5_route.sdc; \
-	    cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).odb $(TOP_RESULTS)/5_route.odb; \
-	    echo "ECO routed at try $$try"; exit 0; \
-	  fi; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log | head -n 1); \
-	  if [ -z "$$pin" ] || [ $$try = all ]; then echo "ECO route failed at try $$try"; exit 1; fi; \
-	  echo "$$pin" >> $(TOP_ECO_EXTRA_PINS); \
-	done
+	$(call eco_route_tries,$(TOP_ORFS),$(TOP_ECO_ARGS),$(TOP_LOGS),$(TOP_ECO_OUTPUT),$(TOP_ECO_EXTRA_PINS),$(TOP_ECO_ROUTE_TRIES))
+	cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).odb $(TOP_RESULTS)/5_route.odb
 
 # Fill, final report and the GDS with the banks merged from their own.
 top-final: $(BANK_VIEWS) $(BANK_GDS)

@@ -3,6 +3,10 @@ load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT_SDC)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# A new session starts with no barred cells, so the flow's list is set again.
+# Without it every hold buffer here was HB4xp67, which the list bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # PARASITICS
 # Hold is judged on extracted parasitics. The placement and global-route
 # estimates that the earlier repairs used read hold at the fast corner about
@@ -26,6 +30,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+source $::env(ECO_NETS_SCRIPT)
+set connections [eco_connections $block]
 
 global_route -start_incremental
 
@@ -54,58 +60,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The wires of every net on a new, resized or moved cell are removed, so
-# that the router connects the changed pins afresh.
-set changed 0
-set dirty {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
+set dirty [eco_dirty_nets $block $before $connections]
 foreach net [dict values $dirty] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 951 "$changed cells new, resized or moved; [dict size $dirty] nets to route again"
+utl::info FLW 951 "[dict size $dirty] nets to route again"
 global_route -end_incremental
 
-# ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 952 "nets are left unrouted after the hold repair"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
-
-# RESULT
-# Timing after the repair, on the wires as routed now
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-puts "After the hold repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_placed.sdc

@@ -25,6 +25,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+source $::env(ECO_NETS_SCRIPT)
+set connections [eco_connections $block]
 
 global_route -start_incremental
 
@@ -337,73 +339,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The wires of every net on a new, resized or moved cell are removed, so
-# that the router connects the changed pins afresh.
-set changed {}
-set rows {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] $inst
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  lappend changed $inst
-}
-
-# An unchanged cell that abuts a changed one (within a site) may lose the
-# access points that its routed pins use, and the incremental route then
-# stops with DRT-1231. Its nets are routed again too.
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set touched {}
-foreach inst $changed {
-  dict set touched [$inst getName] $inst
-  set box [$inst getBBox]
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] - $site && [$other_box xMin] <= [$box xMax] + $site} {
-      dict set touched [$other getName] $other
-    }
-  }
-}
-
-# A neighbour's nets with a non-default rule (the clock trunk) keep their
-# wires. In the seventh run the router left core_clk unrouted once its wire
-# had been removed because a changed cell abutted the trunk's root buffer.
-set moved {}
-foreach inst $changed {
-  dict set moved [$inst getName] 1
-}
-set dirty {}
-foreach inst [dict values $touched] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set neighbour [expr {![dict exists $moved [$inst getName]]}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {$neighbour && [$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    dict set dirty [$net getName] $net
-  }
-}
+set dirty [eco_dirty_nets $block $before $connections]
 foreach iterm [concat $rewired $bank_clock_pins] {
   set net [$iterm getNet]
   dict set dirty [$net getName] $net
 }
-set changed [llength $changed]
-utl::info FLW 960 "[dict size $touched] cells changed or beside a changed cell"
 foreach net [dict values $dirty] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 961 "$changed cells new, resized or moved; [dict size $dirty] nets to route again"
+utl::info FLW 961 "[dict size $dirty] nets to route again"
 global_route -end_incremental
 
 puts "After the repair, changed nets on global-route estimates"

@@ -1,14 +1,14 @@
-# Top ECO, second session: detailed routing of the nets that eco_repair.tcl
-# left unrouted, fill, and extraction of the result.
+# ECO, second session: detailed routing of the nets that the repair session
+# (eco_hold.tcl in the bank, eco_repair.tcl at the top) left unrouted, fill,
+# and extraction of the result.
 #
 # An incremental detailed route can stop with DRT-1231 (a pin without access
 # point) in a later search-and-repair pass, on a net that still had its wires
-# when the session began. The make target that runs this script then adds
-# the pin to ECO_EXTRA_PINS, and the next session removes the wires of that
-# pin's net as well before it routes. With ECO_DESTROY_ALL set, every signal
-# wire is removed and the router works from the global route's guides, which
-# stay in the database; that is a whole detailed route of the repaired
-# placement.
+# when the session began. The make macro in eco_route.mk then adds the pin
+# to ECO_EXTRA_PINS, and the next session removes the wires of that pin's net
+# as well before it routes. With ECO_DESTROY_ALL set, every signal wire is
+# removed and the router works from the global route's guides, which stay in
+# the database; that is a whole detailed route of the repaired placement.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_OUTPUT)_placed.odb $::env(ECO_OUTPUT)_placed.sdc
 set block [ord::get_db_block]
