@@ -114,6 +114,68 @@ Setup is now worst on the write data of SRAM 6 (``fill_entry_q[3]`` to
 arrives at 251 ps at SS with the late derate, which with the 265 ps planned to
 the bank pin stays under the 595 ps cap.
 
+Hold ECO with the barred-cell list
+----------------------------------
+
+The hold ECO above ran in a session that had no barred cells, so all 1,009
+of its buffers were HB4xp67, which the flow's list bars. The ECO now sets the
+list, writes the repaired placement, and routes it in sessions of their own
+(``flow/common/eco_route.mk``), as the top's ECO does. The bank was rebuilt
+from an empty build folder on that flow at 12 threads (the flow's pinned
+count since commit 508fafd). Synthesis to detailed routing gave the same
+router passes as the run above (12,152 violations down to none in five
+passes, 38 minutes) and +69.28 ps setup and +2.73 ps hold on extraction.
+
+The repair again found 974 hold endpoints and inserted 1,009 buffers, now
+BUFx2 (no HB cell is left in the bank). With the nets of cells beside a
+changed cell, 4,034 nets were routed again. The first two incremental tries
+stopped in their second search-and-repair pass with DRT-1231, at
+``u_entries.g_entry[24].lanes[9]$_DFF_P_/SI`` and then at
+``u_queue.above_payload[90]$_DFF_P_/SI``. Neither flop nor its scan net had
+been touched by the ECO. The third try, with both nets' wires removed as
+well, routed with no violation in 29 minutes::
+
+    [INFO DRT-0199]   Number of violations = 7810.
+    [INFO DRT-0199]   Number of violations = 646.
+    [INFO DRT-0199]   Number of violations = 445.
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 0.
+    After the ECO
+    worst slack max 70.66
+    worst slack min 12.80
+
+The whole signoff run on the rebuilt bank gives SIGNOFF PASS
+(``runs/rob_bank_signoff.txt``, figures in ``runs/signoff.csv``). The first
+run on it failed only ``record``, since its figures moved from the recorded
+ones (setup +67.3 ps against +37.4 ps), and was run again with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - HB4xp67 hold buffers
+     - BUFx2 hold buffers
+   * - setup slack, func, SS
+     - +37.4 ps
+     - +67.3 ps
+   * - hold slack, FF, TT and SS
+     - +14.1, +25.5, +36.8 ps
+     - +12.8, +24.7, +35.9 ps
+   * - clock skew, clock pin slew at TT
+     - 41.8 ps, 57.4 ps
+     - 41.7 ps, 56.8 ps
+   * - placed cells, cell area
+     - 25,951, 4,147.6 um2
+     - 25,951, 4,118.1 um2
+   * - static IR drop, power
+     - 0.84%, 50.3 mW
+     - 0.84%, 50.3 mW
+
+The write data of SRAM 6, which bound setup with the HB4xp67 buffers, no
+longer does. The worst setup path is now the input ``queue_pop`` to
+``u_queue.above_payload[101]``, within the port budget. Hold at FF is
+1.3 ps lower and keeps 12.8 ps for flat timing at the top.
+
 What failed and what was not checked
 ------------------------------------
 

@@ -226,6 +226,16 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations
      - -
      - the same views byte for byte and the same GDS in a layout compare; SIGNOFF PASS on the current bench, also in the main build folder
+   * - bank with the barred-cell list in its hold ECO
+     - bank, commit 508fafd, empty build folder, 12 threads
+     - GDS and hand-off views; whole signoff run
+     - +67.3
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0 router violations, third incremental ECO try (DRT-1231 on two untouched scan nets before)
+     - 66.0%
+     - 1,009 BUFx2 hold buffers in place of HB4xp67; SIGNOFF PASS, figures recorded again
    * - seventh run, routed
      - top, the grid's bank halo one row smaller in y
      - detailed route, fill, extraction
