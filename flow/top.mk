@@ -75,6 +75,9 @@ top-route: $(BANK_VIEWS)
 # TOP_ECO_ROUTE_TRIES incremental sessions are tried, and then every signal
 # wire is removed and the repaired placement is routed whole from its guides
 # (flow/common/eco_route.mk). Any other stop goes to the whole route at once.
+# Six tries are allowed because the eighth run's first round stopped twice on
+# nets that it had not touched, and a whole route of the sixth run's first
+# round lost 65 ps against its estimates.
 #
 # Both rounds route only the nets that they change, so that the other wires
 # stay as they were extracted. In the sixth run a first round routed whole
@@ -94,7 +97,7 @@ TOP_ECO_BANK_BUFFER   = BUFx12f_ASAP7_75t_R
 # the incremental route brings.
 TOP_ECO_DRIVER_SLEW   = 290
 TOP_ECO_DRIVER_BUFFER = BUFx6f_ASAP7_75t_R
-TOP_ECO_ROUTE_TRIES  ?= 3
+TOP_ECO_ROUTE_TRIES  ?= 6
 # The stage that an ECO round starts from and the one that it writes.
 TOP_ECO_INPUT        ?= 5_3_fillcell
 TOP_ECO_INPUT_SDC    ?= 5_1_grt.sdc
