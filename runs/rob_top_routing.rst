@@ -611,3 +611,53 @@ The flow in ``flow/top.mk`` is now two ECO rounds, both incremental and both
 with the 45 ps setup margin, in place of the sixth run's six. The sixth
 run's rounds remain the signed-off layout above, made with the scripts as
 they stood at each round.
+
+Eighth run: the whole flow on the rebuilt bank
+----------------------------------------------
+
+The build folder was empty at the start of this run, so the bank was rebuilt
+first (its hold ECO now uses BUFx2, runs/rob_bank_first_pass.rst) and the top
+was taken from synthesis through both ECO rounds with ``make`` on the
+committed scripts, at 12 threads (``TOP_CORES``). The seventh run's
+``DRT-0206`` log was lost with the old build folder, so its cause stays
+untraced. Two changes of this run may bear on it. The ECO now also routes again every net
+that gained or lost a pin, which the seventh run's repair did by one pin swap
+and two clones while it left those nets' wires in place. A route session
+that stops without a pin to add now goes on to the whole route at once.
+
+Global route had no overflow after 10 extra iterations, with +0.9 ps setup
+and +10.0 ps hold on its estimates. Detailed routing took 41 minutes (26.0 GB
+peak) and ended with no violation. Extracted before the ECO::
+
+    worst slack max -32.50
+    worst slack min 4.73
+    tns max -295.89
+
+The first ECO round buffered 1 clock net and 23 bank outputs, repaired slew
+on 426 nets (92 buffers, 41 resized), buffered 101 slow outputs at their
+pins, repaired setup (67 resized, 2 buffers, 1 pin swap, 1 clone) and
+inserted 393 hold buffers. That is 721 cells new, resized or moved and 2,726
+nets to route again, with +46.43 ps and +12.00 ps on the estimates. Its
+incremental route stopped twice with DRT-1231 on nets that the ECO had not
+touched, ``u_alloc_stage/free[48]$_SDFF_PN1_/SE`` and then
+``u_alloc_buffer/out_data[5]$_DFFE_PP_/D``, after 17 and 25 minutes. The third session, with both nets routed again, ended with no violation
+after 36 minutes::
+
+    After the ECO
+    worst slack max 30.37
+    worst slack min 8.11
+    tns max 0.00
+
+The make target allowed three tries at the time. The third stop would have
+led to a whole route, which lost 65 ps in the sixth run, so the flow now
+allows six (``TOP_ECO_ROUTE_TRIES``).
+
+The second round, on the first round's extraction, buffered 12 slow outputs
+and repaired hold back to its 12 ps margin: 73 cells and 264 nets to route
+again, with +45.41 ps and +12.01 ps on the estimates.
+Its route ended with no violation at the first try::
+
+    After the ECO
+    worst slack max 29.85
+    worst slack min 10.56
+    tns max 0.00

@@ -226,16 +226,6 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations
      - -
      - the same views byte for byte and the same GDS in a layout compare; SIGNOFF PASS on the current bench, also in the main build folder
-   * - bank with the barred-cell list in its hold ECO
-     - bank, commit 508fafd, empty build folder, 12 threads
-     - GDS and hand-off views; whole signoff run
-     - +67.3
-     - 0
-     - +12.8 at FF
-     - 0
-     - 0 router violations, third incremental ECO try (DRT-1231 on two untouched scan nets before)
-     - 66.0%
-     - 1,009 BUFx2 hold buffers in place of HB4xp67; SIGNOFF PASS, figures recorded again
    * - seventh run, routed
      - top, the grid's bank halo one row smaller in y
      - detailed route, fill, extraction
@@ -256,3 +246,43 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations in the first two tries, 3 and DRT-0206 in the third
      - -
      - both tries stopped at the unrouted-net check: the router left core_clk, whose wire the ECO had removed beside the trunk's root buffer, without a wire; a neighbour's trunk nets now keep their wires, and the third try stopped inside the router (DRT-0206)
+   * - bank with the barred-cell list in its hold ECO
+     - bank, commit 508fafd, empty build folder, 12 threads
+     - GDS and hand-off views; whole signoff run
+     - +67.3
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0 router violations, third incremental ECO try (DRT-1231 on two untouched scan nets before)
+     - 66.0%
+     - 1,009 BUFx2 hold buffers in place of HB4xp67; SIGNOFF PASS, figures recorded again
+   * - eighth run, routed
+     - top, rebuilt bank with BUFx2 hold buffers, empty build folder, 12 threads
+     - synthesis to detailed route, fill, extraction
+     - -32.50 extracted
+     - -295.89
+     - +4.73 at FF
+     - 0 after 10 extra iterations
+     - 0 router violations, 41 minutes
+     - 61%
+     - the whole top flow from synthesis runs through routing on the committed scripts
+   * - eighth run, first ECO round
+     - top, the committed ECO, 45 ps setup margin, incremental route
+     - repair (+46.43 on estimates), incremental route
+     - +30.37 extracted
+     - 0
+     - +8.11 at FF
+     - -
+     - 0 router violations at the third try, after DRT-1231 on two untouched nets
+     - -
+     - the route retries carry the round; six tries are allowed from now on
+   * - eighth run, second ECO round
+     - top, repair of the routed first round
+     - repair (+45.41 on estimates), incremental route
+     - +29.85 extracted
+     - 0
+     - +10.56 at FF
+     - -
+     - 0 router violations, first incremental try
+     - -
+     - both committed rounds route through; setup and hold met on the ECO's own extraction

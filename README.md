@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run with the current bench, rebuilt from an empty build folder on the current flow, whose hold ECO keeps to the barred-cell list (runs/rob_bank_first_pass.rst). `rob_top` reached GDS through the committed flow in its sixth run, and six ECO rounds on the routed top, the last five routed incrementally, brought it to a whole signoff run in which 28 groups pass and only signoff's well item stays open (runs/rob_top_signoff.txt, sixth round): setup +14.2 ps at SS, hold +11.6 ps at FF, no slew miss, drop 1.87% on VDD. A seventh run on the committed grid, whose fix feeds the cell rows along the banks' keep-out, is routed, and its first ECO round has not yet been routed through. The well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). Every one of our own checks passes on that layout, flat timing and clock skew across both levels (54.9 ps at SS) among them. The open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run with the current bench, rebuilt from an empty build folder on the current flow, whose hold ECO keeps to the barred-cell list (runs/rob_bank_first_pass.rst). `rob_top` was last judged by signoff in its sixth run, on the bank as it stood before the rebuild: after six ECO rounds made with the scripts of their time, 28 groups passed and only signoff's well item stayed open (runs/rob_top_signoff.txt): setup +14.2 ps at SS, hold +11.6 ps at FF, no slew miss, drop 1.87% on VDD, and every one of our own checks passed on that layout. The eighth run takes the top through the committed flow on the rebuilt bank, from synthesis and with the committed grid, through both ECO rounds, each routed incrementally with no violation: +29.85 ps setup and +10.56 ps hold on the second round's own extraction (runs/rob_top_routing.rst). Its GDS, whole signoff run and own checks were still running when this was written. The well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). The open items are in `signoff/pending`, and below.
 
 ![rob_top routed](runs/rob_top_sixth_run.png)
 
@@ -102,8 +102,8 @@ What is closed:
 
 What is open (`signoff/pending` lists each with its figure):
 
-- The signed-off top comes from the sixth run, whose six ECO rounds ran on the scripts as they stood at each round. The fourth and fifth rounds each undid a fault of the round before (buffers stacked at bank pins, then clock buffers in front of bank clock pins), and the repairs' estimates read 30 to 65 ps more slack than the routed results. `make` now runs two ECO rounds, both routed incrementally, with every step and the 45 ps setup margin from the first. The seventh run follows that flow. Its first round stopped twice at the unrouted-net check after routing with no violation (the router left `core_clk` without a wire once the ECO had removed it beside the trunk's root buffer), and a third try, in which a neighbour's trunk nets keep their wires, stopped inside the router with DRT-0206 (checkConnectivity error) at 3 violations, for a reason not yet traced. No ECO round of the seventh run has been routed or judged by signoff (runs/rob_top_routing.rst).
-- `make signoff` has not been run end to end from a clean checkout. Its bank part has (bank views in 118 minutes, then SIGNOFF PASS), and the top's part alone takes about six hours at six threads (floorplan to global route 30 minutes, routing 89, each ECO round about 80, the whole signoff run about 50 and the own checks 25), longer than a working session here.
+- The top's last signoff verdict is the sixth run's, on the previous bank. The eighth run, the committed flow end to end on the rebuilt bank, is routed through both ECO rounds. The first round's incremental route stopped twice with DRT-1231 on nets that it had not touched and routed at the third try, and the make target now allows six tries before a whole route. The seventh run's DRT-0206 was not traced, since its log went with the old build folder, and it did not recur in the eighth run. signoff has not yet judged the eighth run.
+- `make signoff` has not been run end to end as one command. The eighth run took its steps in order from an empty build folder on the committed scripts at 12 threads (bank views 120 minutes; top synthesis to global route 20, detailed route 41, first ECO round 90 with its three route sessions, second 35), with the make targets that `make signoff` calls, and with the top's route tries raised from three to six while its third try ran.
 - The outermost cell rows along the banks' keep-out (y = 65.34 and 138.24 um) have VDD rails with no via to the M5 straps, since the grid's halo around the banks stops the straps 0.52 um short; the worst drop (1.87%) lies on one of them. `flow/rob_top/pdn.tcl` now makes the halo one row smaller in y, which feeds both rails (295 vias each on a floorplan of it), routes globally with no overflow and, in the seventh run, through detailed routing with no violation. signoff has not judged that grid yet.
 - Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). `make mutant-proofs` (in CI) backs the argument that neither changes an output of `rob_top`, and `make mutant-proofs-bad` shows each of its checks failing on a bad input. For mutant 28 a property check (the pdr engine of yosys-abc, under sby) proves the bank's output queue equal to its mutated copy, with `head_age` compared only while the queue holds an entry; both copies start from the same all-zero state, and that the top reads `head_age` only from a non-empty queue is argued, not checked. For mutant 29 a watcher bound into the return arbiter of the RTL bench sees 44 first cycles after an arbiter reset over the twelve runs, none with a request or a queue entry. That is an observation over the bench runs, not a proof.
 - signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (sixth run, sixth ECO round) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
