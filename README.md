@@ -8,9 +8,9 @@ The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins o
 
 **Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run with the current bench, rebuilt from an empty build folder on the current flow, whose hold ECO keeps to the barred-cell list (runs/rob_bank_first_pass.rst). `rob_top` was last judged by signoff in its sixth run, on the bank as it stood before the rebuild: after six ECO rounds made with the scripts of their time, 28 groups passed and only signoff's well item stayed open (runs/rob_top_signoff.txt): setup +14.2 ps at SS, hold +11.6 ps at FF, no slew miss, drop 1.87% on VDD, and every one of our own checks passed on that layout. The eighth run takes the top through the committed flow on the rebuilt bank, from synthesis and with the committed grid, through both ECO rounds, each routed incrementally with no violation: +29.85 ps setup and +10.56 ps hold on the second round's own extraction (runs/rob_top_routing.rst). Its GDS, whole signoff run and own checks were still running when this was written. The well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). The open items are in `signoff/pending`, and below.
 
-![rob_top routed](runs/rob_top_sixth_run.png)
+![rob_top routed](runs/rob_top_eighth_run.png)
 
-The routed `rob_top` (525.74 x 203.58 um, sixth run, sixth ECO round): eight banks in two rows, the top's own cells in the band between them.
+The routed `rob_top` (525.74 x 203.58 um, eighth run, second ECO round): eight banks in two rows, the top's own cells in the band between them.
 
 ## Targets and results
 
