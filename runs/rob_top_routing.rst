@@ -661,3 +661,41 @@ Its route ended with no violation at the first try::
     worst slack max 29.85
     worst slack min 10.56
     tns max 0.00
+
+Fill, the final report and the GDS followed (``make -f flow/top.mk
+top-final``), and the whole signoff run on it gives SIGNOFF OPEN with 29
+groups passing and only the ``lvs`` item ``wells`` open, the ``tool:`` row
+in ``signoff/pending`` (1,976 n-wells on this GDS). ``record`` passes, so
+the figures lie within 2% of those recorded from the sixth run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth run, sixth ECO round
+     - eighth run, second ECO round
+   * - setup slack, func, SS
+     - +14.2 ps
+     - +29.9 ps (a ``u_bank4`` output to ``u_return_arbiter/last_granted[6]``)
+   * - hold slack, FF
+     - +11.6 ps
+     - +10.6 ps
+   * - static IR drop, VDD and VSS
+     - 1.87%, 1.68%
+     - 1.64%, 1.68%
+   * - clock skew (signoff, top)
+     - -
+     - 47.7 ps
+   * - placed cells, utilization
+     - -
+     - 41,371, 61.2%
+   * - router and DRC violations
+     - 0, 0
+     - 0, 0
+   * - power
+     - 430.8 mW
+     - 430.8 mW
+
+The VDD drop now peaks at ``u_bank3`` (11.5 mV), and the cell rows along the
+banks' keep-out, which the committed grid feeds, drop at most 3.5 mV (0.50%,
+``ir/VDD.voltage.csv``).

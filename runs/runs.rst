@@ -286,3 +286,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations, first incremental try
      - -
      - both committed rounds route through; setup and hold met on the ECO's own extraction
+   * - eighth run, GDS and whole signoff run
+     - top, 6_final of the second ECO round
+     - GDS; whole signoff run
+     - +29.9
+     - 0
+     - +10.6 at FF
+     - -
+     - 0 router violations; signoff drc passes
+     - 61.2%
+     - SIGNOFF OPEN, 29 groups pass, only the well item (tool row) open; drop 1.64% on VDD, 1.68% on VSS

@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 The routed `rob_bank` (122.04 x 61.02 um), SRAM row along the south edge, pins on the north edge facing the band.
 
-**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run with the current bench, rebuilt from an empty build folder on the current flow, whose hold ECO keeps to the barred-cell list (runs/rob_bank_first_pass.rst). `rob_top` was last judged by signoff in its sixth run, on the bank as it stood before the rebuild: after six ECO rounds made with the scripts of their time, 28 groups passed and only signoff's well item stayed open (runs/rob_top_signoff.txt): setup +14.2 ps at SS, hold +11.6 ps at FF, no slew miss, drop 1.87% on VDD, and every one of our own checks passed on that layout. The eighth run takes the top through the committed flow on the rebuilt bank, from synthesis and with the committed grid, through both ECO rounds, each routed incrementally with no violation: +29.85 ps setup and +10.56 ps hold on the second round's own extraction (runs/rob_top_routing.rst). Its GDS, whole signoff run and own checks were still running when this was written. The well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). The open items are in `signoff/pending`, and below.
+**Status: not signed off.** `rob_bank` gives SIGNOFF PASS in a whole run with the current bench, rebuilt from an empty build folder on the current flow, whose hold ECO keeps to the barred-cell list (runs/rob_bank_first_pass.rst). `rob_top`, in its eighth run, went through the committed flow end to end on the rebuilt bank, from synthesis through both incremental ECO rounds to GDS, and its whole signoff run passes 29 groups with only signoff's well item open (runs/rob_top_signoff.txt): setup +29.9 ps at SS, hold +10.6 ps at FF, no slew miss, drop 1.64% on VDD and 1.68% on VSS. The well item counts the banks' n-wells without their taps, a `tool:` row (our own well tap check passes). The open items are in `signoff/pending`, and below.
 
 ![rob_top routed](runs/rob_top_eighth_run.png)
 
@@ -19,7 +19,7 @@ The routed `rob_top` (525.74 x 203.58 um, eighth run, second ECO round): eight b
 | `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +67.3 ps | bank whole signoff run after the hold ECO with BUFx2 buffers (runs/rob_bank_first_pass.rst, runs/rob_bank_signoff.txt) |
 | hold at FF, bank | >= 0 | +12.8 ps | same |
 | flat timing across both levels | slack >= 0 at SS and FF, both modes | setup +15.9 ps at SS in the functional mode, hold +31.3 ps at SS and +9.2 ps at FF; the third ECO round missed by 15.7 ps | `make checks` on the final views of the top's sixth run, sixth ECO round, runs/rob_top_checks.txt |
-| `core_clk` setup at SS, top | slack >= 0 | **+14.2 ps** after the sixth ECO round (hold +11.6 ps at FF); -52.39 ps after the first, +2.75 ps after the third, -13.72 ps after the fourth, +14.6 ps after the fifth | sixth run, whole signoff runs on the first, third, fifth and sixth rounds (runs/rob_top_routing.rst, runs/rob_top_signoff.txt) |
+| `core_clk` setup at SS, top | slack >= 0 | **+29.9 ps** after the second ECO round (hold +10.6 ps at FF); the sixth run reached +14.2 ps after six rounds | eighth run, whole signoff run (runs/rob_top_routing.rst, runs/rob_top_signoff.txt) |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
 | acquire return gap | <= 5 cycles | 4 | bench `+test=uncontended` |
@@ -28,7 +28,7 @@ The routed `rob_top` (525.74 x 203.58 um, eighth run, second ECO round): eight b
 | clock skew, bank | <= 100 ps | 41.7 ps | bank signoff |
 | clock insertion and skew across both levels | <= 595 ps, <= 100 ps | sixth ECO round: 450.2 to 505.1 ps at SS (skew 54.9 ps), 285.4 to 334.1 ps at FF (48.7 ps), over all 50,721 flop and SRAM clock pins; the fifth round missed at 138.3 ps | `make clock-tree` on the final views of the top's sixth run, runs/rob_top_checks.txt |
 | static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
-| static IR drop, top share | <= 2% | 1.87% on VDD after the sixth ECO round (at a cell row along a bank's keep-out), 1.68% on VSS | top sixth run, whole signoff run on the sixth round |
+| static IR drop, top share | <= 2% | 1.64% on VDD, 1.68% on VSS (the sixth run read 1.87% on VDD at a cell row along a bank's keep-out, which the committed grid now feeds) | top eighth run, whole signoff run |
 | SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top sixth run, sixth ECO round) |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 9 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top fourth run |
@@ -102,12 +102,11 @@ What is closed:
 
 What is open (`signoff/pending` lists each with its figure):
 
-- The top's last signoff verdict is the sixth run's, on the previous bank. The eighth run, the committed flow end to end on the rebuilt bank, is routed through both ECO rounds. The first round's incremental route stopped twice with DRT-1231 on nets that it had not touched and routed at the third try, and the make target now allows six tries before a whole route. The seventh run's DRT-0206 was not traced, since its log went with the old build folder, and it did not recur in the eighth run. signoff has not yet judged the eighth run.
+- The eighth run's first ECO round stopped twice in its incremental route with DRT-1231 on nets that it had not touched, and routed at the third try; the make target now allows six tries before a whole route. The seventh run's DRT-0206 was not traced, since its log went with the old build folder, and it did not recur in the eighth run.
 - `make signoff` has not been run end to end as one command. The eighth run took its steps in order from an empty build folder on the committed scripts at 12 threads (bank views 120 minutes; top synthesis to global route 20, detailed route 41, first ECO round 90 with its three route sessions, second 35), with the make targets that `make signoff` calls, and with the top's route tries raised from three to six while its third try ran.
-- The outermost cell rows along the banks' keep-out (y = 65.34 and 138.24 um) have VDD rails with no via to the M5 straps, since the grid's halo around the banks stops the straps 0.52 um short; the worst drop (1.87%) lies on one of them. `flow/rob_top/pdn.tcl` now makes the halo one row smaller in y, which feeds both rails (295 vias each on a floorplan of it), routes globally with no overflow and, in the seventh run, through detailed routing with no violation. signoff has not judged that grid yet.
 - Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). `make mutant-proofs` (in CI) backs the argument that neither changes an output of `rob_top`, and `make mutant-proofs-bad` shows each of its checks failing on a bad input. For mutant 28 a property check (the pdr engine of yosys-abc, under sby) proves the bank's output queue equal to its mutated copy, with `head_age` compared only while the queue holds an entry; both copies start from the same all-zero state, and that the top reads `head_age` only from a non-empty queue is argued, not checked. For mutant 29 a watcher bound into the return arbiter of the RTL bench sees 44 first cycles after an arbiter reset over the twelve runs, none with a request or a queue entry. That is an observation over the bench runs, not a proof.
-- signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (sixth run, sixth ECO round) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
-- signoff's `lvs` item `wells` fails at the top with 1,952 n-wells that reach no tap (whole runs on the first, third, fifth and sixth ECO rounds, signoff 1.6d; 1,976 in the fourth run; 1,952 again with the bank's passing run named by the macro's `report` key): it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
+- signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (eighth run, as in the sixth) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
+- signoff's `lvs` item `wells` fails at the top with 1,976 n-wells that reach no tap on the eighth run's GDS (1,952 in whole runs on the sixth run's first, third, fifth and sixth ECO rounds, signoff 1.6d; 1,976 in the fourth run; 1,952 again with the bank's passing run named by the macro's `report` key): it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
 - The top's own logic is about twice the requirements' estimate; the locked planned sizes are twice the estimates too, so the size check is looser than the specification.
 - The SRAMs are not clocked early as the specification's clock plan intends; their hold is met by buffers instead.
 - A review of the later changes found that a core reset pulse shorter than a cycle could restart the top on stale bank reports; the bank reset registers now clear with the synchronizer (design review R3-1). `+test=reset_pulse` fails on the design before that fix and passes now.
