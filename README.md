@@ -18,7 +18,7 @@ The routed `rob_top` (525.74 x 203.58 um, eighth run, second ECO round): eight b
 |---|---|---|---|
 | `core_clk` setup at SS, bank | 1176 ps, slack >= 0 | +67.3 ps | bank whole signoff run after the hold ECO with BUFx2 buffers (runs/rob_bank_first_pass.rst, runs/rob_bank_signoff.txt) |
 | hold at FF, bank | >= 0 | +12.8 ps | same |
-| flat timing across both levels | slack >= 0 at SS and FF, both modes | setup +15.9 ps at SS in the functional mode, hold +31.3 ps at SS and +9.2 ps at FF; the third ECO round missed by 15.7 ps | `make checks` on the final views of the top's sixth run, sixth ECO round, runs/rob_top_checks.txt |
+| flat timing across both levels | slack >= 0 at SS and FF, both modes | setup +35.8 ps at SS in the functional mode, hold +29.4 ps at SS and +8.7 ps at FF; the sixth run read +15.9 ps and +9.2 ps | `make checks` on the final views of the top's eighth run, runs/rob_top_checks.txt |
 | `core_clk` setup at SS, top | slack >= 0 | **+29.9 ps** after the second ECO round (hold +10.6 ps at FF); the sixth run reached +14.2 ps after six rounds | eighth run, whole signoff run (runs/rob_top_routing.rst, runs/rob_top_signoff.txt) |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | 6 cycles, every bank | 6 (spread 0) | bench `+test=uncontended` |
@@ -26,16 +26,16 @@ The routed `rob_top` (525.74 x 203.58 um, eighth run, second ECO round): eight b
 | same-line return gap | <= 1 cycle | 1 | bench `+test=uncontended` |
 | clock insertion, bank flops | top 265 + bank <= 595 ps | latest bank flop 251 ps at SS | bank signoff |
 | clock skew, bank | <= 100 ps | 41.7 ps | bank signoff |
-| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | sixth ECO round: 450.2 to 505.1 ps at SS (skew 54.9 ps), 285.4 to 334.1 ps at FF (48.7 ps), over all 50,721 flop and SRAM clock pins; the fifth round missed at 138.3 ps | `make clock-tree` on the final views of the top's sixth run, runs/rob_top_checks.txt |
+| clock insertion and skew across both levels | <= 595 ps, <= 100 ps | 449.8 to 513.8 ps at SS (skew 64.0 ps), 285.1 to 342.9 ps at FF (57.8 ps), over all 50,721 flop and SRAM clock pins; the sixth run read 54.9 ps at SS | `make clock-tree` on the final views of the top's eighth run, runs/rob_top_checks.txt |
 | static IR drop, bank share | <= 1% | 0.84% (estimate: typical-only SRAM view) | bank signoff |
 | static IR drop, top share | <= 2% | 1.64% on VDD, 1.68% on VSS (the sixth run read 1.87% on VDD at a cell row along a bank's keep-out, which the committed grid now feeds) | top eighth run, whole signoff run |
-| SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top sixth run, sixth ECO round) |
+| SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` on the final databases (top eighth run) |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% | `make check-floorplan-bank` |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um, 0 overflow at global route after 9 extra iterations | `make check-floorplan-top` on the placed top (11 of 11 items); top fourth run |
 | cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29) | bank signoff (synth_cells) |
 | cells in the top's own logic | about 16,000 | 32,474 synthesized, 40,831 placed: over the estimate | top fourth run, whole signoff run (`size`, `placement`) |
 
-Figures marked as estimates rest on the SRAM's single typical Liberty view or on stand-in bank views. The bank's figures come from its whole signoff run on the RTL of commit 1b4a0a8, which the bank's files have kept since; the top's from its first pass on the RTL of commit 2250869, before the bank reset fix of commit 8acbfa2; the bench figures hold on the current commit.
+Figures marked as estimates rest on the SRAM's single typical Liberty view or on stand-in bank views. The bank's and the top's implementation figures come from the eighth run (the bank rebuilt on commit 508fafd, the top on the flow of commit 2855d1a), on the RTL frozen at commit 59770e8, except the top's cell counts, which come from its fourth run; the bench figures hold on the current commit.
 
 ## Per-bank latency
 
@@ -97,13 +97,13 @@ What is closed:
 - Testbench of twelve runs with a reference model; in signoff, bench, coverage (100% of lines and branches) and mutants pass, and run in CI. Mutants: 28 of 30 and 20 of 20 in control logic at the top, 30 of 30 and 20 of 20 at the bank (runs/mutants.txt, where order trials with planned single credits killed four survivors of the top's draw and one of the bank's).
 - `rob_bank`: **SIGNOFF PASS** in a whole run on the current bench (`runs/rob_bank_signoff.txt`, figures recorded in `runs/signoff.csv`), with its hand-off views written one corner per session. `make -f flow/flow.mk bank-views` from an empty build folder took 120 minutes at 12 threads (commit 508fafd), 68 of them in the hold ECO's three route sessions. Its hold ECO now keeps to the barred-cell list: its 1,009 hold buffers are BUFx2, where they were HB4xp67, and its incremental route retries past DRT-1231 as the top's does (routed at the third try). At six threads, an earlier rebuild from a clean checkout of commit 11310c3 gave the views and GDS byte for byte and layout-equal to the run before it.
 - Both levels placed on the designed floorplan with scan flops, chains and clock gates; the top's floorplan check passes all 11 items and the bank's all 7.
-- On the final views of both levels (top sixth run, sixth ECO round; runs/rob_top_checks.txt): flat timing passes in both modes at SS and FF, clock insertion and skew pass at SS and FF (54.9 ps at SS), the scan shift passes through all ten chains of the top and the bank's four, the four-state simulation passes, SLVT is 0% at both levels and every n-well reaches a tap. The top's global route has no overflow after 10 extra iterations, and every signoff group but the well item passes at the top (sixth run, fifth and sixth ECO rounds, whole signoff runs).
+- On the final views of both levels (top eighth run; runs/rob_top_checks.txt): flat timing passes in both modes at SS and FF, clock insertion and skew pass at SS and FF (64.0 ps at SS), the scan shift passes through all ten chains of the top and the bank's four, the four-state simulation passes, SLVT is 0% at both levels and every n-well reaches a tap. The top's global route has no overflow after 10 extra iterations, and every signoff group but the well item passes at the top (eighth run, whole signoff run).
 - **RTL freeze** is declared at commit 59770e8, the last commit that changed `rtl/`. Coverage (100% of lines and branches) runs in CI. No run since has called for an RTL change: the top's setup, whose worst paths run from the bank outputs into the return arbiter, was met by the ECO rounds. Later RTL changes need a reason from a report, a review or a failing test.
 
 What is open (`signoff/pending` lists each with its figure):
 
 - The eighth run's first ECO round stopped twice in its incremental route with DRT-1231 on nets that it had not touched, and routed at the third try; the make target now allows six tries before a whole route. The seventh run's DRT-0206 was not traced, since its log went with the old build folder, and it did not recur in the eighth run.
-- `make signoff` has not been run end to end as one command. The eighth run took its steps in order from an empty build folder on the committed scripts at 12 threads (bank views 120 minutes; top synthesis to global route 20, detailed route 41, first ECO round 90 with its three route sessions, second 35), with the make targets that `make signoff` calls, and with the top's route tries raised from three to six while its third try ran.
+- `make signoff` has not been run end to end as one command. The eighth run took each of its steps in order from an empty build folder on the committed scripts at 12 threads, with the make targets that it calls: bank views (120 minutes), bank signoff, top synthesis to global route (21), detailed route (41), first ECO round (90, three route sessions), second (35), GDS (6), top signoff (29) and the own checks (about 30). The top's route tries were raised from three to six while its first round's third try ran, which routed, so the committed target would have taken the same path.
 - Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). `make mutant-proofs` (in CI) backs the argument that neither changes an output of `rob_top`, and `make mutant-proofs-bad` shows each of its checks failing on a bad input. For mutant 28 a property check (the pdr engine of yosys-abc, under sby) proves the bank's output queue equal to its mutated copy, with `head_age` compared only while the queue holds an entry; both copies start from the same all-zero state, and that the top reads `head_age` only from a non-empty queue is argued, not checked. For mutant 29 a watcher bound into the return arbiter of the RTL bench sees 44 first cycles after an arbiter reset over the twelve runs, none with a request or a queue entry. That is an observation over the bench runs, not a proof.
 - signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (eighth run, as in the sixth) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
 - signoff's `lvs` item `wells` fails at the top with 1,976 n-wells that reach no tap on the eighth run's GDS (1,952 in whole runs on the sixth run's first, third, fifth and sixth ECO rounds, signoff 1.6d; 1,976 in the fourth run; 1,952 again with the bank's passing run named by the macro's `report` key): it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
