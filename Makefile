@@ -34,8 +34,12 @@ bench-bank:
 ci:
 	bash scripts/ci.sh
 
+# Every level from a clean checkout to GDS, then signoff and the own checks,
+# with independent steps side by side (scripts/signoff_all.mk). The bank's
+# signoff verdict and the top's are read from build/signoff_all/summary.txt.
 signoff:
-	bash scripts/signoff_all.sh
+	rm -rf $(BUILD)/signoff_all
+	$(MAKE) --no-print-directory -k -j 4 -f scripts/signoff_all.mk summary
 
 # TOP SYNTHESIS FOR CI
 # The top's synthesis with the banks as black boxes taken from their RTL, so

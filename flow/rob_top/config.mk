@@ -26,6 +26,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
 # SYNTHESIS
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT
+
+# One tap master through the hierarchy. The first VT named above would give the
+# top TAPCELL_ASAP7_75t_L, while each bank places TAPCELL_ASAP7_75t_R (its first
+# VT is RVT). signoff's well item takes as taps the tap masters that the level's
+# own database places, so at the top it did not know the banks' taps and listed
+# their n-wells as untapped. The two cells have the same footprint and well tie.
+export TAP_CELL_NAME           = TAPCELL_ASAP7_75t_R
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
