@@ -4,8 +4,8 @@ rob_top, first pass from synthesis to routing
 The first run of the top on the routed bank's views (``build/views``: LEF,
 Liberty at SS, TT and FF, GDS), from synthesis on the committed RTL. It was
 built with ``make -f flow/top.mk`` (``top-place``, ``top-cts``, ``top-grt``,
-``top-route``) on six cores, and did not get past the second pass of detailed
-routing in the session (below). The picture (``rob_top_first_pass.png``, from
+``top-route``) on six cores, and was stopped in the second pass of detailed
+routing (below). The picture (``rob_top_first_pass.png``, from
 ``top-picture`` with ``TOP_PICTURE_ODB`` set to the global-route database)
 shows the placed cells in the band between the two rows of banks.
 
@@ -176,7 +176,7 @@ both ends of the bottom and top rows of the three channels between bank
 columns (for example ``PHY_EDGE_ROW_0_2_Left_1453`` at x = 126.36 um, y = 0)
 are cut off on VSS. Their VSS rail lies on the die edge, and the router's
 ``GRT-0041`` warnings report VSS shapes outside the die, so the rail's vias to
-the straps are the likely cause. It was not confirmed in this session.
+the straps are the likely cause. This was not confirmed.
 
 Bank views
 ----------
@@ -192,7 +192,7 @@ the new views.
 Detailed routing
 ----------------
 
-With the time left in the session, detailed routing was limited
+Detailed routing was limited
 (``DETAILED_ROUTE_END_ITERATION=1`` on the command line, not in the
 configuration). The first pass took 21.7 minutes on six threads, with the band
 last and slowest, and left 28,628 violations, mostly on M2 to M4::
@@ -207,7 +207,7 @@ last and slowest, and left 28,628 violations, mostly on M2 to M4::
 
 M7 carries only 13,275 um of the 1.27 m of wire, so the band's horizontal
 buses stay on M2, M4 and M6. The second pass reached 10% in 3.4 minutes and
-was stopped there, because it could not finish in the session, so no routed
+was stopped there, so no routed
 database was written. The bank's first pass left 12,152 violations, and it took
 four more passes to reach none, so the top will take several more.
 

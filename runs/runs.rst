@@ -56,7 +56,7 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - -
      - 21,371 / 22,029 / 24,691 cells at 28 / 29 / 32
      - ``ENTRIES`` = 29, nearest 22,000 cells
-   * - placement at 29 entries (lead29)
+   * - placement at 29 entries
      - bank, 29 entries
      - placement
      - +89.3

@@ -225,3 +225,30 @@ checks-trial:
 	  $(CHECKS_OPENROAD) $(CHECKS_OUT)/trial/write_trial.tcl > $(CHECKS_OUT)/trial/rob_bank.log 2>&1
 	TRIAL_ODB=$(TRIAL_TOP_ODB) TRIAL_LIBS=$(TRIAL_BANK_LIB) TRIAL_OUT=$(CHECKS_OUT)/trial/rob_top \
 	  $(CHECKS_OPENROAD) $(CHECKS_OUT)/trial/write_trial.tcl > $(CHECKS_OUT)/trial/rob_top.log 2>&1
+
+# HOLD BUFFERS
+# A report rather than a check: the bank's hold buffers by the endpoints that
+# they delay, the SRAM and flop clock arrivals, and the SRAM input hold slack.
+HOLD_BUFFERS_OUT := $(CHECKS_OUT)/hold_buffers
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers:
+	@mkdir -p $(HOLD_BUFFERS_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+	  HOLD_BANK_DIR=$(CHECK_BANK_DIR) HOLD_CORNER=$$corner $(CHECKS_OPENROAD) scripts/hold_buffers.tcl \
+	    > $(HOLD_BUFFERS_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep -v -E "^\[(INFO|WARNING)|^  [A-Z0-9]+[a-z0-9_]*_ASAP7" $(HOLD_BUFFERS_OUT)/$$corner.log | grep -E "^(hold|  |SRAM|flop|all|FAIL)"; \
+	done; \
+	exit $$status
+
+# Buffers looked for under a prefix that names none.
+hold-buffers-bad:
+	@mkdir -p $(HOLD_BUFFERS_OUT)
+	@if HOLD_BANK_DIR=$(CHECK_BANK_DIR) HOLD_PREFIX=nohold $(CHECKS_OPENROAD) scripts/hold_buffers.tcl \
+	    > $(HOLD_BUFFERS_OUT)/bad.log 2>&1; then \
+	  echo "FAIL: the hold buffer report ran without a hold buffer"; exit 1; \
+	fi
+	@grep -q "^FAIL hold buffers: no instance named noholdN" $(HOLD_BUFFERS_OUT)/bad.log || \
+	  { cat $(HOLD_BUFFERS_OUT)/bad.log; echo "FAIL: the hold buffer report failed for another reason"; exit 1; }
+	@echo "PASS: the hold buffer report fails without hold buffers"

@@ -1145,6 +1145,7 @@ module rob_top_tb;
       mean = (count == 0) ? 0.0 : real'(sum) / real'(count);
       $display("FIGURE release_to_return_bank%0d_mean %0.2f", bank, mean);
       $display("FIGURE release_to_return_bank%0d_max %0d", bank, maximum);
+      $display("FIGURE release_to_return_bank%0d_count %0d", bank, count);
     end
   endtask
 
