@@ -117,7 +117,7 @@ The output queue's room depends on the late ``queue_pop``, so it is kept out of 
 
 With the room in the loop, the placed bank at SS with ideal clocks had a worst slack of -12.6 ps at 32 entries. Without it the slack was +82.7 ps (placement of the release loop change), and +89.3 ps at 29 entries (placement run of the 29-entry bank).
 
-Because the SRAM clock pins are clocked about 45 ps early (see Clocks), the read address has 1,141 - 45 - 55 = 1,041 ps, where 55 ps is the SRAM's 50 ps setup with the 10% derate of a typical-only view.
+The SRAM clock pins arrive up to 44 ps before the latest bank flop at SS (see Clocks), so the read address has at least 1,141 - 44 - 55 = 1,042 ps, where 55 ps is the SRAM's 50 ps setup with the 10% derate of a typical-only view.
 
 Acquire release to younger loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,7 +241,41 @@ Clocks
 
 ``core_clk`` enters on the west edge at the band's mid-height. A designed trunk of placed buffers, routed at double spacing, runs to the centre of the band and splits into four column taps. Its wires are left to the router rather than fixed on M6. The trunk keeps the default width, because double-width wires landing on the bank clock pins made shapes that the rect-only rule of M2 to M7 forbids, and the router could not clear them. Each tap drives the north bank, the south bank and the column's top registers. A delay branch below each tap brings the top registers to the arrival of the bank flops, since the top registers are reached about 120 ps after the tap and the bank flops about 285 ps after it, which alone would leave 165 ps of skew.
 
-The SRAM clock pins are taken off the macro tree that the tree builder would make and hung on the register tree at a shallower point, so they are clocked slightly early. The SRAM inputs need 50 ps of hold at every corner (55 ps with the derate), and clocking the macros about 45 ps early covers most of it without buffering several thousand inputs.
+The SRAM clock pins are taken off the macro tree that the tree builder would make. After the build each SRAM gets a clock buffer of its own, fed from the net two levels above the nearest leaf buffer, which keeps the SRAM pins' load off the register branches. The plan had the SRAMs clocked about 45 ps early to cover their hold. As built, they arrive near the registers' mean instead, and their hold is met by the data paths and a few hold buffers. Figures of the bank in the closure run (``make hold-buffers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins of ``rob_bank``
+     - arrival at SS
+     - mean at SS
+     - arrival at FF
+   * - 14 SRAM clock pins
+     - 207.4 to 222.5 ps
+     - 215.5 ps
+     - 121.5 to 134.5 ps
+   * - 5,633 flop clock pins
+     - 208.1 to 251.2 ps
+     - 229.0 ps
+     - 114.7 to 153.9 ps
+
+The SRAM inputs need 50 ps of hold at every corner (55 ps with the derate). Their worst hold slack is +13.8 ps at FF and +89.2 ps at SS, over 728 SRAM input pins. The bank has 3,402 hold buffers (13.1% of its 25,951 cells), of which 2,078 come from the repair after the clock tree, 315 from the repair at global route and 1,009 from the hold ECO on the routed bank. By the endpoint that each delays, counted once in the first class that it reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - hold buffers
+   * - SRAM inputs
+     - 17
+   * - scan inputs (``SI``)
+     - 1,941
+   * - port registers and ports
+     - 871
+   * - other register inputs
+     - 573
+
+Most of them sit on the scan path, where a flop's output reaches the next flop's ``SI`` with no logic between. Clocking the SRAMs early would therefore save few buffers, and it stays an open power and area item.
 
 Insertion is capped at 595 ps to every flop and SRAM clock pin across both levels, with skew within 100 ps, so that the unit lands on the multiprocessor's spine tap together with its neighbours. The budgets by sink are the plan's estimates:
 

@@ -33,7 +33,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco-repair top-eco-route top-final \
-  top-picture top-congestion-map top-power-sources top-signoff top-clean
+  top-picture top-gds-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
 	$(TOP_ORFS) synth
@@ -146,6 +146,12 @@ top-picture:
 	  RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_PNG=$(TOP_WORK)/picture.png \
 	  PICTURE_RESOLUTION=0.25
 	convert $(TOP_WORK)/picture.png -resize 1050x -colors 64 PNG8:$(TOP_PICTURE)
+
+# The assembled top from its final GDS, for the README.
+TOP_GDS_PICTURE ?= $(TOP_ROOT)/runs/rob_top.png
+top-gds-picture:
+	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef $(TOP_GDS_PICTURE)
 
 # Overflow markers of the fifth extra iteration of global routing, the first
 # report that the router writes, over the banks of the final DEF.
