@@ -16,6 +16,7 @@ help:
 	@echo "make bank-place    rob_bank through placement"
 	@echo "make top-place     rob_top through placement"
 	@echo "make signoff       every level to GDS, then signoff and the project's own checks"
+	@echo "make views         hand-off views of both levels from the final databases, each read back"
 
 # FUNCTION
 
@@ -28,6 +29,7 @@ bench-bank:
 -include model/model.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/views.mk
 -include scripts/checks.mk
 -include tests/equivalence/equivalence.mk
 

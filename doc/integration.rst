@@ -87,32 +87,128 @@ The macro has ten chains, ``scan_in[9:0]`` to ``scan_out[9:0]``. Chains 0 to 8 a
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed databases into ``build/views/``.
+``make views`` writes the views of both levels into ``build/views/`` from the final databases that ``make signoff`` leaves, and then reads every view back with the tool that uses it. It runs ``make bank-views`` for the partition and ``make views-top`` for the top.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 36 12 10 18
 
-   * - view
-     - content
-   * - GDS
-     - ``rob_top`` assembled with the eight banks and the SRAMs
-   * - LEF
-     - abstracts of ``rob_top`` and of the partition ``rob_bank``
-   * - Liberty
-     - timing models of ``rob_top`` and ``rob_bank`` at SS, TT and FF, each written with one corner loaded and without a driving cell on the clock, so that hold read at the chip agrees with flat timing
-   * - netlist
-     - final Verilog of both levels
-   * - SPEF
-     - extracted parasitics of both levels at each corner
-   * - SDC
-     - constraints of both levels for the ``func`` and ``shift`` modes
-   * - budgets
-     - the port budgets of ``rob_bank``, one set for all eight instances
-   * - flat timing
-     - setup and hold of both levels read flat, with each bank's parasitics, in both modes at SS and FF
-   * - latency table
-     - release-to-return latency of each bank from the sustained workload run
-   * - scan
-     - length and polarity of each chain, from the stitching report
+   * - file
+     - contents
+     - corner or mode
+     - target
+     - SRAM typical view
+   * - ``rob_top.gds``
+     - ``rob_top`` with the eight banks merged from ``rob_bank.gds`` (the flow's final GDS)
+     -
+     - ``views-top``
+     - no
+   * - ``rob_top.lef``
+     - abstract of ``rob_top``: outline, pins and blocked layers
+     -
+     - ``views-top``
+     - no
+   * - ``rob_top_ss.lib``, ``rob_top_tt.lib``, ``rob_top_ff.lib``
+     - timing model of ``rob_top``, written over the bank models of the same corner
+     - SS, TT, FF, ``func``
+     - ``views-top``
+     - no
+   * - ``rob_top.v``
+     - gate-level netlist without physical-only cells, the banks as instances of ``rob_bank``
+     -
+     - ``views-top``
+     - no
+   * - ``rob_top_ss.spef``, ``rob_top_tt.spef``, ``rob_top_ff.spef``
+     - parasitics of the top's own nets, one extraction under three names
+     - SS, TT, FF
+     - ``views-top``
+     - no
+   * - ``rob_top.sdc``, ``rob_top.shift.sdc``
+     - constraints of the top
+     - ``func``, ``shift``
+     - ``views-top``
+     - no
+   * - ``rob_top.ss.model.sdc``, ``rob_top.tt.model.sdc``, ``rob_top.ff.model.sdc``
+     - the ``func`` constraints without ``set_driving_cell`` that each model was written from
+     - SS, TT, FF
+     - ``views-top``
+     - no
+   * - ``rob_bank.gds``
+     - layout of the partition
+     -
+     - ``bank-views``
+     - no
+   * - ``rob_bank.lef``
+     - partition abstract, as the top's flow reads it
+     -
+     - ``bank-views``
+     - no
+   * - ``rob_bank_ss.lib``, ``rob_bank_tt.lib``, ``rob_bank_ff.lib``
+     - partition timing model, as the top's flow and sign-off read it
+     - SS, TT, FF, ``func``
+     - ``bank-views``
+     - no, since no port path reaches an SRAM
+   * - ``rob_bank.v``
+     - gate-level netlist without physical-only cells
+     -
+     - ``bank-views``
+     - no
+   * - ``rob_bank.spef``
+     - parasitics of the partition, one extraction for every corner
+     - SS, TT, FF
+     - ``bank-views``
+     - no
+   * - ``rob_bank.sdc``, ``rob_bank.shift.sdc``
+     - constraints of the partition
+     - ``func``, ``shift``
+     - ``bank-views``
+     - the SRAM's 10% derate
+   * - ``rob_bank.ss.model.sdc``, ``rob_bank.tt.model.sdc``, ``rob_bank.ff.model.sdc``
+     - the ``func`` constraints without ``set_driving_cell`` that each model was written from
+     - SS, TT, FF
+     - ``bank-views``
+     - the SRAM's 10% derate
 
-The SRAM timing in every view rests on its typical-only Liberty, derated by 10%, and is an estimate.
+The port budgets, the flat timing, the latency table of each bank and the scan stitching report are handed over with these views, but ``make views`` does not write them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own, with one corner loaded. With several corners loaded, the fast model took the slow corner's clock-to-output, which hides hold misses at the level above. The session reads the level's final database and parasitics, propagates the clocks and sets their source latency to zero, so the clock arcs carry the insertion as built. The top's session reads the bank model of its own corner.
+
+The constraints are those of the ``func`` mode without ``set_driving_cell``, because ``write_timing_model`` adds the driving cell's delay to every arc and the chip models its own drivers. ``scan_en`` is left free, as in the flow, so that the scan arcs are in the models. At the top its setup arc spans the whole macro and holds only at the ``shift`` mode's 10 ns period. In the ``func`` mode the chip holds ``scan_en`` low.
+
+Both models list ``VDD`` and ``VSS`` as plain inputs without arcs. The top's model has no arc on ``apb_paddr[1:0]`` and ``apb_pwdata[31:8]``, which drive no logic.
+
+Parasitics
+~~~~~~~~~~
+
+Each level is extracted once, by OpenRCX in the flow's final report with the platform's rule file. The ASAP7 kit gives one RC model for all corners, so every corner shares that one extraction, and corner differences come from the cell libraries alone. The top's three SPEF files are the same extraction under the corner names, and the one ``rob_bank.spef`` serves every corner. The top's SPEF stops at the bank pins, and each bank instance takes ``rob_bank.spef`` under its own path.
+
+Constraints and layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC files are the project's constraints as they stand. Their port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), which they source from the sign-off installation's ``sdc.tcl``. They must be read after the netlist and parasitics, with ``::clock_tree_built`` set to 1.
+
+The kit has no layout for ``fakeregfile_32x46``. Both GDS files place the SRAMs by name only (7 in the bank, 56 in the top), without a structure, and the chip must merge the SRAM's own layout.
+
+Read-back
+~~~~~~~~~
+
+Every view is read back as part of ``make views``, and any warning or mismatch fails the target with a ``FAIL`` line:
+
+- OpenROAD reads each LEF with the kit's technology LEF, and each Liberty model. The macro must be a block of the LEF outline, each model's pins must equal the abstract's, and each model's nominal conditions must be its corner's (0.63 V and 100 C at SS, 0.70 V and 25 C at TT, 0.77 V and 0 C at FF).
+- OpenSTA links each netlist with the kit's cell libraries of one corner, the bank with the SRAM's Liberty and the top with the bank model of that corner, and reads the SPEF and the SDC of one mode, in a session for each corner and mode. Every instance must have a timing model, and every net with a load must have parasitics (unloaded outputs such as the clock tree's dummy loads are not extracted). The level's own model must have the netlist's ports, and an input without an arc must drive nothing.
+- KLayout opens each GDS. It must have one top cell of the abstract's outline, no cell but the SRAM may be referenced without layout, and the top must place 8 banks and 56 SRAMs.
+
+``make views-bad`` shows each kind of read failing for the expected reason on a bad input:
+
+- the bank's constraints with a budget on ``alloc_sector``, which is a port of the top only
+- the bank's SPEF cut off halfway
+- the bank's TT model renamed as its SS model
+- the top's GDS with the bank's layout taken out
+
+Estimates
+~~~~~~~~~
+
+The SRAM has a single typical Liberty view, which every corner uses with twice the cell derate of the logic (10%). Its setup, hold and read timing lie inside the bank. No path runs from a bank input to an SRAM pin or from an SRAM pin to a bank output, and each SRAM's clock pins have a net of their own, so no arc of either model rests on the SRAM's view. The figures that do are the bank's paths to and from its SRAMs, at sign-off and in flat timing, and these are estimates. The netlists, parasitics, abstracts and layout do not depend on the SRAM's timing.
