@@ -7,7 +7,8 @@
 #     bank_views    rob_bank to GDS and its views, the three Liberty corners
 #                   side by side, each in an OpenROAD run of its own
 #     top_flow      rob_top to GDS on those views
-#     top_signoff   signoff at the top (-j 8)
+#     top_signoff   signoff at the top (-j 8, CPUs 0-8)
+#     views         the hand-off views of both levels, read back (CPUs 9-11)
 #   CPUs 12-14
 #     mutant_proofs, mutant_proofs_bad   at the start, beside bank_views
 #     bank_signoff  signoff at the bank (-j 3), beside top_flow
@@ -31,8 +32,10 @@ STEP  := bash scripts/signoff_step.sh $(OUT)
 SUBMAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory
 
 FLOW_CPUS  := 0-11
+SIGN_CPUS  := 0-8
+VIEW_CPUS  := 9-11
 SIDE_CPUS  := 12-14
-STEPS      := mutant_proofs mutant_proofs_bad bank_views bank_signoff top_flow top_views top_signoff checks checks_bad
+STEPS      := mutant_proofs mutant_proofs_bad bank_views bank_signoff top_flow top_views top_signoff views checks checks_bad
 TOP_STAGES := top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-final
 
 .PHONY: summary $(STEPS)
@@ -62,7 +65,10 @@ top_views: top_flow bank_signoff
 	  --out build/signoff/rob_top_views
 
 top_signoff: top_flow bank_signoff
-	@$(STEP) $@ $(FLOW_CPUS) top_flow,bank_signoff signoff run signoff/rob_top.toml -j 8 --out build/signoff/rob_top
+	@$(STEP) $@ $(SIGN_CPUS) top_flow,bank_signoff signoff run signoff/rob_top.toml -j 8 --out build/signoff/rob_top
+
+views: top_flow
+	@$(STEP) $@ $(VIEW_CPUS) top_flow $(SUBMAKE) views VIEW_CPUS=$(VIEW_CPUS)
 
 checks: top_views bank_signoff
 	@$(STEP) $@ $(SIDE_CPUS) top_views,bank_signoff $(SUBMAKE) -k checks \
