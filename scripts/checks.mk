@@ -15,12 +15,16 @@ CHECK_TOP_SCAN_REPORT  ?= $(abspath build/rob_top/reports/asap7/rob_top/base/sca
 .PHONY: checks checks-bad flat-timing flat-timing-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
 	four-state four-state-bad slvt-share slvt-share-bad well-taps well-taps-bad checks-trial
 
-checks: flat-timing clock-tree scan-shift four-state slvt-share well-taps
-checks-bad: flat-timing-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad well-taps-bad
+checks: flat-timing flat-interfaces clock-tree scan-shift four-state slvt-share well-taps
+checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad well-taps-bad
 
 # FLAT TIMING
 # Both levels linked flat, one sta session for each mode and corner, two at
-# a time to stay within memory (about 4 GB each).
+# a time to stay within memory (about 4 GB each). Here the top's wire on a
+# net that crosses into a bank goes untimed, because the top's SPEF ends it
+# at the bank pin. flat-interfaces times every such net with that wire, by
+# interface class. OpenSTA stopped on an assertion when the whole design was
+# searched with those parasitics, so the two targets together cover it.
 FLAT_ENV = FLAT_BANK_DIR=$(CHECK_BANK_DIR) FLAT_TOP_DIR=$(CHECK_TOP_DIR)
 
 flat-timing:
@@ -53,6 +57,62 @@ flat-timing-bad:
 	  grep -q "^FAIL setup func SS WNS -" $(CHECKS_OUT)/flat_timing/bad_period.log || \
 	  { echo "FAIL: flat timing failed for another reason"; exit 1; }
 	@echo "PASS: flat timing rejects the 700 ps period"
+
+# FLAT TIMING BY INTERFACE
+# Each mode and corner times the bank alone on its own constraints, then both
+# levels flat, and compares them class by class. Two modes and corners run at
+# a time, one sta session each.
+INTERFACES_OUT := $(CHECKS_OUT)/flat_interfaces
+INTERFACES_ENV = $(FLAT_ENV) FLAT_INTERFACES_OUT=$(INTERFACES_OUT)
+
+.PHONY: flat-interfaces flat-interfaces-bad
+flat-interfaces:
+	@mkdir -p $(INTERFACES_OUT)
+	@rm -f $(INTERFACES_OUT)/*.log $(INTERFACES_OUT)/*.txt $(INTERFACES_OUT)/*.tcl $(INTERFACES_OUT)/*.spef
+	@status=0; \
+	for pair in "func:SS func:FF" "shift:SS shift:FF"; do \
+	  for run in $$pair; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    { $(INTERFACES_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_STA) scripts/flat_interfaces_bank.tcl \
+	        > $(INTERFACES_OUT)/bank_$${mode}_$$corner.log 2>&1; \
+	      $(INTERFACES_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_STA) scripts/flat_interfaces.tcl \
+	        > $(INTERFACES_OUT)/$${mode}_$$corner.log 2>&1; } & \
+	  done; \
+	  wait; \
+	done; \
+	rm -f $(INTERFACES_OUT)/report.txt; \
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  grep -h -E "^(FAIL|BANK ALONE)" $(INTERFACES_OUT)/bank_$$run.log || status=1; \
+	  grep -q "^BANK ALONE PASS" $(INTERFACES_OUT)/bank_$$run.log || status=1; \
+	  grep -h -E "^(FAIL|FLAG|FLAT INTERFACES)" $(INTERFACES_OUT)/$$run.log || status=1; \
+	  grep -q "^FLAT INTERFACES PASS" $(INTERFACES_OUT)/$$run.log || status=1; \
+	  { cat $(INTERFACES_OUT)/$$run.txt; echo; } >> $(INTERFACES_OUT)/report.txt || status=1; \
+	done; \
+	echo "report: $(INTERFACES_OUT)/report.txt"; \
+	exit $$status
+
+# The class table with the queue_pop class naming a port that no bank has.
+flat-interfaces-bad:
+	@rm -rf $(INTERFACES_OUT)/bad
+	@mkdir -p $(INTERFACES_OUT)/bad
+	sed 's/{queue_pop}}/{queue_pull}}/' scripts/flat_interfaces_classes.tcl > $(INTERFACES_OUT)/bad/classes.tcl
+	@grep -q "{queue_pull}}" $(INTERFACES_OUT)/bad/classes.tcl || { echo "FAIL: the bad class table was not made"; exit 1; }
+	@status=0; \
+	for script in flat_interfaces_bank flat_interfaces; do \
+	  if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_INTERFACES_OUT=$(INTERFACES_OUT)/bad \
+	      FLAT_INTERFACES_CLASSES=$(INTERFACES_OUT)/bad/classes.tcl \
+	      $(CHECKS_STA) scripts/$$script.tcl > $(INTERFACES_OUT)/bad/$$script.log 2>&1; then \
+	    echo "FAIL: $$script passed a class that matches nothing"; status=1; \
+	  fi; \
+	  grep -h -E "^(FAIL|BANK ALONE|FLAT INTERFACES)" $(INTERFACES_OUT)/bad/$$script.log; \
+	  if grep "^FAIL" $(INTERFACES_OUT)/bad/$$script.log | grep -q -v -E "queue_p(op|ull)"; then \
+	    echo "FAIL: $$script failed for another reason as well"; status=1; \
+	  fi; \
+	done; \
+	grep -q "^FAIL queue_pop: queue_pull matches nothing at the bank level" $(INTERFACES_OUT)/bad/flat_interfaces.log || \
+	  { echo "FAIL: the flat run did not reject the class"; status=1; }; \
+	exit $$status
+	@echo "PASS: flat timing by interface rejects a class that matches nothing"
 
 # CLOCK TREE
 CLOCK_ENV = $(FLAT_ENV)
@@ -252,3 +312,18 @@ hold-buffers-bad:
 	@grep -q "^FAIL hold buffers: no instance named noholdN" $(HOLD_BUFFERS_OUT)/bad.log || \
 	  { cat $(HOLD_BUFFERS_OUT)/bad.log; echo "FAIL: the hold buffer report failed for another reason"; exit 1; }
 	@echo "PASS: the hold buffer report fails without hold buffers"
+
+# POWER WITH THE PLANNED SRAM POWER
+# The same signoff runs with each SRAM at 1.2 mW in place of the power that
+# signoff gives it. The bad input names the top's folder as the bank's.
+.PHONY: power-estimate power-estimate-bad
+power-estimate:
+	@python3 scripts/power_estimate.py $(CHECK_BANK_DIR) $(CHECK_TOP_DIR)
+
+power-estimate-bad:
+	@if python3 scripts/power_estimate.py $(CHECK_TOP_DIR) $(CHECK_TOP_DIR) > $(CHECKS_OUT)/power_estimate_bad.log 2>&1; then \
+	  echo "FAIL: the power estimate read SRAMs from the top's own cells"; exit 1; \
+	fi
+	@grep -q "^FAIL .*lists no fakeregfile_32x46" $(CHECKS_OUT)/power_estimate_bad.log || \
+	  { cat $(CHECKS_OUT)/power_estimate_bad.log; echo "FAIL: the power estimate failed for another reason"; exit 1; }
+	@echo "PASS: the power estimate finds no SRAM among the top's own cells"

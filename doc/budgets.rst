@@ -1,0 +1,436 @@
+Digenite-ROB budgets
+====================
+
+``rob_top`` is closed against the chip through the port budgets of the specification, and each of its eight ``rob_bank`` instances is closed against the top through one set of bank port budgets, so that the bank is hardened once and placed eight times. A budget is the delay allowed outside a level's ports. It counts from the mean clock arrival at the registers behind the ports, and the 35 ps setup uncertainty is counted once, inside. What the 1,176 ps period leaves after the budget and the uncertainty is the inside share. Clock insertion and static IR drop are shared out between the two levels in the same way, because both add up along the way from the chip to a bank cell.
+
+Measured figures below come from the eighth run, that is, the final views of the top's whole signoff run, and from the bank that it holds, the bank run with the barred-cell list in its hold ECO (the bank run below). Each figure names the check that made it.
+
+Top ports
+---------
+
+The top budgets are the specification's (Digenite-ROB specification, section Port budgets). The L1 tag stage and the register file are adjacent on the west edge, so allocation and return get the shortest budgets. The L2 interface lies across the multiprocessor on the east edge. APB gets half of its own 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside
+     - register at the port
+   * - allocation inputs, ``alloc_ready``
+     - 470 ps
+     - 1,176 - 35 - 470 = 671 ps
+     - skid buffer, west edge
+   * - return outputs, ``ret0_credit``, ``ret1_credit``
+     - 530 ps
+     - 611 ps
+     - port register, west end of the band
+   * - fill inputs, ``fill0_ready``, ``fill1_ready``
+     - 650 ps
+     - 491 ps
+     - skid buffers, east edge
+   * - miss outputs, ``miss_ready``
+     - 650 ps
+     - 491 ps
+     - miss buffer, east edge
+   * - APB
+     - 5,000 ps
+     - 10,000 - 35 - 5,000 = 4,965 ps
+     - configuration block, west edge
+
+``miss_ready`` is the one input that acts in its own cycle. It pops the miss buffer, so its 491 ps carry the pop logic and not only a register. The minimum delays are zero. In the ``shift`` mode every port has 5,000 ps, half the 10 ns shift period. The ``core_clk`` scan ports have 588 ps (half the core period) in the ``func`` mode, where only their hold is checked, since setup is the shift mode's.
+
+Bank ports
+----------
+
+Derivation
+~~~~~~~~~~
+
+The banks stand in four columns on either side of the central band, every bank's ports face the band, and the top's units that talk to them (allocation stage, fill crossbar, acquire tracker, return arbiter) sit at the centre of the band. The one set of budgets must hold at the worst of the eight positions, which is the far end of an outer column:
+
+- along the band, half the top's width less the keep-out, 525.74 / 2 - 2.16 = 261 um
+- across it, half the band, 77.22 / 2 = 39 um
+- about 300 um in all
+
+The top launches from a register at the centre of the band, with about 70 ps from clock to output at SS, and buffered wire costs about 1 ps/um at SS. The top therefore needs about 370 ps to reach the farthest bank pin. These are the plan's estimates (Digenite-ROB specification, section Port budgets). The outputs are sized from the other side, because the top needs up to about 700 ps after a bank pin, either for the arbiter's decision or for the distributed return mux into the register at the west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - outside (top)
+     - inside (bank)
+     - derivation
+   * - registered inputs: ``alloc_*``, ``fill_*``, ``release_vector``, ``grant_vector``, ``parity_inject``, ``rst_n``, ``scan_in``
+     - 650 ps
+     - 491 ps
+     - 370 ps of top path and 280 ps of margin, so the bank keeps its input buffer, hold buffers and edge register
+   * - ``queue_pop``
+     - 450 ps
+     - 691 ps
+     - straight from the grant register, 370 ps and 80 ps of margin, and used without a bank register for the pop fanout and the release enable
+   * - every output, each driven from a register
+     - 800 ps
+     - 341 ps
+     - 700 ps of top path after the pin and 100 ps of margin, which leaves the bank clock to output and its output buffer
+   * - minimum delays
+     - 0
+     - 0
+     - hold across the boundary is closed in flat timing at FF
+
+The same set holds for every instance because the nearer instances only gain margin. Hold is left to flat timing, since it depends on the skew between the levels, which no budget sees. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse flat than alone.
+
+As built
+~~~~~~~~
+
+``constraints/rob_bank.func.sdc`` carries the set. The registered inputs have an input delay of 650 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 800 ps and 0. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period.
+
+Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold.
+
+Because the minimum input delay is zero, the bank's hold repair put three to five hold buffers behind every registered input. The bank alone (bank run, SS) uses its inside share as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - inside share
+     - worst bank-alone slack at SS
+     - used
+   * - registered inputs
+     - 491 ps
+     - 252.9 ps (``alloc_lanes[2]``)
+     - 238 ps
+   * - ``queue_pop``
+     - 691 ps
+     - 66.1 ps (into the output queue's payload)
+     - 625 ps
+   * - outputs
+     - 341 ps
+     - 94.6 ps (``queue_count[0]``)
+     - 246 ps
+
+``queue_pop`` is the tightest of the bank's ports at its budget, within 1.2 ps of the bank's sign-off setup slack of +67.3 ps.
+
+Clock insertion
+---------------
+
+Insertion is capped at 595 ps from the ``core_clk`` pin to every flop and SRAM clock pin across both levels, with skew within 100 ps (Digenite-ROB specification, section Clocks). The plan shares it out by sink. The top brings the clock to each bank's clock pin in about 265 ps, the bank adds about 250 ps to its flops, and a delay branch below each column tap brings the top registers to the same 515 ps. The SRAM clock pins were planned at 205 ps inside the bank, about 45 ps ahead of the flops, for the SRAMs' 50 ps of hold. Every sink then lies between 455 and 540 ps, which leaves 55 ps under the cap and 85 ps of skew.
+
+The top's part is measured as the mean late arrival at a bank instance's registers in flat timing less the same mean for the bank alone. Late arrivals include the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - plan
+     - eighth run at SS
+     - eighth run at FF
+   * - top's part, to the bank clock pin
+     - 265 ps
+     - 244.8 to 259.7 ps by column
+     - 173.6 to 186.2 ps
+   * - bank flops, inside the bank
+     - 250 ps
+     - 207.4 to 251.2 ps, mean 229.0
+     - 114.7 to 153.9 ps, mean 133.5
+   * - SRAM clock pins, inside the bank
+     - 205 ps
+     - 207.4 to 222.5 ps, mean 215.4
+     - 121.5 to 134.5 ps
+   * - bank flops, flat
+     - 490 to 540 ps
+     - 449.8 to 513.8 ps, mean 481.6
+     - 285.1 to 342.9 ps
+   * - SRAM clock pins, flat
+     - 455 to 485 ps
+     - 455.0 to 485.0 ps, mean 470.9
+     - 297.9 to 323.5 ps
+   * - top registers, flat
+     - 490 to 540 ps
+     - 459.0 to 509.3 ps, mean 481.5
+     - 298.4 to 339.4 ps
+   * - every sink
+     - skew 85 ps
+     - skew 64.0 ps
+     - skew 57.8 ps
+
+The inside figures are from flat timing by interface on the bank run's views (``make flat-interfaces``, bank alone), the flat figures from the clock tree check on the eighth run (``make clock-tree``), and the top's part from flat timing by interface. The latest sink is 81 ps under the cap at SS. As built, the SRAM clock pins arrive about 14 ps ahead of the flops' mean rather than 45 ps, and their hold is met by the data paths (Digenite-ROB specification, section Clocks).
+
+Static IR drop
+--------------
+
+The specification allows 3% of static drop per rail, 21 mV at 0.7 V. A bank cell sees the top's drop at its bank's supply pins plus the bank's own drop from those pins, so the two limits add and are shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured from
+     - plan estimate
+     - eighth run, VDD
+     - eighth run, VSS
+   * - ``rob_bank``
+     - 1%, 7 mV
+     - its M6 supply pins
+     - 0.2%
+     - 0.84%, 5.9 mV
+     - 0.78%, 5.45 mV
+   * - ``rob_top``
+     - 2%, 14 mV
+     - the M9 straps under the multiprocessor grid's taps
+     - 0.8%
+     - 1.64%, 11.5 mV
+     - 1.68%, 11.8 mV
+   * - sum at the worst bank cell
+     - 3%, 21 mV
+     -
+     - 1.0%
+     - 2.48%
+     - 2.46%
+
+The top gets the larger share because it carries the whole unit's current, all eight banks', from the taps down through M8 and M7 to the banks' M6 pins, while a bank spreads one eighth of it over its own M5 and M6 straps. The top's estimate is also the less certain one, since it rests on the tap model (Digenite-ROB specification, section IR drop). Each limit is more than twice its level's estimate.
+
+The bank figures are the sign-off ``ir`` item of the bank run, worst at the SRAM ``u_storage.g_macro[1]``, and the top figures are that item in the eighth run's whole signoff run, worst at ``u_bank3`` (VDD) and ``u_bank6`` (VSS). The sum adds the two worst cases, which need not lie at one cell. Both are judged at the sign-off command's power, 50.3 mW for a bank and 430.8 mW for the top, about three times the estimate, because the SRAM view charges each macro about 5.9 mW rather than 1.2 mW (Digenite-ROB specification, section Power).
+
+Flat timing by interface
+------------------------
+
+``make flat-interfaces`` confirms the budgets on extracted parasitics across both levels. For each mode (``func``, ``shift``) and corner (SS, FF) it times the bank alone on its own constraints, then both levels flat, and reports the worst setup and hold path of each interface class with its startpoint, endpoint and slack. The report is ``build/checks/flat_interfaces/report.txt``.
+
+Classes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ports
+     - between
+   * - ``allocation_in``, ``allocation_out``
+     - ``alloc_*`` inputs, ``alloc_ready``
+     - L1 tag stage and the allocation skid buffer
+   * - ``return_out``, ``return_credit``
+     - ``ret0_*`` and ``ret1_*`` outputs, ``ret0_credit``, ``ret1_credit``
+     - return crossbar and the register file
+   * - ``fill_in``, ``fill_ready``
+     - ``fill0_*`` and ``fill1_*`` inputs, ``fill0_ready``, ``fill1_ready``
+     - L2 and the fill skid buffers
+   * - ``miss_out``, ``miss_ready``
+     - ``miss_*`` outputs, ``miss_ready``
+     - miss buffer and L2
+   * - ``apb_in``, ``apb_out``
+     - ``apb_*``
+     - APB and the configuration block
+   * - ``bank_allocation``
+     - ``alloc_*`` of every bank
+     - allocation stage to the banks
+   * - ``bank_fill``
+     - ``fill_*`` of every bank
+     - fill crossbar to the banks
+   * - ``bank_control``
+     - ``rst_n``, ``parity_inject``
+     - reset control and configuration to the banks
+   * - ``queue_pop``
+     - ``queue_pop``
+     - grant register to the output queues
+   * - ``release_vector``, ``grant_vector``
+     - ``release_vector``, ``grant_vector``
+     - acquire tracker and return arbiter to every bank
+   * - ``bank_scan_in``, ``bank_scan_out``
+     - ``scan_in``, ``scan_out`` of every bank
+     - scan chains through the top
+   * - ``release_report``
+     - ``release_valid``, ``release_wave``
+     - banks to the acquire tracker
+   * - ``free_report``
+     - ``free_valid``, ``free_entry``
+     - banks to the allocation stage
+   * - ``queue_report``
+     - ``queue_count``, ``queue_wave0``, ``queue_acquire0``, ``queue_ahead0`` and the same for entry 1
+     - banks to the return arbiter (``queue_wave0`` also to the return mux)
+   * - ``return_head``
+     - ``head_dest``, ``head_lanes``, ``head_data``, ``head_age``
+     - banks to the distributed return mux
+   * - ``error_report``
+     - ``parity_error_*``, ``fill_error_*``
+     - banks to the configuration block
+
+Every port of both levels is in a class, except the clocks, the resets (bounded by ``set_max_delay``), ``scan_en`` and the top's scan ports.
+
+Comparing the levels
+~~~~~~~~~~~~~~~~~~~~
+
+A bank class is compared with the bank alone at its boundary cell, which is the first bank cell on an input path and the driver of the port's net on an output path. Both views count from their own mean clock arrival at the bank's registers, each instance's own in flat timing.
+
+- The margin is what the budget left the top on the flat path. For an input it is how much earlier (setup) or later (hold) the flat path reaches the boundary cell than the budget has it. For an output it is how much later (setup) or earlier (hold) the flat path requires the driver's edge. A negative margin means that the top needs more than its budget.
+- The residual is the flat slack less the bank-alone slack through the same cell, less the margin. The bank alone sees none of the top's part of the clock tree, and the 5% derates on that part, late at one end of the path and early at the other, explain up to 10% of it (about 24 ps at SS and 17 ps at FF). A larger residual is flagged.
+
+A class that matches no port or pin, a class without a timed path, a negative flat slack, a port of either level in no class, or a boundary cell without bank-alone figures fails the check. Margins and residuals only flag.
+
+Each level's SPEF ends a net that crosses into a bank at the bank's pin, and OpenSTA takes a net's parasitics from its top-level net. The cell inside the bank is then not on the network, and the top's wire on that net goes untimed, so a bank output sees only pin loads. The check therefore reads a copy of the top's SPEF in which the cell pin inside the bank replaces the bank pin, which leaves out only the short stub from the pin to the cell.
+
+Eighth run
+~~~~~~~~~~
+
+Every class has a timed path and positive slack in both modes at both corners. In the ``func`` mode, setup at SS and hold at FF (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - flat setup
+     - bank alone
+     - top's margin
+     - flat hold
+     - bank alone
+     - top's margin
+   * - ``bank_allocation``
+     - 157.4
+     - 252.9
+     - -119.9
+     - 73.3
+     - 18.1
+     - 37.2
+   * - ``bank_fill``
+     - 7.2
+     - 258.6
+     - -196.1
+     - 79.0
+     - 18.7
+     - 43.8
+   * - ``bank_control``
+     - 422.4
+     - 263.3
+     - 236.6
+     - 112.4
+     - 25.5
+     - 61.8
+   * - ``queue_pop``
+     - 73.5
+     - 66.1
+     - 38.1
+     - 134.3
+     - 38.2
+     - 71.5
+   * - ``release_vector``
+     - 274.9
+     - 289.4
+     - 36.8
+     - 76.6
+     - 20.5
+     - 37.6
+   * - ``grant_vector``
+     - 409.9
+     - 277.9
+     - 152.1
+     - 90.2
+     - 18.3
+     - 47.1
+   * - ``bank_scan_in``
+     - 780.4
+     - 260.5
+     - 469.4
+     - 28.1
+     - 24.5
+     - 12.0
+   * - ``release_report``
+     - 93.9
+     - 114.5
+     - -41.8
+     - 103.4
+     - 66.6
+     - 49.4
+   * - ``free_report``
+     - 398.7
+     - 122.0
+     - 236.4
+     - 69.5
+     - 56.6
+     - 26.2
+   * - ``queue_report``
+     - 81.8
+     - 94.6
+     - -45.3
+     - 66.3
+     - 62.4
+     - 12.3
+   * - ``return_head``
+     - 389.8
+     - 134.4
+     - 208.2
+     - 53.2
+     - 54.9
+     - 5.4
+   * - ``error_report``
+     - 529.1
+     - 122.2
+     - 395.9
+     - 16.2
+     - 58.4
+     - -23.2
+   * - ``bank_scan_out``
+     - 780.4
+     - 159.6
+     - 624.8
+     - 89.9
+     - 56.8
+     - 54.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - top class
+     - flat setup at SS
+     - flat hold at FF
+   * - ``allocation_in``
+     - 338.0
+     - 18.4
+   * - ``allocation_out``
+     - 83.1
+     - 128.0
+   * - ``return_out``
+     - 57.0
+     - 88.5
+   * - ``return_credit``
+     - 316.3
+     - 47.6
+   * - ``fill_in``
+     - 134.7
+     - 16.0
+   * - ``fill_ready``
+     - 218.5
+     - 79.6
+   * - ``miss_out``
+     - 244.1
+     - 53.9
+   * - ``miss_ready``
+     - 42.6
+     - 23.3
+   * - ``apb_in``
+     - 4,439.6
+     - 31.1
+   * - ``apb_out``
+     - 4,694.3
+     - 79.7
+
+The budgets close in flat timing, but the top does not stay within its part of them on four interfaces. Its allocation path takes about 770 ps to the farthest bank instead of the 370 ps of the plan. The fill path starts at the fill crossbar's issue register and passes the fanout of the per-bank channel select before the band wire, which the derivation did not count, and it takes about 846 ps. The release and queue reports need 42 and 45 ps more than their 800 ps. The bank's inside share was large enough to absorb each of them, so the flat paths pass, with ``bank_fill`` at +7.2 ps as the thinnest. On ``error_report`` the configuration block at the west edge is clocked later than the bank's mean, so the top needs 23 ps more hold than the zero minimum, and the flat path keeps +16.2 ps.
+
+The budgets also say nothing of the edge that reaches a bank pin. The bank alone is driven by ``BUFx4_ASAP7_75t_R``, about 15 ps at SS, while the fill select drives the band wire with a 266 ps edge, and that wire and the first bank cell then take 197 ps, against 28 ps for the cell alone. This is most of the residuals flagged on ``bank_fill``, ``bank_control``, ``release_vector`` and ``grant_vector`` (up to -95.7 ps on ``parity_inject`` from the configuration block). In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path and the margin on the scan classes reads negative by design. Those paths keep more than 4 ns.
+
+Final run
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final run
+   * - worst flat setup, ``func`` at SS
+     - RUN-FIGURE
+   * - worst flat hold, ``func`` at FF
+     - RUN-FIGURE
+   * - classes where the top needs more than its budget, ``func``
+     - RUN-FIGURE
+   * - classes with a flagged residual, ``func``
+     - RUN-FIGURE

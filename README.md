@@ -104,7 +104,7 @@ What is open (`signoff/pending` lists each with its figure):
 
 - The eighth run's first ECO round stopped twice in its incremental route with DRT-1231 on nets that it had not touched, and routed at the third try; the make target now allows six tries before a whole route. The seventh run's DRT-0206 was not traced, since its log went with the old build folder, and it did not recur in the eighth run.
 - `make signoff` has not been run end to end as one command. The eighth run took each of its steps in order from an empty build folder on the committed scripts at 12 threads, with the make targets that it calls: bank views (120 minutes), bank signoff, top synthesis to global route (21), detailed route (41), first ECO round (90, three route sessions), second (35), GDS (6), top signoff (23), the own checks (15, on three cores), and then `make -k checks-bad`, `make mutant-proofs` and `make mutant-proofs-bad`, which all passed. The top's route tries were raised from three to six while its first round's third try ran, which routed, so the committed target would have taken the same path.
-- Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). `make mutant-proofs` (in CI) backs the argument that neither changes an output of `rob_top`, and `make mutant-proofs-bad` shows each of its checks failing on a bad input. For mutant 28 a property check (the pdr engine of yosys-abc, under sby) proves the bank's output queue equal to its mutated copy, with `head_age` compared only while the queue holds an entry; both copies start from the same all-zero state, and that the top reads `head_age` only from a non-empty queue is argued, not checked. For mutant 29 a watcher bound into the return arbiter of the RTL bench sees 44 first cycles after an arbiter reset over the twelve runs, none with a request or a queue entry. That is an observation over the bench runs, not a proof.
+- Two mutants of the top's draw survive (28 and 29 in runs/mutants.txt). `make mutant-proofs` (in CI) backs the argument that neither changes an output of `rob_top`, and `make mutant-proofs-bad` shows each of its checks failing on a bad input. For mutant 28 a property check (the pdr engine of yosys-abc, under sby) proves the bank's output queue equal to its mutated copy, with `head_age` compared only while the queue holds an entry; both copies start from the same all-zero state, and that the top reads `head_age` only from a non-empty queue is argued, not checked. For mutant 29 a miter of `rob_top` with the original and the mutated return arbiter side by side is proved by k-induction at depth 4 (sby, smtbmc with yices, 7 s): both copies' outputs and registers stay equal, and no bank holds a queue entry in the arbiter's first cycle after a reset. The bank's entries, dependency matrix, picker and sector storage are cut to free outputs, both copies power up in one state, and `core_rst_n` is asserted at power-up. The assumptions are listed in runs/mutants.txt.
 - signoff counts each SRAM at its Liberty's 4.7 mW plus the limits' 1.2 mW, about 5.9 mW against the requirements' assumed 1.2 mW, so the top's power reads 430.8 mW (eighth run, as in the sixth) against the estimate of about 130 mW (`lock_sram_power` in `signoff/pending`).
 - signoff's `lvs` item `wells` fails at the top with 1,976 n-wells that reach no tap on the eighth run's GDS (1,952 in whole runs on the sixth run's first, third, fifth and sixth ECO rounds, signoff 1.6d; 1,976 in the fourth run; 1,952 again with the bank's passing run named by the macro's `report` key): it counts the n-wells inside the banks' GDS but not the banks' own tap cells (its list gives the centres of the banks' full-width rows). This is a `tool:` row in `signoff/pending`; our own `make well-taps` (scripts/well_taps.py) stands in and finds every one of the 2,872 n-wells of the top's GDS, the banks' included, on a tap cell, and `make well-taps-bad` fails it with the bank's taps taken out.
 - The top's own logic is about twice the requirements' estimate; the locked planned sizes are twice the estimates too, so the size check is looser than the specification.
