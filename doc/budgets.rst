@@ -3,7 +3,7 @@ Digenite-ROB budgets
 
 ``rob_top`` is closed against the chip through the port budgets of the specification, and each of its eight ``rob_bank`` instances is closed against the top through one set of bank port budgets, so that the bank is hardened once and placed eight times. A budget is the delay allowed outside a level's ports. It counts from the mean clock arrival at the registers behind the ports, and the 35 ps setup uncertainty is counted once, inside. What the 1,176 ps period leaves after the budget and the uncertainty is the inside share. Clock insertion and static IR drop are shared out between the two levels in the same way, because both add up along the way from the chip to a bank cell.
 
-Measured figures below come from the eighth run, that is, the final views of the top's whole signoff run, and from the bank that it holds, the bank run with the barred-cell list in its hold ECO (the bank run below). Each figure names the check that made it.
+Typed figures below come from the eighth run, that is, the final views of the top's whole signoff run, and from the bank that it holds, the bank run with the barred-cell list in its hold ECO (the bank run below). Each figure names the check that made it. The tables of flat timing by interface are generated from the reports of that check and name their own run.
 
 Top ports
 ---------
@@ -87,29 +87,11 @@ As built
 
 Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold.
 
-Because the minimum input delay is zero, the bank's hold repair put three to five hold buffers behind every registered input. The bank alone (bank run, SS) uses its inside share as follows:
+Because the minimum input delay is zero, the bank's hold repair put three to five hold buffers behind every registered input. The bank alone's worst setup slack at each class, at SS, is the bank-alone column of the flat timing tables below, and the inside share less that slack is what the bank uses:
 
-.. list-table::
-   :header-rows: 1
-
-   * - bank ports
-     - inside share
-     - worst bank-alone slack at SS
-     - used
-   * - registered inputs
-     - 491 ps
-     - 252.9 ps (``alloc_lanes[2]``)
-     - 238 ps
-   * - ``queue_pop``
-     - 691 ps
-     - 66.1 ps (into the output queue's payload)
-     - 625 ps
-   * - outputs
-     - 341 ps
-     - 94.6 ps (``queue_count[0]``)
-     - 246 ps
-
-``queue_pop`` is the tightest of the bank's ports at its budget, within 1.2 ps of the bank's sign-off setup slack of +67.3 ps.
+- The registered inputs leave about half of their share.
+- The outputs leave about a quarter.
+- ``queue_pop`` leaves about a tenth, the least of any bank port, because it drives the pop fanout and the release enable without a bank register. Its bank-alone slack is within a few picoseconds of the bank's sign-off setup slack of +67.3 ps (bank run).
 
 Clock insertion
 ---------------
@@ -196,7 +178,7 @@ The bank figures are the sign-off ``ir`` item of the bank run, worst at the SRAM
 Flat timing by interface
 ------------------------
 
-``make flat-interfaces`` confirms the budgets on extracted parasitics across both levels. For each mode (``func``, ``shift``) and corner (SS, FF) it times the bank alone on its own constraints, then both levels flat, and reports the worst setup and hold path of each interface class with its startpoint, endpoint and slack. The report is ``build/checks/flat_interfaces/report.txt``.
+``make flat-interfaces`` confirms the budgets on extracted parasitics across both levels. For each mode (``func``, ``shift``) and corner (SS, FF) it times the bank alone on its own constraints, then both levels flat, and reports the worst setup and hold path of each interface class with its startpoint, endpoint and slack. The report is ``build/checks/flat_interfaces/report.txt``. ``make budget-tables BUDGET_RUN="..."`` writes the tables of the results below from it, with the name of the run, and fails on a missing or cut report.
 
 Classes
 ~~~~~~~
@@ -270,167 +252,20 @@ A class that matches no port or pin, a class without a timed path, a negative fl
 
 Each level's SPEF ends a net that crosses into a bank at the bank's pin, and OpenSTA takes a net's parasitics from its top-level net. The cell inside the bank is then not on the network, and the top's wire on that net goes untimed, so a bank output sees only pin loads. The check therefore reads a copy of the top's SPEF in which the cell pin inside the bank replaces the bank pin, which leaves out only the short stub from the pin to the cell.
 
-Eighth run
-~~~~~~~~~~
+Results
+~~~~~~~
 
-Every class has a timed path and positive slack in both modes at both corners. In the ``func`` mode, setup at SS and hold at FF (slack in ps):
+The budgets close in flat timing, but the top does not stay within its part of them on four interfaces in setup and on one in hold:
 
-.. list-table::
-   :header-rows: 1
+- ``bank_allocation``: the allocation path to the farthest bank takes far longer than the 370 ps of the plan, and more than its 650 ps.
+- ``bank_fill``: the fill path starts at the fill crossbar's issue register and passes the fanout of the per-bank channel select before the band wire, which the derivation did not count. It overruns its budget by the most, and it leaves the thinnest flat setup slack.
+- ``release_report`` and ``queue_report``: the top needs a little more than its 800 ps after the bank pin.
+- ``error_report``: the configuration block at the west edge is clocked later than the bank's mean, so the top needs more hold than the zero minimum, at both corners.
 
-   * - class
-     - flat setup
-     - bank alone
-     - top's margin
-     - flat hold
-     - bank alone
-     - top's margin
-   * - ``bank_allocation``
-     - 157.4
-     - 252.9
-     - -119.9
-     - 73.3
-     - 18.1
-     - 37.2
-   * - ``bank_fill``
-     - 7.2
-     - 258.6
-     - -196.1
-     - 79.0
-     - 18.7
-     - 43.8
-   * - ``bank_control``
-     - 422.4
-     - 263.3
-     - 236.6
-     - 112.4
-     - 25.5
-     - 61.8
-   * - ``queue_pop``
-     - 73.5
-     - 66.1
-     - 38.1
-     - 134.3
-     - 38.2
-     - 71.5
-   * - ``release_vector``
-     - 274.9
-     - 289.4
-     - 36.8
-     - 76.6
-     - 20.5
-     - 37.6
-   * - ``grant_vector``
-     - 409.9
-     - 277.9
-     - 152.1
-     - 90.2
-     - 18.3
-     - 47.1
-   * - ``bank_scan_in``
-     - 780.4
-     - 260.5
-     - 469.4
-     - 28.1
-     - 24.5
-     - 12.0
-   * - ``release_report``
-     - 93.9
-     - 114.5
-     - -41.8
-     - 103.4
-     - 66.6
-     - 49.4
-   * - ``free_report``
-     - 398.7
-     - 122.0
-     - 236.4
-     - 69.5
-     - 56.6
-     - 26.2
-   * - ``queue_report``
-     - 81.8
-     - 94.6
-     - -45.3
-     - 66.3
-     - 62.4
-     - 12.3
-   * - ``return_head``
-     - 389.8
-     - 134.4
-     - 208.2
-     - 53.2
-     - 54.9
-     - 5.4
-   * - ``error_report``
-     - 529.1
-     - 122.2
-     - 395.9
-     - 16.2
-     - 58.4
-     - -23.2
-   * - ``bank_scan_out``
-     - 780.4
-     - 159.6
-     - 624.8
-     - 89.9
-     - 56.8
-     - 54.7
+The bank's inside share is large enough to absorb each of them, so the flat paths keep positive slack.
 
-.. list-table::
-   :header-rows: 1
+The budgets also say nothing of the edge that reaches a bank pin. The bank alone is driven by ``BUFx4_ASAP7_75t_R``, about 15 ps at SS. In the eighth run the fill select drove the band wire with a 266 ps edge, and that wire and the first bank cell then took 197 ps, against 28 ps for the cell alone. A slow edge at the pin leaves the flat setup slack below what the bank alone and the margin predict, and the flat hold slack above it. This is most of the residuals flagged on ``bank_fill``, ``bank_control``, ``release_vector`` and ``grant_vector``, and the largest is on ``bank_control`` (``parity_inject``, driven from the configuration block).
 
-   * - top class
-     - flat setup at SS
-     - flat hold at FF
-   * - ``allocation_in``
-     - 338.0
-     - 18.4
-   * - ``allocation_out``
-     - 83.1
-     - 128.0
-   * - ``return_out``
-     - 57.0
-     - 88.5
-   * - ``return_credit``
-     - 316.3
-     - 47.6
-   * - ``fill_in``
-     - 134.7
-     - 16.0
-   * - ``fill_ready``
-     - 218.5
-     - 79.6
-   * - ``miss_out``
-     - 244.1
-     - 53.9
-   * - ``miss_ready``
-     - 42.6
-     - 23.3
-   * - ``apb_in``
-     - 4,439.6
-     - 31.1
-   * - ``apb_out``
-     - 4,694.3
-     - 79.7
+In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path. The setup margin on ``bank_scan_in`` and ``bank_scan_out`` therefore reads negative by design, while those paths keep about 4 ns of slack.
 
-The budgets close in flat timing, but the top does not stay within its part of them on four interfaces. Its allocation path takes about 770 ps to the farthest bank instead of the 370 ps of the plan. The fill path starts at the fill crossbar's issue register and passes the fanout of the per-bank channel select before the band wire, which the derivation did not count, and it takes about 846 ps. The release and queue reports need 42 and 45 ps more than their 800 ps. The bank's inside share was large enough to absorb each of them, so the flat paths pass, with ``bank_fill`` at +7.2 ps as the thinnest. On ``error_report`` the configuration block at the west edge is clocked later than the bank's mean, so the top needs 23 ps more hold than the zero minimum, and the flat path keeps +16.2 ps.
-
-The budgets also say nothing of the edge that reaches a bank pin. The bank alone is driven by ``BUFx4_ASAP7_75t_R``, about 15 ps at SS, while the fill select drives the band wire with a 266 ps edge, and that wire and the first bank cell then take 197 ps, against 28 ps for the cell alone. This is most of the residuals flagged on ``bank_fill``, ``bank_control``, ``release_vector`` and ``grant_vector`` (up to -95.7 ps on ``parity_inject`` from the configuration block). In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path and the margin on the scan classes reads negative by design. Those paths keep more than 4 ns.
-
-Final run
-~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - final run
-   * - worst flat setup, ``func`` at SS
-     - RUN-FIGURE
-   * - worst flat hold, ``func`` at FF
-     - RUN-FIGURE
-   * - classes where the top needs more than its budget, ``func``
-     - RUN-FIGURE
-   * - classes with a flagged residual, ``func``
-     - RUN-FIGURE
+.. include:: ../runs/flat_interfaces.rst

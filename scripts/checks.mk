@@ -327,3 +327,36 @@ power-estimate-bad:
 	@grep -q "^FAIL .*lists no fakeregfile_32x46" $(CHECKS_OUT)/power_estimate_bad.log || \
 	  { cat $(CHECKS_OUT)/power_estimate_bad.log; echo "FAIL: the power estimate failed for another reason"; exit 1; }
 	@echo "PASS: the power estimate finds no SRAM among the top's own cells"
+
+# BUDGET TABLES
+# The measured tables of the budgets document, written from the reports of
+# flat-interfaces. Name the run that made them, as in BUDGET_RUN="ninth run".
+BUDGET_TABLES = $(PYTHON_EXE) scripts/budget_tables.py
+BUDGET_RUN ?=
+
+.PHONY: budget-tables budget-tables-bad
+budget-tables:
+	@test -n "$(BUDGET_RUN)" || { echo "FAIL: name the run of the reports with BUDGET_RUN"; exit 1; }
+	@$(BUDGET_TABLES) --run "$(BUDGET_RUN)" --output runs/flat_interfaces.rst $(INTERFACES_OUT)
+
+# The func SS report cut off after the queue_pop setup row, as if the run had
+# stopped while writing it.
+budget-tables-bad:
+	@rm -rf $(CHECKS_OUT)/budget_tables
+	@mkdir -p $(CHECKS_OUT)/budget_tables/reports
+	cp $(INTERFACES_OUT)/func_FF.txt $(INTERFACES_OUT)/shift_SS.txt $(INTERFACES_OUT)/shift_FF.txt \
+	  $(CHECKS_OUT)/budget_tables/reports/
+	sed '/^queue_pop  *hold/,$$d' $(INTERFACES_OUT)/func_SS.txt > $(CHECKS_OUT)/budget_tables/reports/func_SS.txt
+	@grep -q "^queue_pop  *setup" $(CHECKS_OUT)/budget_tables/reports/func_SS.txt && \
+	  ! grep -q "class checks" $(CHECKS_OUT)/budget_tables/reports/func_SS.txt || \
+	  { echo "FAIL: the cut report was not made"; exit 1; }
+	@if $(BUDGET_TABLES) --run "cut report" --output $(CHECKS_OUT)/budget_tables/flat_interfaces.rst \
+	    $(CHECKS_OUT)/budget_tables/reports > $(CHECKS_OUT)/budget_tables/bad.log 2>&1; then \
+	  cat $(CHECKS_OUT)/budget_tables/bad.log; echo "FAIL: the budget tables were written from a cut report"; exit 1; \
+	fi
+	@cat $(CHECKS_OUT)/budget_tables/bad.log
+	@test ! -e $(CHECKS_OUT)/budget_tables/flat_interfaces.rst || \
+	  { echo "FAIL: the budget tables left a file behind"; exit 1; }
+	@grep -q "^FAIL .*/func_SS.txt: section func SS ends after line [0-9]* without its summary line" \
+	  $(CHECKS_OUT)/budget_tables/bad.log || { echo "FAIL: the budget tables failed for another reason"; exit 1; }
+	@echo "PASS: the budget tables reject a cut report"
