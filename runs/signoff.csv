@@ -3,20 +3,28 @@ rob_bank,bench_acquire_return_gap_max,4
 rob_bank,bench_alloc_stall_cycles,0
 rob_bank,bench_contended_acquire_release_gap_max,4
 rob_bank,bench_cycles,4784
+rob_bank,bench_release_to_return_bank0_count,450
 rob_bank,bench_release_to_return_bank0_max,6
 rob_bank,bench_release_to_return_bank0_mean,6
+rob_bank,bench_release_to_return_bank1_count,400
 rob_bank,bench_release_to_return_bank1_max,6
 rob_bank,bench_release_to_return_bank1_mean,6
+rob_bank,bench_release_to_return_bank2_count,350
 rob_bank,bench_release_to_return_bank2_max,6
 rob_bank,bench_release_to_return_bank2_mean,6
+rob_bank,bench_release_to_return_bank3_count,400
 rob_bank,bench_release_to_return_bank3_max,6
 rob_bank,bench_release_to_return_bank3_mean,6
+rob_bank,bench_release_to_return_bank4_count,350
 rob_bank,bench_release_to_return_bank4_max,6
 rob_bank,bench_release_to_return_bank4_mean,6
+rob_bank,bench_release_to_return_bank5_count,400
 rob_bank,bench_release_to_return_bank5_max,6
 rob_bank,bench_release_to_return_bank5_mean,6
+rob_bank,bench_release_to_return_bank6_count,450
 rob_bank,bench_release_to_return_bank6_max,6
 rob_bank,bench_release_to_return_bank6_mean,6
+rob_bank,bench_release_to_return_bank7_count,400
 rob_bank,bench_release_to_return_bank7_max,6
 rob_bank,bench_release_to_return_bank7_mean,6
 rob_bank,bench_release_to_return_max,6
@@ -41,20 +49,28 @@ rob_top,bench_acquire_return_gap_max,4
 rob_top,bench_alloc_stall_cycles,0
 rob_top,bench_contended_acquire_release_gap_max,4
 rob_top,bench_cycles,4784
+rob_top,bench_release_to_return_bank0_count,450
 rob_top,bench_release_to_return_bank0_max,6
 rob_top,bench_release_to_return_bank0_mean,6
+rob_top,bench_release_to_return_bank1_count,400
 rob_top,bench_release_to_return_bank1_max,6
 rob_top,bench_release_to_return_bank1_mean,6
+rob_top,bench_release_to_return_bank2_count,350
 rob_top,bench_release_to_return_bank2_max,6
 rob_top,bench_release_to_return_bank2_mean,6
+rob_top,bench_release_to_return_bank3_count,400
 rob_top,bench_release_to_return_bank3_max,6
 rob_top,bench_release_to_return_bank3_mean,6
+rob_top,bench_release_to_return_bank4_count,350
 rob_top,bench_release_to_return_bank4_max,6
 rob_top,bench_release_to_return_bank4_mean,6
+rob_top,bench_release_to_return_bank5_count,400
 rob_top,bench_release_to_return_bank5_max,6
 rob_top,bench_release_to_return_bank5_mean,6
+rob_top,bench_release_to_return_bank6_count,450
 rob_top,bench_release_to_return_bank6_max,6
 rob_top,bench_release_to_return_bank6_mean,6
+rob_top,bench_release_to_return_bank7_count,400
 rob_top,bench_release_to_return_bank7_max,6
 rob_top,bench_release_to_return_bank7_mean,6
 rob_top,bench_release_to_return_max,6
