@@ -350,38 +350,58 @@ Entries per bank moves the size most, so we set ``ENTRIES`` by synthesis (the EN
 Top cells
 ~~~~~~~~~
 
-The top's own logic is well over the plan's 16,000 cells. Its first synthesis (the black-box synthesis for the top's early check) gave 36,897 cells, of which eight are the bank instances. After the arbiter rework the synthesis gives 32,518 cells, and placement run 3 of the arbiter rework holds 38,799 cells after placement, against 43,550 in the placement before the rework. The design is off the estimate, and no function was padded or cut to meet it. The large units are the fill skid buffers, the two crossbars and the monitors:
+The requirements estimate the top's own logic at about 16,000 cells. The plan now takes the measured synthesis as the top's planned size, 32,474 cells without the bank instances, about twice the estimate. No function was padded or cut to meet the estimate. The synthesis of the closure run (ORFS Yosys, hierarchical, WC corner, LVT and RVT) breaks down as follows, with the first synthesis for comparison:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
+     - planned (closure run synthesis)
      - first synthesis
-     - arbiter rework, run 3
    * - return crossbar
      - 7,436
      - 7,436
    * - fill crossbar
      - 5,751
      - 5,751
-   * - fill skid buffers (2)
-     - 5,768
-     - 3,958
    * - allocation stage and its centre register
-     - 4,386
      - 4,055
+     - 4,386
+   * - fill skid buffers (2)
+     - 3,958
+     - 5,768
    * - release monitors (8)
      - 3,832
      - 3,832
+   * - configuration block and APB port
+     - 2,324
+     - \-
    * - return arbiter
+     - 1,776
      - 3,680
-     - 1,820
-   * - tracker, miss buffer, configuration, allocation skid buffer, reset
-     - 6,036
+   * - acquire tracker
+     - 1,284
+     - \-
+   * - miss buffer
+     - 1,281
+     - \-
+   * - allocation skid buffer
+     - 713
+     - \-
+   * - reset control, synchronizers and top-level cells
+     - 64
+     - \-
+   * - configuration, tracker, miss buffer, allocation skid buffer and reset, together
      - 5,666
+     - 6,036
    * - total, without the bank instances
+     - 32,474
      - 36,889
-     - 32,518
+   * - requirements' estimate
+     - about 16,000
+     -
+
+The crossbars and the fill skid buffers are wide because every bank and both fill channels carry a 256-bit sector. Placement and the clock tree add buffers, and the routed top of the closure run holds about 41,000 cells.
 
 The locked sign-off limits plan 44,000 cells for a bank and 32,000 for the top, twice the estimates of the requirements, and a synthesized netlist may reach 1.5 times that. The size check is held to the locked figures, and the estimates remain what this specification plans. The bank's synthesis is at 0.50 times its locked figure and the top's at 1.02 times.
 

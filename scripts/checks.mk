@@ -360,3 +360,20 @@ budget-tables-bad:
 	@grep -q "^FAIL .*/func_SS.txt: section func SS ends after line [0-9]* without its summary line" \
 	  $(CHECKS_OUT)/budget_tables/bad.log || { echo "FAIL: the budget tables failed for another reason"; exit 1; }
 	@echo "PASS: the budget tables reject a cut report"
+
+# LATENCY TABLE
+# Each bank's release-to-return latency in the sustained workload, on the RTL
+# (signoff's bench) and on the top's final netlist (signoff's gatesim, which
+# takes each bank from its RTL), from one signoff run of the top.
+LATENCY_DIR ?= $(CHECK_TOP_DIR)
+LATENCY_RUN ?= the top's signoff run
+.PHONY: latency-table
+latency-table:
+	@python3 scripts/latency_table.py --format rst --source "$(LATENCY_RUN)" \
+	  "RTL, Verilator=$(LATENCY_DIR)/bench/run.test=workload.log" \
+	  "final netlist, Verilator, seed 1=$(LATENCY_DIR)/gatesim/final/run.test=workload.seed1.log" \
+	  "final netlist, Verilator, all ones=$(LATENCY_DIR)/gatesim/final/run.test=workload.ones.log" \
+	  > runs/latency_table.rst.new && mv runs/latency_table.rst.new runs/latency_table.rst || \
+	  { cat runs/latency_table.rst.new; rm -f runs/latency_table.rst.new; exit 1; }
+	@python3 scripts/latency_table.py "RTL=$(LATENCY_DIR)/bench/run.test=workload.log" \
+	  "final netlist, seed 1=$(LATENCY_DIR)/gatesim/final/run.test=workload.seed1.log"
