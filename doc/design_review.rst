@@ -97,6 +97,26 @@ Each row gives the run that covers it and its result. Figures of the top come fr
 
 The same review worked the release loop (a picked entry's column cleared without room), the three-cycle grant correction and the 29-entry tags through concrete cases and found no fault.
 
+Faults of the flow
+------------------
+
+This fault lay in the flow's settings, not in the plan. It is listed here because it held back sign-off at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - The bank's flow takes RVT as its primary threshold flavour and places ``TAPCELL_ASAP7_75t_R``. The top's flow took LVT first and placed ``TAPCELL_ASAP7_75t_L``. signoff's well item takes as taps the tap masters that a level's own database places. The top's database placed no ``TAPCELL_ASAP7_75t_R``, so the banks' taps were not counted, and 1,976 n-wells inside the banks were reported with no tap (eighth run).
+     - serious
+     - The top places the bank's tap master (``TAP_CELL_NAME`` in the top's flow configuration). The primary threshold flavour and synthesis are unchanged, and both tap cells have the same footprint.
+     - The closure run (``make signoff`` at commit 7ef7db5): signoff's ``lvs`` group passes at the top, ``wells`` included, and the top gives SIGNOFF PASS. The project's own well tap check, which stood in while the item failed, was then removed.
+
 Found sound
 -----------
 

@@ -84,6 +84,15 @@ Scan
 
 The macro has ten chains, ``scan_in[9:0]`` to ``scan_out[9:0]``. Chains 0 to 8 are on ``core_clk`` and chain 9 on ``apb_clk``, and no chain mixes clocks, so none needs a lockup latch. The scan flop has only an inverted output, so a chain may invert. The length and polarity of each chain are given in the stitching report delivered with the views. Reset synchronizers and clock-crossing synchronizers are not on any chain. Hold ``core_rst_n`` and ``apb_rst_n`` high while shifting.
 
+Latency
+-------
+
+Each bank's release-to-return latency in the sustained workload (``+test=workload``), from the bench's monitor registers, is the same in every bank: 6 cycles mean and maximum. The table gives it from the RTL bench and from the gate-level run of the same workload on the final ``rob_top`` netlist, both in Verilator, as signoff runs them. signoff's gate-level run takes the top's routed netlist and each bank from its RTL, whose registers and memories start from random values (seed 1, one of its three random starts) or from all ones. ``make latency-table`` writes the table from one signoff run's logs.
+
+.. include:: ../runs/latency_table.rst
+
+The port budgets, the one set of bank budgets and the flat timing by interface class are in the Digenite-ROB budgets document.
+
 Hand-off views
 --------------
 

@@ -23,7 +23,7 @@ Ports, protocols, registers and the outcome wherever two requests meet are bindi
    * - throughput
      - one sector per cycle sustained, with bursts of two fills in and two returns out per cycle across banks
    * - cells
-     - planned at about 22,000 per bank and 16,000 in the top's own logic. Synthesis gives 22,029 per bank and 32,518 in the top, and the placed top has 38,799 (see Sizes).
+     - planned at about 22,000 per bank and 16,000 in the top's own logic. Synthesis gives 22,022 per bank and 32,474 in the top, and the placed top has 41,371 (closure run; see Sizes).
    * - outlines
      - bank 122.04 x 61.02 um, top 525.74 x 203.58 um (see Sizes)
    * - power
@@ -600,12 +600,12 @@ The 3% static drop per rail is shared out between the levels, since a bank cell 
 
 The multiprocessor grid's taps on M9 are modelled as the top's M9 straps under a tap at least 16 um wide, at a pitch of at most 45 um. The M9 straps repeat every 5.4 um, so each tap covers at least two straps of each net. The ASAP7 figures in the sign-off command's help (closing, section asap7 at 20,000 cells and more) give 2.7% at 1.6 W/mm\ :sup:`2` with one source point for each bump at a 50 um pitch, and 1.3% with the points on the straps under a 16 um pad. The first scales to about 2.1% at our power density, over the top's 2%, which is why the sources are modelled as straps. Scaled by power density and by the square of the pitch, 1.3% x (1.26 / 1.6) x (45 / 50)\ :sup:`2` gives the 0.8% above. Both estimates rest on the SRAM's assumed power.
 
-The measured power is far above the estimate. The whole signoff run of the top's fourth run (first ECO) gave 430.4 mW, of which 402.5 mW are the eight banks at their own run's 50.3 mW and 27.9 mW the top's own cells. Of a bank's 50.3 mW, 41.4 mW are its seven SRAMs. The sign-off command adds the limits' 1.2 mW for each SRAM to the power that the SRAM's Liberty gives, and that view charges 1.345 pJ for every edge on each of its two clock pins, about 4.7 mW at 850 MHz. Each SRAM is therefore counted at about 5.9 mW rather than the 1.2 mW of the requirements, and the drop is judged at about three times the estimated power.
+The measured power is far above the estimate. The closure run's whole signoff runs give 430.8 mW for the top, of which 402.6 mW are the eight banks at their own run's 50.3 mW and 28.2 mW the top's own cells. Of a bank's 50.3 mW, 41.4 mW are its seven SRAMs. The sign-off command adds the limits' 1.2 mW for each SRAM to the power that the SRAM's Liberty gives, and that view charges 1.345 pJ for every edge on each of its two clock pins, about 4.7 mW at 850 MHz. Each SRAM is therefore counted at about 5.9 mW rather than the 1.2 mW of the requirements, and the drop is judged at about three times the estimated power. With each SRAM at the requirements' 1.2 mW in place of the 5.9 mW that signoff counts, the same runs give 17.3 mW for a bank and 167.0 mW for the top (``make power-estimate``, which takes signoff's figures from the same two runs and replaces only the SRAMs' share).
 
 Threshold voltages
 ------------------
 
-At most 32% of the cells of each level may be SLVT, which is about 7,000 of a bank's 22,029 cells and 12,400 of the top's 38,799 placed cells. Synthesis maps to LVT and RVT only, and SLVT can enter only through timing repair. The placed top of run 3 of the arbiter rework has 11,967 LVT, 26,832 RVT and no SLVT cells, and the project's own check finds no SLVT in the placed bank. The share is counted on the final netlist of each level by the project's own check, since the sign-off command does not measure it.
+At most 32% of the cells of each level may be SLVT. Synthesis maps to LVT and RVT only, and SLVT can enter only through timing repair. The closure run's final netlists have no SLVT cell at either level (0% of the bank's 25,951 and of the top's 41,371 placed cells, ``make slvt-share``). The share is counted on the final netlist of each level by the project's own check, since the sign-off command does not measure it.
 
 Scan
 ----
@@ -714,14 +714,9 @@ Runs behind the figures
      - 38,799 placed top cells, worst slack +18.5 ps at SS in the ``func`` mode, TNS 0
    * - four-state simulation (Icarus)
      - no unknown control output in 671 core and 79 APB cycles after reset
+   * - closure run (``make signoff`` at commit 7ef7db5; its record is the Closure run document of the runs folder)
+     - SIGNOFF PASS at both levels; bank setup +67.3 ps at SS and hold +12.8 ps at FF, top setup +29.9 ps and hold +10.6 ps; flat timing +35.8 ps setup at SS and +8.7 ps hold at FF; insertion 449.8 to 513.8 ps at SS; drop 0.84% in the bank, 1.64% and 1.68% at the top; 3,402 hold buffers in the bank; power 50.3 and 430.8 mW
    * - testbench and Murphi models
      - see Verification and Ordering models
 
-The placed top uses stand-in bank views and the 32-entry bank outline, so its slack is an estimate. Every figure that rests on the SRAM's typical-only Liberty is an estimate too. The following are still the plan's estimates and are replaced as the runs come in:
-
-- the return path at about 700 ps and the 370 ps top launch on which the bank budgets rest
-- the clock budgets by sink
-- the band height, which is set from the first global-route congestion map
-- power and IR drop, which also rest on the assumed 1.2 mW per macro
-
-This specification carries no figure yet from a clock tree, routing, flat timing or a sign-off run.
+The placement runs used stand-in bank views and the 32-entry bank outline, so their slack was an estimate; the closure run's figures are on the routed banks' own views. Every figure that rests on the SRAM's typical-only Liberty is an estimate: the bank's paths to and from its SRAMs, and power and IR drop, which count the SRAM's Liberty power (section Power).

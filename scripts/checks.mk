@@ -13,10 +13,10 @@ CHECK_BANK_SCAN_REPORT ?= $(abspath build/rob_bank/reports/asap7/rob_bank/base/s
 CHECK_TOP_SCAN_REPORT  ?= $(abspath build/rob_top/reports/asap7/rob_top/base/scan_chains.rpt)
 
 .PHONY: checks checks-bad flat-timing flat-timing-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
-	four-state four-state-bad slvt-share slvt-share-bad well-taps well-taps-bad checks-trial
+	four-state four-state-bad slvt-share slvt-share-bad checks-trial
 
-checks: flat-timing flat-interfaces clock-tree scan-shift four-state slvt-share well-taps
-checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad well-taps-bad
+checks: flat-timing flat-interfaces clock-tree scan-shift four-state slvt-share
+checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad
 
 # FLAT TIMING
 # Both levels linked flat, one sta session for each mode and corner, two at
@@ -223,32 +223,6 @@ slvt-share-bad:
 	@grep -q "^FAIL SLVT share of rob_bank" $(CHECKS_OUT)/slvt_share/bad.log || \
 	  { echo "FAIL: the SLVT share failed for another reason"; exit 1; }
 	@echo "PASS: the SLVT share rejects the SLVT netlist"
-
-# WELL TAPS
-# Every n-well of each level's GDS, the banks' inside the top included, on a
-# tap cell. It stands in for signoff's lvs item 'wells' at the top, which
-# counts the n-wells inside the banks' GDS but not their tap cells.
-WELL_TAPS_BANK_GDS ?= $(abspath build/rob_bank/results/asap7/rob_bank/base/6_final.gds)
-WELL_TAPS_TOP_GDS  ?= $(abspath build/rob_top/results/asap7/rob_top/base/6_final.gds)
-PYTHON_EXE ?= python3
-WELL_TAPS = $(PYTHON_EXE) scripts/well_taps.py
-
-well-taps:
-	@status=0; \
-	$(WELL_TAPS) $(WELL_TAPS_BANK_GDS) || status=1; \
-	$(WELL_TAPS) $(WELL_TAPS_TOP_GDS) || status=1; \
-	exit $$status
-
-# The top's GDS with the tap cells taken out of the bank.
-well-taps-bad:
-	@mkdir -p $(CHECKS_OUT)/well_taps
-	@if $(WELL_TAPS) $(WELL_TAPS_TOP_GDS) --drop-taps-in rob_bank > $(CHECKS_OUT)/well_taps/bad.log 2>&1; then \
-	  cat $(CHECKS_OUT)/well_taps/bad.log; echo "FAIL: the well tap check passed a bank without taps"; exit 1; \
-	fi
-	@cat $(CHECKS_OUT)/well_taps/bad.log
-	@grep -q "^FAIL [0-9]* of [0-9]* n-wells of rob_top reach no tap cell" $(CHECKS_OUT)/well_taps/bad.log || \
-	  { echo "FAIL: the well tap check failed for another reason"; exit 1; }
-	@echo "PASS: the well tap check rejects a bank without taps"
 
 # TRIAL VIEWS
 # Until signoff has written the final views, a netlist and placement-estimated
