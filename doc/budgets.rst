@@ -3,7 +3,7 @@ Digenite-ROB budgets
 
 ``rob_top`` is closed against the chip through the port budgets of the specification, and each of its eight ``rob_bank`` instances is closed against the top through one set of bank port budgets, so that the bank is hardened once and placed eight times. A budget is the delay allowed outside a level's ports. It counts from the mean clock arrival at the registers behind the ports, and the 35 ps setup uncertainty is counted once, inside. What the 1,176 ps period leaves after the budget and the uncertainty is the inside share. Clock insertion and static IR drop are shared out between the two levels in the same way, because both add up along the way from the chip to a bank cell.
 
-Typed figures below come from the eighth run, that is, the final views of the top's whole signoff run, and from the bank that it holds, the bank run with the barred-cell list in its hold ECO (the bank run below). Each figure names the check that made it. The tables of flat timing by interface are generated from the reports of that check and name their own run.
+Typed figures below come from the closure run, one ``make signoff`` at commit 7ef7db5, that is, from the final views of its whole signoff runs at both levels. Each figure names the check that made it. The tables of flat timing by interface are generated from the reports of that check and name their own run. One figure, the edge on the fill select wire, is the eighth run's, whose top differs from the closure run's only in its tap cell master.
 
 Top ports
 ---------
@@ -85,13 +85,13 @@ As built
 
 ``constraints/rob_bank.func.sdc`` carries the set. The registered inputs have an input delay of 650 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 800 ps and 0. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period.
 
-Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold.
+Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank's signoff run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold.
 
 Because the minimum input delay is zero, the bank's hold repair put three to five hold buffers behind every registered input. The bank alone's worst setup slack at each class, at SS, is the bank-alone column of the flat timing tables below, and the inside share less that slack is what the bank uses:
 
 - The registered inputs leave about half of their share.
 - The outputs leave about a quarter.
-- ``queue_pop`` leaves about a tenth, the least of any bank port, because it drives the pop fanout and the release enable without a bank register. Its bank-alone slack is within a few picoseconds of the bank's sign-off setup slack of +67.3 ps (bank run).
+- ``queue_pop`` leaves about a tenth, the least of any bank port, because it drives the pop fanout and the release enable without a bank register. Its bank-alone slack is within a few picoseconds of the bank's sign-off setup slack of +67.3 ps (closure run).
 
 Clock insertion
 ---------------
@@ -105,8 +105,8 @@ The top's part is measured as the mean late arrival at a bank instance's registe
 
    * - sink
      - plan
-     - eighth run at SS
-     - eighth run at FF
+     - closure run at SS
+     - closure run at FF
    * - top's part, to the bank clock pin
      - 265 ps
      - 244.8 to 259.7 ps by column
@@ -136,7 +136,7 @@ The top's part is measured as the mean late arrival at a bank instance's registe
      - skew 64.0 ps
      - skew 57.8 ps
 
-The inside figures are from flat timing by interface on the bank run's views (``make flat-interfaces``, bank alone), the flat figures from the clock tree check on the eighth run (``make clock-tree``), and the top's part from flat timing by interface. The latest sink is 81 ps under the cap at SS. As built, the SRAM clock pins arrive about 14 ps ahead of the flops' mean rather than 45 ps, and their hold is met by the data paths (Digenite-ROB specification, section Clocks).
+The inside figures are from flat timing by interface on the bank's views (``make flat-interfaces``, bank alone), the flat figures from the clock tree check (``make clock-tree``), and the top's part from flat timing by interface. The latest sink is 81 ps under the cap at SS. As built, the SRAM clock pins arrive about 14 ps ahead of the flops' mean rather than 45 ps, and their hold is met by the data paths (Digenite-ROB specification, section Clocks).
 
 Static IR drop
 --------------
@@ -150,8 +150,8 @@ The specification allows 3% of static drop per rail, 21 mV at 0.7 V. A bank cell
      - limit
      - measured from
      - plan estimate
-     - eighth run, VDD
-     - eighth run, VSS
+     - closure run, VDD
+     - closure run, VSS
    * - ``rob_bank``
      - 1%, 7 mV
      - its M6 supply pins
@@ -173,7 +173,7 @@ The specification allows 3% of static drop per rail, 21 mV at 0.7 V. A bank cell
 
 The top gets the larger share because it carries the whole unit's current, all eight banks', from the taps down through M8 and M7 to the banks' M6 pins, while a bank spreads one eighth of it over its own M5 and M6 straps. The top's estimate is also the less certain one, since it rests on the tap model (Digenite-ROB specification, section IR drop). Each limit is more than twice its level's estimate.
 
-The bank figures are the sign-off ``ir`` item of the bank run, worst at the SRAM ``u_storage.g_macro[1]``, and the top figures are that item in the eighth run's whole signoff run, worst at ``u_bank3`` (VDD) and ``u_bank6`` (VSS). The sum adds the two worst cases, which need not lie at one cell. Both are judged at the sign-off command's power, 50.3 mW for a bank and 430.8 mW for the top, about three times the estimate, because the SRAM view charges each macro about 5.9 mW rather than 1.2 mW (Digenite-ROB specification, section Power).
+The bank figures are the sign-off ``ir`` item of the bank's whole signoff run, worst at the SRAM ``u_storage.g_macro[1]``, and the top figures are that item in the top's, worst at ``u_bank3`` (VDD) and ``u_bank6`` (VSS). The sum adds the two worst cases, which need not lie at one cell. Both are judged at the sign-off command's power, 50.3 mW for a bank and 430.8 mW for the top, about three times the estimate, because the SRAM view charges each macro about 5.9 mW rather than 1.2 mW (Digenite-ROB specification, section Power).
 
 Flat timing by interface
 ------------------------

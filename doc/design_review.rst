@@ -53,22 +53,22 @@ Each row gives the run that covers it and its result. Figures of the top come fr
      - Arbitration, the distributed mux and the first register in one cycle need about 1,240 ps at the west end against 1,141 ps, and the west half of the centre would carry about 2,050 wires.
      - serious
      - The arbiter decides one cycle ahead from registered occupancy and registers the grant. The next cycle pops, muxes and registers at the west end in about 700 ps.
-     - The routed top (eighth run, second ECO round) meets setup at SS by +29.9 ps in signoff, on a path from a bank output into the return arbiter, and by +35.8 ps in flat timing across both levels. ``+test=uncontended`` gives 6 cycles, spread 0.
+     - The routed top (closure run) meets setup at SS by +29.9 ps in signoff, on a path from a bank output into the return arbiter, and by +35.8 ps in flat timing across both levels. ``+test=uncontended`` gives 6 cycles, spread 0.
    * - DR-9
      - The band's worst cut carries about 1,450 horizontal wires. A band of 55 to 60 um gives 1,394 to 1,521 usable tracks on M4 and M6, 95% to 104% full before local wiring.
      - serious
      - The band starts at about 70 um (70.2 um in the first placed top) and is then set from the global-route congestion map, which gave 77.22 um.
-     - The first pass's congestion map (in its run record) showed the overflow west of the centre of the 70.2 um band, which then went to 77.22 um. The eighth run's global route ends with no overflow on any layer.
+     - The first pass's congestion map (in its run record) showed the overflow west of the centre of the 70.2 um band, which then went to 77.22 um. The closure run's global route of the top ends with no overflow on any layer.
    * - DR-10
      - One tap per column drives both banks and the column's top registers. The top registers are clocked about 120 ps after the tap and the bank flops about 285 ps after it, 165 ps of skew against 100, and some 3,200 top-to-bank inputs miss hold at FF by about 100 ps.
      - serious
      - A delay branch below each tap brings the top registers to the bank flops, with budgets by sink (bank clock pins 265 ps, flops and top registers 515 ps, SRAM clock pins 470 ps).
-     - ``make clock-tree`` on the top's final views (eighth run, second ECO round) gives 449.8 to 513.8 ps at SS over all 50,721 flop and SRAM clock pins (skew 64.0 ps) and 57.8 ps of skew at FF. Flat hold at FF is +8.7 ps.
+     - ``make clock-tree`` on the top's final views (closure run) gives 449.8 to 513.8 ps at SS over all 50,721 flop and SRAM clock pins (skew 64.0 ps) and 57.8 ps of skew at FF. Flat hold at FF is +8.7 ps.
    * - DR-11
      - About 130 mW over about 0.105 mm\ :sup:`2` scales the published ASAP7 drop to about 2.1% with one source point for each tap at 50 um, against the top's 2%.
      - moderate
      - The power estimate is stated, and each M9 tap is modelled as the straps under a tap at least 16 um wide at a pitch of at most 45 um.
-     - signoff's ``ir`` with those sources passes at both levels: 0.84% in the bank, 1.64% on VDD and 1.68% on VSS at the top (eighth run, second ECO round).
+     - signoff's ``ir`` with those sources passes at both levels: 0.84% in the bank, 1.64% on VDD and 1.68% on VSS at the top (closure run).
    * - DR-12
      - The west edge needs about 790 pins plus scan within the band's height. M4 alone at two-track spacing has 572 to 625 slots, so pin placement fails.
      - moderate

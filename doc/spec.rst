@@ -547,7 +547,7 @@ Grid
 
 The bank's grid runs M1 and M2 rails, M5 and M6 straps and a macro grid over the SRAMs, and its supply pins are its M6 straps. The top has its own rails and M5 and M6 straps in the band, M7 straps that join the banks' M6 pins, and an M8 and M9 mesh over the whole top. Its supply pins are its M9 straps.
 
-The top's M7, M8 and M9 straps repeat every 5.4 um for each net (0.544 um wide on M7, 1.6 um on M8 and M9). At 10.8 um the top dropped 3.1% (fourth run, first ECO), most of it in spreading each tap's current through M8 and M9 and down to the banks. A trial on the floorplan, with the banks' measured power and the same analysis, gave 2.1% with only M8 and M9 at 5.4 um and 1.6% with M7 at 5.4 um as well. M8 and M9 allow at most 2.0 um, and wider straps at 5.4 um gained little (1.6% at 1.7 um). On the fifth run's GDS, signoff's ir item read at most 1.64% at the banks, and 8.27% along one row of cells that is fed only along its own rail, which is still open.
+The top's M7, M8 and M9 straps repeat every 5.4 um for each net (0.544 um wide on M7, 1.6 um on M8 and M9). At 10.8 um the top dropped 3.1% (fourth run, first ECO), most of it in spreading each tap's current through M8 and M9 and down to the banks. A trial on the floorplan, with the banks' measured power and the same analysis, gave 2.1% with only M8 and M9 at 5.4 um and 1.6% with M7 at 5.4 um as well. M8 and M9 allow at most 2.0 um, and wider straps at 5.4 um gained little (1.6% at 1.7 um). On the fifth run's GDS, signoff's ir item read at most 1.64% at the banks, and 8.27% along one row of cells that was fed only along its own rail. The grid now feeds that row, and the closure run reads 1.64% on VDD and 1.68% on VSS at the top, and 0.84% and 0.78% in the bank.
 
 Estimate
 ~~~~~~~~

@@ -120,7 +120,7 @@ The stops came on the same pins as in the eighth run, whose flow differs only in
 
 We traced the bank's two pins in the databases:
 
-- Neither net was touched by the ECO. ``net5537`` (a hold buffer of the clock tree stage into ``lanes[9]/SI``) and ``_01158_`` (four pins) kept their wires into the route session, and neither instance was moved or resized. The nearest ECO buffer lies 0.16 um from ``lanes[9]``, in the next row, and 0.43 um and four rows from ``above_payload[90]``. The flow's own rule, which routes again the nets of every cell that abuts a changed one in its row, did not reach them.
+- Neither net was touched by the ECO. ``net5537`` (a hold buffer of the clock tree stage into ``lanes[9]/SI``) and ``_01158_`` (four pins) kept their wires into the route session, and neither instance was moved or resized. The flow's own rule, which routes again the nets of every cell that abuts a changed one in its row, did not reach them. The nearest new cell lies 0.31 um from ``lanes[9]`` (in the next row) and 1.16 um from ``above_payload[90]``. At the top it lies 4.08 um from ``free[48]`` and 0.60 um from ``out_data[5]``, so nearness to a change does not explain the stops, and a wider neighbour rule would not be a well-founded fix.
 - Each pin's stored access point is the same in the routed database, in the ECO's placed database and in the routed result (``{495 153 M2}`` and ``{513 117 M1}``).
 - ``pin_access`` alone on the ECO's placed database (M2 to M6) gives both pins the same access points as on the original placement, so the pins have access.
 - When the next session removes that net's wires, the router routes it in its first pass, and the session goes on to the next stop or to the end.
@@ -141,4 +141,25 @@ On the closure run's final databases, from later commits, in a clone whose build
 Release runs
 ------------
 
-@@RELEASE@@
+``signoff run --release`` on the closure run's final views, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - output folder
+     - minutes
+     - verdict
+   * - ``rob_bank``
+     - 12fb38e
+     - ``build/signoff/rob_bank_release``
+     - 21
+     - SIGNOFF PASS, 29 groups passed, ``record`` 48 of 48
+   * - ``rob_top``
+     - 79efed0
+     - ``build/signoff/rob_top_release``
+     - 35
+     - SIGNOFF PASS, 30 groups passed, ``record`` 49 of 49
+
+Between 7ef7db5 and these commits no RTL, constraint or flow setting that shapes the layout changed. The bench prints each bank's count of returns, which the ``record`` items now include. As in every signoff run, the ``drc`` group ran the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113), and the top's ``equiv`` group rests 4 of its 21,228 compare points (APB request address bits) on 20,000 random cycles rather than a proof.

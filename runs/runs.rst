@@ -296,3 +296,23 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations; signoff drc passes
      - 61.2%
      - SIGNOFF OPEN, 29 groups pass, only the well item (tool row) open; drop 1.64% on VDD, 1.68% on VSS
+   * - closure run, bank
+     - bank, ``make signoff`` from a fresh clone of commit 7ef7db5, empty build folder, 12 threads
+     - GDS, views and whole signoff run
+     - +67.3
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0 router violations at the third ECO try (DRT-1231 twice, same pins as before); signoff drc passes
+     - 66.0%
+     - SIGNOFF PASS, figures equal to the bank run before it; record 40 of 40
+   * - closure run, top
+     - top, same ``make signoff``, the bank's tap master at the top
+     - synthesis to GDS, both ECO rounds, whole signoff run, own checks
+     - +29.9
+     - 0
+     - +10.6 at FF
+     - 0
+     - 0 router violations; first ECO round at the third try (DRT-1231 twice), second at the first; signoff drc passes
+     - 61.2%
+     - SIGNOFF PASS at both levels from one command in 331 minutes; the well item passes, so the tool row and the well tap stand-in go (runs/closure_run.rst)

@@ -87,12 +87,13 @@ Open (`signoff/pending` lists each with its figure):
 - **Top size.** The top's own logic is 32,474 cells at synthesis against the requirements' estimate of about 16,000. No function was padded or cut. The locked planned sizes are twice the estimates, so signoff's size check is looser than the specification.
 - **SRAM power.** signoff counts each SRAM at about 5.9 mW (its Liberty's 4.7 mW plus the limits' 1.2 mW), so power reads 430.8 mW against the estimate of about 130 mW. With each SRAM at 1.2 mW the same run gives 167.0 mW.
 - **SRAM clock.** The SRAM clock pins are not clocked early as the plan intended. Their hold is met by 17 of the bank's 3,402 hold buffers (+13.8 ps at FF). An early SRAM clock is left for a power and area change after the release.
-- **Bank budgets.** Flat timing closes every interface class, but on four classes the top uses more than its share of the bank budget, which the bank's unused inside share absorbs@@FLAT@@.
+- **Bank budgets.** Flat timing closes every interface class, but on four classes the top uses more than its share of the bank budget, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8 and -45.3 ps on `bank_allocation`, `bank_fill`, `release_report` and `queue_report`, runs/flat_interfaces.rst). The one set of bank budgets is therefore not confirmed on those four classes.
 - **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the run's 331 minutes.
+- **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113), and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
 - **Known weaknesses.** `make flat-timing` leaves the top's wire on nets that cross into a bank untimed, and `make flat-interfaces` times those nets by class, because OpenSTA stopped on an assertion when the whole design was searched with those parasitics. The hand-off SDC files source the signoff installation's `sdc.tcl`. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures are the closure run's, `make signoff` at commit 7ef7db5, with SIGNOFF PASS at `rob_bank` and at `rob_top`. The commits after 7ef7db5 change no RTL, constraint or flow setting that shapes the layout. They add the views step and the interface-class flat timing to `make signoff`, reports and records, and remove the well tap stand-in. On the closure run's views, `signoff run --release` gives @@RELEASE@@. What stays open is listed above.
+Release 1.0 is the commit tagged `v1.0`. Its figures are the closure run's, `make signoff` at commit 7ef7db5, with SIGNOFF PASS at `rob_bank` and at `rob_top`. The commits after 7ef7db5 change no RTL, constraint or flow setting that shapes the layout. They add the views step and the interface-class flat timing to `make signoff`, reports and records, and remove the well tap stand-in. On the closure run's views, `signoff run --release` gives SIGNOFF PASS at `rob_bank` (at commit 12fb38e) and at `rob_top` (at commit 79efed0), runs/closure_run.rst. What stays open is listed above.
 
 The history of the runs is in runs/runs.rst and the run records beside it.
