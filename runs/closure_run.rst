@@ -76,7 +76,7 @@ From ``build/signoff_all/summary.txt``. CPUs are the ones that the step was pinn
 
 Inside ``bank_views``: synthesis to the clock tree 06:50 to 06:58, global route to 07:01, detailed route 07:01 to 07:43 (42 minutes), the hold ECO's repair at 07:44, its route sessions 07:44 to 08:44, fill, GDS and the three Liberty views to 08:46. Inside ``top_flow``: synthesis to placement 08:46 to 08:55, the clock tree to 08:58, global route to 09:09, detailed route 09:09 to 09:52 (43 minutes), the first ECO round 09:53 to 11:15 (three route sessions), the second 11:15 to 11:45, fill, the final report and GDS to 11:50.
 
-The longest chain is ``bank_views``, ``top_flow`` and ``top_signoff``: 331 minutes. Without the four route sessions that stopped with DRT-1231 (below), it would have taken about 250. Memory peaked in the top's ECO route sessions, at 25.6 GB in the router's own count.
+The longest chain is ``bank_views``, ``top_flow`` and ``top_signoff``: 331 minutes. Without the four route sessions that stopped with DRT-1231 (below), it would have taken about 250. The router's own count of peak memory was 25.6 GB, in the top's third ECO route session.
 
 Verdicts
 --------
@@ -118,7 +118,7 @@ Each ECO routes the nets that it changed in an incremental detailed route that k
 
 The stops came on the same pins as in the eighth run, whose flow differs only in the top's tap cell; runs repeat exactly at a fixed thread count. Every stop came at the start of the router's second search-and-repair pass (its third iteration), after the first two had run through.
 
-We traced the bank's two pins in the databases:
+We traced the stops in the databases, the bank's in full and the top's for their distance to the ECO's changes:
 
 - Neither net was touched by the ECO. ``net5537`` (a hold buffer of the clock tree stage into ``lanes[9]/SI``) and ``_01158_`` (four pins) kept their wires into the route session, and neither instance was moved or resized. The flow's own rule, which routes again the nets of every cell that abuts a changed one in its row, did not reach them. The nearest new cell lies 0.31 um from ``lanes[9]`` (in the next row) and 1.16 um from ``above_payload[90]``. At the top it lies 4.08 um from ``free[48]`` and 0.60 um from ``out_data[5]``, so nearness to a change does not explain the stops, and a wider neighbour rule would not be a well-founded fix.
 - Each pin's stored access point is the same in the routed database, in the ECO's placed database and in the routed result (``{495 153 M2}`` and ``{513 117 M1}``).

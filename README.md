@@ -80,7 +80,7 @@ Closed, each from the closure run unless named:
 - Flat timing closes across both levels in both modes at SS and FF. Clock insertion, skew, drop, SLVT and the outlines meet the requirements' targets (table above).
 - Hand-off views of both levels, each read back in 16 reads (runs/views_read.txt). The budgets, with flat timing by interface class, are in the Digenite-ROB budgets document, and the integration notes list the views.
 - Every bank returns in 6 cycles in the sustained workload, on the RTL and on the final netlist.
-- Both surviving mutants of the top's draw have proofs that they change no output (`make mutant-proofs`, runs/mutants.txt).
+- The top's two surviving mutants are backed by proofs (`make mutant-proofs`, runs/mutants.txt). Mutant 29 is proved to change no output of `rob_top` by k-induction. For mutant 28 the bank's output queue is proved equal to its mutated copy while it holds an entry, and that the top reads `head_age` only from a non-empty queue is argued, not checked.
 
 Open (`signoff/pending` lists each with its figure):
 
