@@ -33,7 +33,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco-repair top-eco-route top-final \
-  top-picture top-gds-picture top-congestion-map top-power-sources top-signoff top-clean
+  top-clock-pin top-clock-pin-bad top-picture top-gds-picture top-congestion-map top-power-sources top-signoff top-clean
 
 top-synth: $(BANK_VIEWS)
 	$(TOP_ORFS) synth
@@ -131,6 +131,24 @@ top-eco-route: $(BANK_VIEWS)
 	$(call eco_route_tries,$(TOP_ORFS),$(TOP_ECO_ARGS),$(TOP_LOGS),$(TOP_ECO_OUTPUT),$(TOP_ECO_EXTRA_PINS),$(TOP_ECO_ROUTE_TRIES))
 	cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).odb $(TOP_RESULTS)/5_route.odb
+
+# CLOCK PIN
+# The second ECO round's clock pin is cut to one M6 track (clock_pin.tcl) in
+# 5_route, in place of the 0.064 um pin that pins.tcl places, whose height
+# breaks M6.W.3. The bad case cuts it one track away from the router's via,
+# which must stop it.
+top-clock-pin: $(BANK_VIEWS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/clock_pin.tcl RUN_LOG_NAME_STEM=5_6_clock_pin \
+	  CLOCK_PIN_INPUT=5_5_eco2 CLOCK_PIN_OUTPUT=5_route
+
+top-clock-pin-bad: $(BANK_VIEWS)
+	@if $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/clock_pin.tcl RUN_LOG_NAME_STEM=5_6_clock_pin_bad \
+	    CLOCK_PIN_INPUT=5_5_eco2 CLOCK_PIN_OUTPUT=5_6_clock_pin_bad CLOCK_PIN_TRACK_OFFSET=1 > /dev/null 2>&1; then \
+	  echo "FAIL: the clock pin cut passed a pin off the router's via"; exit 1; \
+	fi
+	@grep -q "FLW-0985" $(TOP_LOGS)/5_6_clock_pin_bad.log || \
+	  { tail -n 5 $(TOP_LOGS)/5_6_clock_pin_bad.log; echo "FAIL: the clock pin cut failed for another reason"; exit 1; }
+	@echo "PASS: the clock pin cut rejects a pin off the router's via"
 
 # Fill, final report and the GDS with the banks merged from their own.
 top-final: $(BANK_VIEWS) $(BANK_GDS)

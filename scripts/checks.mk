@@ -16,7 +16,7 @@ CHECK_TOP_SCAN_REPORT  ?= $(abspath build/rob_top/reports/asap7/rob_top/base/sca
 	four-state four-state-bad slvt-share slvt-share-bad checks-trial
 
 checks: flat-timing flat-interfaces clock-tree scan-shift four-state slvt-share
-checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad
+checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad top-clock-pin-bad
 
 # FLAT TIMING
 # Both levels linked flat, one sta session for each mode and corner, two at

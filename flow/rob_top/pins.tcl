@@ -40,7 +40,7 @@ foreach bterm [$block getBTerms] {
 
 # The clock enters at the band's mid-height, where the trunk starts. The
 # location is the pin's centre, so it sits half a pin length inside the edge.
-set clock_pin_size {0.128 0.064}
+set clock_pin_size {0.128 0.064}      ;# cut to one M6 track after routing (clock_pin.tcl)
 place_pin -pin_name core_clk -layer M6 -location [list [expr {[lindex $clock_pin_size 0] / 2}] $middle] \
   -pin_size $clock_pin_size
 
