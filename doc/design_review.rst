@@ -100,7 +100,7 @@ The same review worked the release loop (a picked entry's column cleared without
 Faults of the flow
 ------------------
 
-This fault lay in the flow's settings, not in the plan. It is listed here because it held back sign-off at the top.
+These faults lay in the flow, not in the plan. They are listed here because each was found by sign-off checks of the top.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +116,11 @@ This fault lay in the flow's settings, not in the plan. It is listed here becaus
      - serious
      - The top places the bank's tap master (``TAP_CELL_NAME`` in the top's flow configuration). The primary threshold flavour and synthesis are unchanged, and both tap cells have the same footprint.
      - The closure run (``make signoff`` at commit 7ef7db5): signoff's ``lvs`` group passes at the top, ``wells`` included, and the top gives SIGNOFF PASS. The project's own well tap check, which stood in while the item failed, was then removed.
+   * - F-2
+     - The flow places ``core_clk`` as a 0.128 x 0.064 um M6 pin. Its vertical edges are 0.064 um long, an even multiple of M6's 0.032 um minimum width, which the deck's M6.W.3 forbids. signoff's sampled DRC did not draw the window at the pin in the closure run, and a second draw (``--seed 3``) found it.
+     - serious
+     - A scripted stage after the second ECO round cuts the routed pin to the one M6 track inside it, on which the router's via lands, and stops if any metal of the net at the pin would leave it (``make top-clock-pin``).
+     - On the cut pin, signoff's DRC passes with the default draw and with seeds 2 and 3, and the top's whole run and release run give SIGNOFF PASS with unchanged figures (the clock pin run record).
 
 Found sound
 -----------

@@ -77,7 +77,7 @@ Power
 
 The macro has one supply net pair, ``VDD`` and ``VSS``, with its supply pins on its M9 straps (1.6 um wide, repeating every 5.4 um). The multiprocessor grid's taps on M9 join them. Our static drop analysis models each tap as the M9 straps under it, with taps at least 16 um wide at a pitch of at most 45 um. The chip must provide taps at least that wide and that dense, or the drop within the macro is not assured.
 
-The 3% static drop allowed per rail is split into 2% in the top and 1% in each bank. Power is estimated at about 130 mW at the typical corner (186 mA at 0.7 V, 1.26 W/mm\ :sup:`2`). This is an estimate, since it assumes 1.2 mW for each SRAM macro, whose Liberty is a single typical view.
+The 3% static drop allowed per rail is split into 2% in the top and 1% in each bank. Power is estimated at about 130 mW at the typical corner (186 mA at 0.7 V, 1.26 W/mm\ :sup:`2`). This is an estimate, since it assumes 1.2 mW for each SRAM macro, whose Liberty is a single typical view. The closure run's signoff measures 430.8 mW at TT in the sustained workload, because it counts each SRAM at about 5.9 mW from its Liberty view, and the same run gives 167.0 mW with each SRAM at 1.2 mW (Digenite-ROB specification, section Power). Its drop is 0.84% in the bank and 1.68% at the top on the worse rail, at the higher figure.
 
 Scan
 ----

@@ -163,3 +163,8 @@ Release runs
      - SIGNOFF PASS, 30 groups passed, ``record`` 49 of 49
 
 Between 7ef7db5 and these commits no RTL, constraint or flow setting that shapes the layout changed. The bench prints each bank's count of returns, which the ``record`` items now include. As in every signoff run, the ``drc`` group ran the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113), and the top's ``equiv`` group rests 4 of its 21,228 compare points (APB request address bits) on 20,000 random cycles rather than a proof.
+
+Found after the run
+-------------------
+
+A second draw of signoff's sampled DRC (``--seed 3``) on this run's top GDS found two M6.W.3 markers at the edges of the ``core_clk`` pin, which is 0.064 um tall. The closure run and the release run had not drawn that window. The routed pin is now cut to one M6 track by a scripted stage after the second ECO round (``make top-clock-pin``), and the top was signed off again on the result (runs/clock_pin_drc.rst).

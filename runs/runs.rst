@@ -316,3 +316,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations; first ECO round at the third try (DRT-1231 twice), second at the first; signoff drc passes
      - 61.2%
      - SIGNOFF PASS at both levels from one command in 331 minutes; the well item passes, so the tool row and the well tap stand-in go (runs/closure_run.rst)
+   * - clock pin cut
+     - top, the closure run's second ECO round with the clock pin cut to one M6 track (``make top-clock-pin``)
+     - final report, GDS, whole signoff run, release run, three DRC draws
+     - +29.9
+     - 0
+     - +10.6 at FF
+     - 0
+     - 0 router violations; signoff drc passes with the default draw and seeds 2 and 3, where seed 3 had found M6.W.3 at the pin before the cut
+     - 61.2%
+     - the release layout: SIGNOFF PASS at the top in a whole run and with ``--release``, figures unchanged (runs/clock_pin_drc.rst)

@@ -4,13 +4,13 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 ![rob_top from its final GDS](runs/rob_top.png)
 
-`rob_top` from the closure run's final GDS (525.74 x 203.58 um). The eight banks stand in two rows with their SRAM rows (orange, drawn from the SRAM's LEF outline, since the kit's SRAM layout is empty) along the outer edges. The top's own logic fills the band between them, and the pins (red) lie on the west and east edges.
+`rob_top` from the release GDS (525.74 x 203.58 um). The eight banks stand in two rows with their SRAM rows (orange, drawn from the SRAM's LEF outline, since the kit's SRAM layout is empty) along the outer edges. The top's own logic fills the band between them, and the pins (red) lie on the west and east edges.
 
-**Status: signed off, Release 1.0.** One `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gives SIGNOFF PASS at `rob_bank` and at `rob_top`, and every own check passes. `signoff run --release` gives SIGNOFF PASS at both levels on that run's views. The items that stay open are listed below and in `signoff/pending`.
+**Status: signed off, Release 1.0.** One `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, and every own check passed. A second draw of signoff's sampled DRC then found the top's clock pin too tall for the M6 width rule. A scripted stage after the second ECO round now cuts it to one track, and on that layout the top gives SIGNOFF PASS again, in a whole run and with `--release`, with the same figures (runs/clock_pin_drc.rst). The items that stay open are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Implementation figures come from the closure run (`make signoff` at commit 7ef7db5, 331 minutes, runs/closure_run.rst) on the RTL frozen at commit 59770e8. Bench figures come from the same run's signoff and hold on the current commit.
+Implementation figures come from the closure run (`make signoff` at commit 7ef7db5, 331 minutes, runs/closure_run.rst) on the RTL frozen at commit 59770e8. The top's signoff run on the layout with the cut clock pin gave the same figures. Bench figures come from the same run's signoff and hold on the current commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -24,7 +24,7 @@ Implementation figures come from the closure run (`make signoff` at commit 7ef7d
 | SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% at synthesis (66.0% routed) | `make check-floorplan-bank`; signoff |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um | `make check-floorplan-top` |
-| router and DRC violations | 0 | 0 at both levels | signoff `routing`, `drc` |
+| router and DRC violations | 0 | 0 at both levels in signoff's sample of windows; on the release layout the top also passes two more draws (seeds 2 and 3), and the bank three | signoff `routing`, `drc` |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | <= 6 cycles, every bank | 6 in every bank (spread 0) | bench `+test=uncontended` |
 | acquire release to younger loads eligible | <= 5 cycles | 4 | bench `+test=uncontended` |
@@ -77,6 +77,7 @@ The project needs the `signoff` command (sign-off of both levels; only `SIGNOFF 
 Closed, each from the closure run unless named:
 
 - Both levels give **SIGNOFF PASS** from one `make signoff` on a clean checkout (runs/closure_run.rst), and every own check and bad input passes (runs/rob_top_checks.txt). The top's well item passes since the top places the bank's tap master (design review, row F-1), so the project's own well tap check was removed.
+- The top's clock pin, which broke the M6 width rule in a window that signoff's sample had left out, is cut to one track by a scripted stage, and the top signs off again on that layout (runs/clock_pin_drc.rst).
 - Flat timing closes across both levels in both modes at SS and FF. Clock insertion, skew, drop, SLVT and the outlines meet the requirements' targets (table above).
 - Hand-off views of both levels, each read back in 16 reads (runs/views_read.txt). The budgets, with flat timing by interface class, are in the Digenite-ROB budgets document, and the integration notes list the views.
 - Every bank returns in 6 cycles in the sustained workload, on the RTL and on the final netlist.
@@ -89,11 +90,11 @@ Open (`signoff/pending` lists each with its figure):
 - **SRAM clock.** The SRAM clock pins are not clocked early as the plan intended. Their hold is met by 17 of the bank's 3,402 hold buffers (+13.8 ps at FF). An early SRAM clock is left for a power and area change after the release.
 - **Bank budgets.** Flat timing closes every interface class, but on four classes the top uses more than its share of the bank budget, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8 and -45.3 ps on `bank_allocation`, `bank_fill`, `release_report` and `queue_report`, runs/flat_interfaces.rst). The one set of bank budgets is therefore not confirmed on those four classes.
 - **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the run's 331 minutes.
-- **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113), and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
+- **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Three draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
 - **Known weaknesses.** `make flat-timing` leaves the top's wire on nets that cross into a bank untimed, and `make flat-interfaces` times those nets by class, because OpenSTA stopped on an assertion when the whole design was searched with those parasitics. The hand-off SDC files source the signoff installation's `sdc.tcl`. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures are the closure run's, `make signoff` at commit 7ef7db5, with SIGNOFF PASS at `rob_bank` and at `rob_top`. The commits after 7ef7db5 change no RTL, constraint or flow setting that shapes the layout. They add the views step and the interface-class flat timing to `make signoff`, reports and records, and remove the well tap stand-in. On the closure run's views, `signoff run --release` gives SIGNOFF PASS at `rob_bank` (at commit 12fb38e) and at `rob_top` (at commit 79efed0), runs/closure_run.rst. What stays open is listed above.
+Release 1.0 is the commit tagged `v1.0`. Its layout is the closure run's (`make signoff` at commit 7ef7db5, SIGNOFF PASS at both levels), with the top's clock pin cut to one M6 track by `make top-clock-pin`, which `make signoff` now runs after the second ECO round. The commits after 7ef7db5 change no RTL, constraint or flow setting that shapes the layout other than that stage. They also add the views step and the interface-class flat timing to `make signoff`, reports and records, and remove the well tap stand-in. `signoff run --release` gives SIGNOFF PASS at `rob_bank` on the closure run's views (commit 12fb38e) and at `rob_top` on the release layout (at the flow of commit de5acb2). The hand-off views were written from the release layout and read back (runs/views_read.txt). What stays open is listed above.
 
 The history of the runs is in runs/runs.rst and the run records beside it.
