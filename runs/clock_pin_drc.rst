@@ -68,6 +68,6 @@ On the release layout, at the flow of commit de5acb2 (runs/rob_top_clock_pin_sig
      - 187 checks in 16 reads
      - 187 checks in 16 reads
 
-``make -k checks-bad`` passed on the release layout as well, ``top-clock-pin-bad`` included.
+``make -k checks-bad`` passed on the release layout as well, and ``make top-clock-pin-bad`` passed on its own.
 
 Not done: no draw of the DRC sample covers every window, so windows that none of the three draws at the top took are still unchecked. The fix has not been through a ``make signoff`` from a clean checkout. Such a run is expected to repeat the closure run's layout, since runs repeat at a fixed thread count, and then to cut the pin in the same stage.
