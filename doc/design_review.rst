@@ -120,7 +120,7 @@ These faults lay in the flow, not in the plan. They are listed here because each
      - The flow places ``core_clk`` as a 0.128 x 0.064 um M6 pin. Its vertical edges are 0.064 um long, an even multiple of M6's 0.032 um minimum width, which the deck's M6.W.3 forbids. signoff's sampled DRC did not draw the window at the pin in the closure run, and a second draw (``--seed 3``) found it.
      - serious
      - A scripted stage after the second ECO round cuts the routed pin to the one M6 track inside it, on which the router's via lands, and stops if any metal of the net at the pin would leave it (``make top-clock-pin``).
-     - On the cut pin, signoff's DRC passes with the default draw and with seeds 2 and 3, and the top's whole run and release run give SIGNOFF PASS with unchanged figures (the clock pin run record).
+     - On the cut pin, signoff's DRC passes with the default draw and with seeds 2 to 6, and the top's whole run and release run give SIGNOFF PASS with unchanged figures (the clock pin run record).
 
 Found sound
 -----------

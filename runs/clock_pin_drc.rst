@@ -55,6 +55,9 @@ On the release layout, at the flow of commit de5acb2 (runs/rob_top_clock_pin_sig
    * - ``--only drc --seed 3``
      - fail, 2 markers of M6.W.3 at the clock pin
      - pass
+   * - ``--only drc``, seeds 4, 5 and 6
+     - not run
+     - pass
    * - setup at SS, hold at FF
      - +29.9 ps, +10.6 ps
      - +29.9 ps, +10.6 ps
@@ -70,4 +73,4 @@ On the release layout, at the flow of commit de5acb2 (runs/rob_top_clock_pin_sig
 
 ``make -k checks-bad`` passed on the release layout as well, and ``make top-clock-pin-bad`` passed on its own.
 
-Not done: no draw of the DRC sample covers every window, so windows that none of the three draws at the top took are still unchecked. The fix has not been through a ``make signoff`` from a clean checkout. Such a run is expected to repeat the closure run's layout, since runs repeat at a fixed thread count, and then to cut the pin in the same stage.
+Not done: no draw of the DRC sample covers every window, so windows that none of the six draws at the top (the default and seeds 2 to 6) took are still unchecked. The fix has not been through a ``make signoff`` from a clean checkout. Such a run is expected to repeat the closure run's layout, since runs repeat at a fixed thread count, and then to cut the pin in the same stage.

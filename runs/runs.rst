@@ -323,6 +323,6 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0
      - +10.6 at FF
      - 0
-     - 0 router violations; signoff drc passes with the default draw and seeds 2 and 3, where seed 3 had found M6.W.3 at the pin before the cut
+     - 0 router violations; signoff drc passes with the default draw and seeds 2 to 6, where seed 3 had found M6.W.3 at the pin before the cut
      - 61.2%
      - the release layout: SIGNOFF PASS at the top in a whole run and with ``--release``, figures unchanged (runs/clock_pin_drc.rst)

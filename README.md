@@ -24,7 +24,7 @@ Implementation figures come from the closure run (`make signoff` at commit 7ef7d
 | SLVT share | <= 32% per level | 0% bank, 0% top | `make slvt-share` |
 | partition outline | 2:1, 54% starting utilization | 122.04 x 61.02 um, 54.4% at synthesis (66.0% routed) | `make check-floorplan-bank`; signoff |
 | top outline and channels | about 3:1, channels <= 12 um | 525.74 x 203.58 um (2.58:1), channels 11.02 um | `make check-floorplan-top` |
-| router and DRC violations | 0 | 0 at both levels in signoff's sample of windows; on the release layout the top also passes two more draws (seeds 2 and 3), and the bank three | signoff `routing`, `drc` |
+| router and DRC violations | 0 | 0 at both levels in signoff's sample of windows; on the release layout the top also passes five more draws (seeds 2 to 6), and the bank three | signoff `routing`, `drc` |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | <= 6 cycles, every bank | 6 in every bank (spread 0) | bench `+test=uncontended` |
 | acquire release to younger loads eligible | <= 5 cycles | 4 | bench `+test=uncontended` |
@@ -90,7 +90,8 @@ Open (`signoff/pending` lists each with its figure):
 - **SRAM clock.** The SRAM clock pins are not clocked early as the plan intended. Their hold is met by 17 of the bank's 3,402 hold buffers (+13.8 ps at FF). An early SRAM clock is left for a power and area change after the release.
 - **Bank budgets.** Flat timing closes every interface class, but on four classes the top uses more than its share of the bank budget, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8 and -45.3 ps on `bank_allocation`, `bank_fill`, `release_report` and `queue_report`, runs/flat_interfaces.rst). The one set of bank budgets is therefore not confirmed on those four classes.
 - **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the run's 331 minutes.
-- **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Three draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
+- **Not yet one command.** The clock pin stage, the views step and the interface-class flat timing joined `make signoff` after the closure run. Each ran on the closure run's databases, but not yet inside one `make signoff` from a clean checkout.
+- **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Six draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
 - **Known weaknesses.** `make flat-timing` leaves the top's wire on nets that cross into a bank untimed, and `make flat-interfaces` times those nets by class, because OpenSTA stopped on an assertion when the whole design was searched with those parasitics. The hand-off SDC files source the signoff installation's `sdc.tcl`. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure.
 
 ## Release 1.0
