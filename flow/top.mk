@@ -14,9 +14,11 @@ include $(TOP_ROOT)/flow/common/eco_route.mk
 
 # BANK VIEWS
 # The placed bank's abstract and one Liberty view per corner, each written in a session of its own.
+# The flow closes setup on the bank's budget view, whose arcs are the bank's port
+# budgets, so that the top keeps to its own share. Sign-off reads the real views.
 BANK_VIEW_DIR ?= $(TOP_ROOT)/build/views
 BANK_LEF      ?= $(BANK_VIEW_DIR)/rob_bank.lef
-BANK_SLOW_LIB ?= $(BANK_VIEW_DIR)/rob_bank_ss.lib
+BANK_SLOW_LIB ?= $(BANK_VIEW_DIR)/rob_bank_ss_budget.lib
 BANK_FAST_LIB ?= $(BANK_VIEW_DIR)/rob_bank_ff.lib
 BANK_GDS      ?= $(BANK_VIEW_DIR)/rob_bank.gds
 BANK_VIEWS     = $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB)
@@ -32,34 +34,50 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco-repair top-eco-route top-final \
-  top-clock-pin top-clock-pin-bad top-picture top-gds-picture top-congestion-map top-power-sources top-signoff top-clean
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-final \
+  top-picture top-gds-picture top-congestion-map top-power-sources top-signoff top-clean
 
-top-synth: $(BANK_VIEWS)
-	$(TOP_ORFS) synth
+# STAGES
+# Each stage is a file of the flow's results, rebuilt when the one before it
+# is newer or when the checksums of its own inputs change (the stamps), so a
+# stopped run goes on from the last stage that it finished. The bank views
+# are inputs of synthesis, so a new bank rebuilds the whole top.
+TOP_STAMPS = $(TOP_WORK)/stamps/$(TOP_VARIANT)
+top_synth_inputs = flow/rob_top/config.mk flow/common/flow.sdc flow/rob_top/flow.sdc constraints/rob_top.func.sdc \
+  $(sort $(filter-out $(wildcard $(TOP_ROOT)/rtl/rob_bank*.sv) $(TOP_ROOT)/rtl/rob_sram_32x46.sv,$(wildcard $(TOP_ROOT)/rtl/*.sv))) \
+  $(BANK_VIEWS)
+top_floorplan_inputs = flow/rob_top/geometry.tcl flow/rob_top/macro_place.tcl flow/rob_top/pdn.tcl flow/common/scan_swap.tcl
+top_place_inputs = flow/rob_top/pins.tcl flow/rob_top/regions.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
+  constraints/rob_top.shift.sdc
+top_cts_inputs = flow/rob_top/clock_trunk.tcl flow/common/pre_cts.tcl flow/rob_top/post_cts.tcl flow/common/post_cts.tcl
+top_eco_inputs = flow/common/extract.tcl flow/rob_top/eco_repair.tcl flow/common/eco_nets.tcl
+top_eco_route_inputs = flow/common/eco_route.tcl flow/common/eco_route.mk
+top_final_inputs = flow/rob_top/final_rc.tcl $(BANK_GDS)
 
-top-floorplan: $(BANK_VIEWS)
-	$(TOP_ORFS) floorplan
+$(TOP_STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@cd $(TOP_ROOT) && md5sum $(top_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-top-place: $(BANK_VIEWS)
-	$(TOP_ORFS) place
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) do-synth-report
 
-# Slow-corner timing, utilization and a picture of the placed top.
-top-place-report: top-place
-	xvfb-run -a $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/report_place.tcl \
-	  RUN_LOG_NAME_STEM=report_place OR_ARGS=-gui
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.md5
+	$(TOP_ORFS) do-floorplan
 
-# Later stages run the flow's do- steps, which start from the last stage's
-# database and do not rebuild earlier stages when a hook or setting changes.
-# Timing repair after the tree runs in POST_CTS_TCL. Global routing stops on
-# overflow and leaves its congestion report.
-top-cts: $(BANK_VIEWS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.md5
+	$(TOP_ORFS) do-place
+
+# Timing repair after the tree runs in POST_CTS_TCL.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.md5
 	$(TOP_ORFS) do-cts
 
-top-grt: $(BANK_VIEWS)
+# Global routing stops on overflow and leaves its congestion report.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 
-top-route: $(BANK_VIEWS)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
 # The routed top is extracted, and slew, capacitance, setup and hold are
@@ -98,61 +116,63 @@ TOP_ECO_BANK_BUFFER   = BUFx12f_ASAP7_75t_R
 TOP_ECO_DRIVER_SLEW   = 290
 TOP_ECO_DRIVER_BUFFER = BUFx6f_ASAP7_75t_R
 TOP_ECO_ROUTE_TRIES  ?= 6
-# The stage that an ECO round starts from and the one that it writes.
-TOP_ECO_INPUT        ?= 5_3_fillcell
-TOP_ECO_INPUT_SDC    ?= 5_1_grt.sdc
-TOP_ECO_OUTPUT       ?= 5_4_eco
-TOP_ECO_EXTRA_PINS    = $(TOP_RESULTS)/$(TOP_ECO_OUTPUT)_extra_pins.txt
-TOP_ECO_ARGS = ECO_INPUT=$(TOP_ECO_INPUT) ECO_INPUT_SDC=$(TOP_ECO_INPUT_SDC) ECO_SPEF=$(TOP_RESULTS)/$(TOP_ECO_INPUT).spef \
-  ECO_OUTPUT=$(TOP_ECO_OUTPUT) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_ECO_EXTRA_PINS) \
+# $(1) input stage, $(2) its SDC, $(3) output stage
+top_eco_args = ECO_INPUT=$(1) ECO_INPUT_SDC=$(2) ECO_SPEF=$(TOP_RESULTS)/$(1).spef \
+  ECO_OUTPUT=$(3) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) ECO_EXTRA_PINS=$(TOP_RESULTS)/$(3)_extra_pins.txt \
   ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_BANK_BUFFER=$(TOP_ECO_BANK_BUFFER) \
   ECO_DRIVER_SLEW=$(TOP_ECO_DRIVER_SLEW) ECO_DRIVER_BUFFER=$(TOP_ECO_DRIVER_BUFFER) \
   ECO_NETS_SCRIPT=$(TOP_ROOT)/flow/common/eco_nets.tcl
 
+# $(1) input stage, $(2) its SDC, $(3) output stage
+define top_eco_repair
+$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=$(3)_extract \
+  EXTRACT_INPUT=$(1) EXTRACT_INPUT_SDC=$(2)
+$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_repair.tcl RUN_LOG_NAME_STEM=$(3)_repair \
+  $(call top_eco_args,$(1),$(2),$(3))
+endef
+
 # FIRST ROUND
 # On the extraction of the routed top.
-top-eco: $(BANK_VIEWS)
-	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT)
+$(TOP_RESULTS)/5_4_eco_placed.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.md5
+	$(call top_eco_repair,5_3_fillcell,5_1_grt.sdc,5_4_eco)
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_4_eco_placed.odb $(TOP_STAMPS)/eco_route.md5
+	$(call eco_route_tries,$(TOP_ORFS),$(call top_eco_args,5_3_fillcell,5_1_grt.sdc,5_4_eco),$(TOP_LOGS),5_4_eco,$(TOP_RESULTS)/5_4_eco_extra_pins.txt,$(TOP_ECO_ROUTE_TRIES))
 
 # SECOND ROUND
 # On the extraction of the first round, for what its new wires cost.
-top-eco2: $(BANK_VIEWS)
-	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-eco-repair top-eco-route TOP_VARIANT=$(TOP_VARIANT) \
-	  TOP_ECO_INPUT=5_4_eco TOP_ECO_INPUT_SDC=5_4_eco.sdc TOP_ECO_OUTPUT=5_5_eco2
+$(TOP_RESULTS)/5_5_eco2_placed.odb: $(TOP_RESULTS)/5_4_eco.odb
+	$(call top_eco_repair,5_4_eco,5_4_eco.sdc,5_5_eco2)
 
-top-eco-repair: $(BANK_VIEWS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_extract \
-	  EXTRACT_INPUT=$(TOP_ECO_INPUT) EXTRACT_INPUT_SDC=$(TOP_ECO_INPUT_SDC)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/eco_repair.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_OUTPUT)_repair \
-	  $(TOP_ECO_ARGS)
+$(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_5_eco2_placed.odb
+	$(call eco_route_tries,$(TOP_ORFS),$(call top_eco_args,5_4_eco,5_4_eco.sdc,5_5_eco2),$(TOP_LOGS),5_5_eco2,$(TOP_RESULTS)/5_5_eco2_extra_pins.txt,$(TOP_ECO_ROUTE_TRIES))
 
-top-eco-route: $(BANK_VIEWS)
-	$(call eco_route_tries,$(TOP_ORFS),$(TOP_ECO_ARGS),$(TOP_LOGS),$(TOP_ECO_OUTPUT),$(TOP_ECO_EXTRA_PINS),$(TOP_ECO_ROUTE_TRIES))
-	cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).sdc $(TOP_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/$(TOP_ECO_OUTPUT).odb $(TOP_RESULTS)/5_route.odb
-
-# CLOCK PIN
-# The second ECO round's clock pin is cut to one M6 track (clock_pin.tcl) in
-# 5_route, in place of the 0.064 um pin that pins.tcl places, whose height
-# breaks M6.W.3. The bad case cuts it one track away from the router's via,
-# which must stop it.
-top-clock-pin: $(BANK_VIEWS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/clock_pin.tcl RUN_LOG_NAME_STEM=5_6_clock_pin \
-	  CLOCK_PIN_INPUT=5_5_eco2 CLOCK_PIN_OUTPUT=5_route
-
-top-clock-pin-bad: $(BANK_VIEWS)
-	@if $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/clock_pin.tcl RUN_LOG_NAME_STEM=5_6_clock_pin_bad \
-	    CLOCK_PIN_INPUT=5_5_eco2 CLOCK_PIN_OUTPUT=5_6_clock_pin_bad CLOCK_PIN_TRACK_OFFSET=1 > /dev/null 2>&1; then \
-	  echo "FAIL: the clock pin cut passed a pin off the router's via"; exit 1; \
-	fi
-	@grep -q "FLW-0985" $(TOP_LOGS)/5_6_clock_pin_bad.log || \
-	  { tail -n 5 $(TOP_LOGS)/5_6_clock_pin_bad.log; echo "FAIL: the clock pin cut failed for another reason"; exit 1; }
-	@echo "PASS: the clock pin cut rejects a pin off the router's via"
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_eco2.odb
+	cp $(TOP_RESULTS)/5_5_eco2.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $< $@
 
 # Fill, final report and the GDS with the banks merged from their own.
-top-final: $(BANK_VIEWS) $(BANK_GDS)
-	$(TOP_ORFS) do-finish do-gds
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.md5
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BANK_GDS)
+	$(TOP_ORFS) do-gds
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
+top-eco2: $(TOP_RESULTS)/5_5_eco2.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# Slow-corner timing, utilization and a picture of the placed top.
+top-place-report: top-place
+	xvfb-run -a $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rob_top/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place OR_ARGS=-gui
 
 TOP_PICTURE ?= $(TOP_ROOT)/runs/rob_top_first_pass.png
 TOP_CONGESTION_PICTURE ?= $(TOP_ROOT)/runs/rob_top_congestion.png

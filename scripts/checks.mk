@@ -15,19 +15,17 @@ CHECK_TOP_SCAN_REPORT  ?= $(abspath build/rob_top/reports/asap7/rob_top/base/sca
 .PHONY: checks checks-bad flat-timing flat-timing-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
 	four-state four-state-bad slvt-share slvt-share-bad checks-trial
 
-checks: flat-timing flat-interfaces clock-tree scan-shift four-state slvt-share
-checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad top-clock-pin-bad
+checks: flat-interfaces flat-timing clock-tree scan-shift four-state slvt-share
+checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad
 
 # FLAT TIMING
 # Both levels linked flat, one sta session for each mode and corner, two at
-# a time to stay within memory (about 4 GB each). Here the top's wire on a
-# net that crosses into a bank goes untimed, because the top's SPEF ends it
-# at the bank pin. flat-interfaces times every such net with that wire, by
-# interface class. OpenSTA stopped on an assertion when the whole design was
-# searched with those parasitics, so the two targets together cover it.
+# a time to stay within memory (about 4 GB each), with the top's wire on the
+# nets that cross into a bank. Those nets are joined to the cell pins that
+# flat-interfaces finds behind each bank port, so it runs first.
 FLAT_ENV = FLAT_BANK_DIR=$(CHECK_BANK_DIR) FLAT_TOP_DIR=$(CHECK_TOP_DIR)
 
-flat-timing:
+flat-timing: flat-interfaces
 	@mkdir -p $(CHECKS_OUT)/flat_timing
 	@status=0; \
 	for pair in "func:SS func:FF" "shift:SS shift:FF"; do \
@@ -89,6 +87,35 @@ flat-interfaces:
 	  { cat $(INTERFACES_OUT)/$$run.txt; echo; } >> $(INTERFACES_OUT)/report.txt || status=1; \
 	done; \
 	echo "report: $(INTERFACES_OUT)/report.txt"; \
+	exit $$status
+
+# At a stage of the top before the detailed route, on the wire estimates of
+# that stage (flow/common/stage_views.tcl), in the functional mode only.
+# Stages before the global route read the placement estimates.
+INTERFACE_STAGE ?= 5_1_grt
+STAGE_OUT = $(CHECKS_OUT)/flat_interfaces_$(TOP_VARIANT)_$(INTERFACE_STAGE)
+STAGE_ENV = FLAT_BANK_DIR=$(CHECK_BANK_DIR) FLAT_TOP_DIR=$(STAGE_OUT)/views FLAT_INTERFACES_OUT=$(STAGE_OUT)
+
+.PHONY: flat-interfaces-stage
+flat-interfaces-stage:
+	@rm -rf $(STAGE_OUT)
+	@mkdir -p $(STAGE_OUT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/stage_views.tcl RUN_LOG_NAME_STEM=stage_views_$(INTERFACE_STAGE) \
+	  STAGE_INPUT=$(INTERFACE_STAGE) STAGE_INPUT_SDC=$(INTERFACE_STAGE).sdc STAGE_VIEW_DIR=$(STAGE_OUT)/views \
+	  STAGE_PARASITICS=$(if $(filter 5_%,$(INTERFACE_STAGE)),global_routing,placement)
+	@status=0; \
+	for corner in SS FF; do \
+	  { $(STAGE_ENV) FLAT_MODE=func FLAT_CORNER=$$corner $(CHECKS_STA) scripts/flat_interfaces_bank.tcl \
+	      > $(STAGE_OUT)/bank_func_$$corner.log 2>&1; \
+	    $(STAGE_ENV) FLAT_MODE=func FLAT_CORNER=$$corner $(CHECKS_STA) scripts/flat_interfaces.tcl \
+	      > $(STAGE_OUT)/func_$$corner.log 2>&1; } & \
+	done; \
+	wait; \
+	for corner in SS FF; do \
+	  grep -h -E "^(FAIL|FLAG|FLAT INTERFACES)" $(STAGE_OUT)/func_$$corner.log || status=1; \
+	  grep -q "^FLAT INTERFACES PASS" $(STAGE_OUT)/func_$$corner.log || status=1; \
+	done; \
+	echo "reports: $(STAGE_OUT)"; \
 	exit $$status
 
 # The class table with the queue_pop class naming a port that no bank has.

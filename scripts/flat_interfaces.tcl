@@ -46,6 +46,74 @@ proc worst_path {side args} {
   return $worst
 }
 
+# Figures of one flat path through a bank class: the boundary cell, the bank
+# alone's slack through it, the top's margin in the budget and the residual.
+# The boundary cell is the last one of the bank on an input path and the
+# first on an output path, since a scan path can leave and enter one bank.
+# Empty when the path can't be compared, after judging why. The pin arrival
+# queries below delete the path, so everything taken from it is read first.
+proc bank_figures {end name check side sign direction patterns} {
+  global bank_boundary bank_reference bank_classes reference
+  set slack [get_property $end slack]
+  set start [get_full_name [get_property $end startpoint]]
+  set finish [get_full_name [get_property $end endpoint]]
+  set points [lmap point [get_property $end points] {
+    list [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }]
+  if {$direction eq "in"} {
+    set points [lreverse $points]
+  }
+  set boundary_pin ""
+  foreach point $points {
+    lassign $point pin arrival
+    if {[regexp {^(u_bank\d+)/(.*)$} $pin -> bank inner] && [dict exists $bank_boundary $inner] &&
+        [matches_any [dict get $bank_boundary $inner port] $patterns]} {
+      set boundary_pin $pin
+      set flat_arrival $arrival
+      break
+    }
+  }
+  if {$boundary_pin eq ""} {
+    judge 0 "$name $check: no cell of the path has bank-alone figures"
+    return
+  }
+  set alone [dict get $bank_boundary $inner]
+
+  # The path's edge at the boundary is the one whose arrival it carries.
+  set edge rise
+  if {abs([get_property [get_pins $boundary_pin] arrival_${side}_fall] - $flat_arrival) <
+      abs([get_property [get_pins $boundary_pin] arrival_${side}_rise] - $flat_arrival)} {
+    set edge fall
+  }
+  set alone_arrival [dict get $alone arrival_${side}_$edge]
+  set alone_slack [dict get $alone slack_${side}_$edge]
+  if {![finite $alone_arrival] || ![finite $alone_slack]} {
+    judge 0 "$name $check: the bank alone times no path through $inner"
+    return
+  }
+  set flat_reference [dict get $reference $bank]
+  if {$direction eq "in"} {
+    set margin [expr {$sign * (($alone_arrival - $bank_reference) - ($flat_arrival - $flat_reference))}]
+  } else {
+    set flat_required [expr {$flat_arrival + $sign * $slack}]
+    set alone_required [expr {$alone_arrival + $sign * $alone_slack}]
+    set margin [expr {$sign * (($flat_required - $flat_reference) - ($alone_required - $bank_reference))}]
+  }
+  if {![dict exists $bank_classes $name $check]} {
+    judge 0 "$name $check: no bank-alone figure for the class"
+    return
+  }
+
+  # The bank alone sees none of the top's part of the clock tree. The 5%
+  # derates on that part, late at one end of the path and early at the
+  # other, explain a residual of up to 10% of it.
+  dict create slack $slack startpoint $start endpoint $finish \
+    boundary_pin $boundary_pin edge $edge boundary $alone_slack margin $margin \
+    residual [expr {$slack - $alone_slack - $margin}] \
+    allowed [expr {0.1 * ($flat_reference - $bank_reference)}] \
+    class_alone [dict get $bank_classes $name $check slack]
+}
+
 set started [clock seconds]
 set root [file normalize [file dirname [info script]]/..]
 set bank_dir [env_or FLAT_BANK_DIR $root/build/signoff/rob_bank]
@@ -56,6 +124,7 @@ set out_dir [env_or FLAT_INTERFACES_OUT $root/build/checks/flat_interfaces]
 set failures 0
 set flags 0
 set rows {}
+set instance_rows {}
 
 if {[catch {
   if {$corner ni {SS FF}} {
@@ -63,6 +132,7 @@ if {[catch {
   }
   set sdc [need_file $root/constraints/rob_top.$mode.sdc]
   source [need_file [env_or FLAT_INTERFACES_CLASSES $root/scripts/flat_interfaces_classes.tcl]]
+  source [need_file $root/scripts/stitch_spef.tcl]
   source [need_file $out_dir/bank_${mode}_${corner}.tcl]
   foreach name {bank_reference bank_classes bank_boundary} {
     if {![info exists $name]} {
@@ -89,46 +159,13 @@ if {[catch {
   judge [expr {[llength $banks] == 8}] "bank instances linked: [llength $banks] ($banks)"
 
   # PARASITICS
-  # OpenSTA takes a net's parasitics from its top-level net, and the top's
-  # SPEF ends a net that crosses into a bank at the bank's pin, so the top's
-  # wire would go untimed. A copy of it names the cell pin inside the bank in
-  # place of the bank pin, leaving out only the stub between them.
+  # With the top's wire on the nets into the banks (stitch_spef.tcl).
   set bank_spef [need_file $bank_dir/parasitics/$corner.spef]
   set top_spef [need_file $top_dir/parasitics/$corner.spef]
-  set handle [open $top_spef]
-  set text [read $handle]
-  close $handle
-  set instance_ids {}
-  foreach {line id bank} [regexp -all -inline -line {^\*(\d+) (u_bank\d+)$} $text] {
-    dict set instance_ids $id $bank
-  }
-  if {[lsort [dict values $instance_ids]] ne $banks} {
-    error "the top's SPEF names the banks [dict values $instance_ids], not $banks"
-  }
-  set pieces {}
-  set last 0
-  set stitched {}
-  set kept {}
-  foreach {whole id port} [regexp -all -inline -indices "\\*([join [dict keys $instance_ids] |]):(\\S+)" $text] {
-    set bank [dict get $instance_ids [string range $text {*}$id]]
-    set port_name [string range $text {*}$port]
-    if {![dict exists $bank_port_pins $port_name] || [llength [dict get $bank_port_pins $port_name]] != 1 ||
-        ![regexp {^(.*)/([^/]+)$} [lindex [dict get $bank_port_pins $port_name] 0] -> cell pin]} {
-      dict set kept $port_name 1
-      continue
-    }
-    lappend pieces [string range $text $last [expr {[lindex $whole 0] - 1}]] \
-      "$bank|[regsub -all {[^A-Za-z0-9_]} $cell {\\&}]:$pin"
-    set last [expr {[lindex $whole 1] + 1}]
-    dict set stitched $bank/$port_name 1
-  }
-  lappend pieces [string range $text $last end]
-  unset text
   set stitched_spef $out_dir/top_${mode}_${corner}.spef
-  set handle [open $stitched_spef w]
-  puts -nonewline $handle [join $pieces ""]
-  close $handle
-  unset pieces
+  set stitch [stitch_top_spef $top_spef $stitched_spef $banks $bank_port_pins]
+  set stitched [dict get $stitch stitched]
+  set kept [dict get $stitch kept]
   set unstitched {}
   foreach bank $banks {
     dict for {inner values} $bank_boundary {
@@ -138,7 +175,7 @@ if {[catch {
     }
   }
   judge [expr {[llength $unstitched] == 0}] "bank pins of every class joined to the top's nets: [dict size $stitched],\
-    missing [llength $unstitched] [lrange $unstitched 0 4], left as pins: [lsort [dict keys $kept]]"
+    missing [llength $unstitched] [lrange $unstitched 0 4], left as pins: $kept"
 
   foreach bank $banks {
     read_spef -path $bank $bank_spef
@@ -259,69 +296,19 @@ if {[catch {
         $name $check $mode $corner $slack $start $finish]
 
       if {$level eq "bank"} {
-        # Boundary cell, the last one on an input path and the first on an
-        # output path, since a scan path can leave and enter one bank.
-        set points [lmap point [get_property $end points] {
-          list [get_full_name [get_property $point pin]] [get_property $point arrival]
-        }]
-        if {$direction eq "in"} {
-          set points [lreverse $points]
-        }
-        set boundary_pin ""
-        foreach point $points {
-          lassign $point pin arrival
-          if {[regexp {^(u_bank\d+)/(.*)$} $pin -> bank inner] && [dict exists $bank_boundary $inner] &&
-              [matches_any [dict get $bank_boundary $inner port] $patterns]} {
-            set boundary_pin $pin
-            set flat_arrival $arrival
-            break
-          }
-        }
-        if {$boundary_pin eq ""} {
-          judge 0 "$name $check: no cell of the path has bank-alone figures"
+        set figures [bank_figures $end $name $check $side $sign $direction $patterns]
+        if {$figures eq ""} {
           continue
         }
-        set alone [dict get $bank_boundary $inner]
-
-        # The path's edge at the boundary is the one whose arrival it carries.
-        set edge rise
-        if {abs([get_property [get_pins $boundary_pin] arrival_${side}_fall] - $flat_arrival) <
-            abs([get_property [get_pins $boundary_pin] arrival_${side}_rise] - $flat_arrival)} {
-          set edge fall
-        }
-        set alone_arrival [dict get $alone arrival_${side}_$edge]
-        set alone_slack [dict get $alone slack_${side}_$edge]
-        if {![finite $alone_arrival] || ![finite $alone_slack]} {
-          judge 0 "$name $check: the bank alone times no path through $inner"
-          continue
-        }
-        set flat_reference [dict get $reference $bank]
-        if {$direction eq "in"} {
-          set margin [expr {$sign * (($alone_arrival - $bank_reference) - ($flat_arrival - $flat_reference))}]
-        } else {
-          set flat_required [expr {$flat_arrival + $sign * $slack}]
-          set alone_required [expr {$alone_arrival + $sign * $alone_slack}]
-          set margin [expr {$sign * (($flat_required - $flat_reference) - ($alone_required - $bank_reference))}]
-        }
-        set residual [expr {$slack - $alone_slack - $margin}]
-        # The bank alone sees none of the top's part of the clock tree. The
-        # 5% derates on that part, late at one end of the path and early at
-        # the other, explain a residual of up to 10% of it.
-        set allowed [expr {0.1 * ($flat_reference - $bank_reference)}]
-        if {![dict exists $bank_classes $name $check]} {
-          judge 0 "$name $check: no bank-alone figure for the class"
-          continue
-        }
-        set class_alone [dict get $bank_classes $name $check slack]
-
         set notes {}
-        if {$margin < 0} {
-          lappend notes "the top needs [format %.1f [expr {-$margin}]] ps more than its budget"
+        if {[dict get $figures margin] < 0} {
+          lappend notes "the top needs [format %.1f [expr {-[dict get $figures margin]}]] ps more than its budget"
         }
-        if {abs($residual) > $allowed} {
-          lappend notes [format "flat and bank alone differ by %.1f ps beyond the margin, more than %.1f" $residual $allowed]
+        if {abs([dict get $figures residual]) > [dict get $figures allowed]} {
+          lappend notes [format "flat and bank alone differ by %.1f ps beyond the margin, more than %.1f" \
+            [dict get $figures residual] [dict get $figures allowed]]
         }
-        if {$class_alone < 0} {
+        if {[dict get $figures class_alone] < 0} {
           lappend notes "the bank misses its own budget"
         }
         foreach note $notes {
@@ -329,12 +316,34 @@ if {[catch {
           incr flags
         }
         puts [format "  %s %s: boundary %s (%s), bank alone at the boundary %.1f ps, class %.1f ps, margin %.1f ps, residual %.1f ps (allowed %.1f)" \
-          $name $check $boundary_pin $edge $alone_slack $class_alone $margin $residual $allowed]
-        dict set row alone $class_alone
-        dict set row boundary $alone_slack
-        dict set row margin $margin
-        dict set row residual $residual
+          $name $check [dict get $figures boundary_pin] [dict get $figures edge] [dict get $figures boundary] \
+          [dict get $figures class_alone] [dict get $figures margin] [dict get $figures residual] [dict get $figures allowed]]
+        dict set row alone [dict get $figures class_alone]
+        foreach key {boundary margin residual} {
+          dict set row $key [dict get $figures $key]
+        }
         dict set row flag [expr {[llength $notes] ? "yes" : ""}]
+
+        # Each instance on its own worst path of the class, so that the
+        # budgets are seen to hold at every position and not only on the
+        # path that is worst flat.
+        foreach bank $banks {
+          set bank_pins {}
+          foreach pattern $patterns {
+            lappend bank_pins {*}[get_pins -quiet $bank/$pattern]
+          }
+          set bank_end [worst_path $side -through $bank_pins]
+          if {$bank_end eq ""} {
+            judge 0 "$name $check: no path through the pins of $bank"
+            continue
+          }
+          set bank_figures [bank_figures $bank_end $name $check $side $sign $direction $patterns]
+          if {$bank_figures eq ""} {
+            continue
+          }
+          lappend instance_rows [list $name $check $bank [dict get $bank_figures slack] [dict get $bank_figures margin] \
+            [dict get $bank_figures startpoint] [dict get $bank_figures endpoint]]
+        }
       }
       lappend rows $row
     }
@@ -372,6 +381,21 @@ foreach row $rows {
 }
 puts $report ""
 puts $report "[llength $rows] class checks, $failures failed, $flags flagged"
+close $report
+
+# Per instance: the worst flat path of each bank class at each bank, with
+# the top's margin on it.
+set report [open $out_dir/${mode}_${corner}_instances.txt w]
+puts $report "Flat timing by bank class and instance, $mode mode, $corner corner, slack and margin in ps"
+puts $report ""
+set layout "%-16s %-5s %-8s %7s %7s  %s -> %s"
+puts $report [format $layout class check instance flat margin startpoint endpoint]
+foreach row $instance_rows {
+  lassign $row name check bank slack margin start finish
+  puts $report [format $layout $name $check $bank [format %.1f $slack] [format %.1f $margin] $start $finish]
+}
+puts $report ""
+puts $report "[llength $instance_rows] instance checks"
 close $report
 
 puts "report: $out_dir/${mode}_${corner}.txt"

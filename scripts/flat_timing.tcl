@@ -20,6 +20,8 @@ set top_dir [env_or FLAT_TOP_DIR $root/build/signoff/rob_top]
 set mode [env_or FLAT_MODE func]
 set corner [env_or FLAT_CORNER SS]
 set extra_sdc [env_or FLAT_EXTRA_SDC ""]
+set interfaces_dir [env_or FLAT_INTERFACES_OUT $root/build/checks/flat_interfaces]
+set work_dir [env_or FLAT_TIMING_OUT $root/build/checks/flat_timing]
 set failures 0
 
 proc judge {ok text} {
@@ -67,8 +69,19 @@ if {[catch {
   judge [expr {[llength $unknown] == 0}] "cells without a timing model are physical only: [dict size $black_boxes] kinds, unknown: [expr {[llength $unknown] ? $unknown : "none"}]"
 
   # PARASITICS
+  # The top's wire on the nets into the banks is timed through a copy of its
+  # SPEF that ends them at the cell pins inside the bank (stitch_spef.tcl),
+  # with the cell pins of each bank port as flat-interfaces found them.
   set bank_spef [need_file $bank_dir/parasitics/$corner.spef]
-  set top_spef [need_file $top_dir/parasitics/$corner.spef]
+  source [need_file $root/scripts/stitch_spef.tcl]
+  source [need_file $interfaces_dir/bank_${mode}_${corner}.tcl]
+  if {![info exists bank_port_pins] || ![dict size $bank_port_pins]} {
+    error "the bank-alone figures of $mode $corner hold no bank_port_pins"
+  }
+  set top_spef $work_dir/top_${mode}_${corner}.spef
+  set stitch [stitch_top_spef [need_file $top_dir/parasitics/$corner.spef] $top_spef $banks $bank_port_pins]
+  set joined [dict size [dict get $stitch stitched]]
+  judge [expr {$joined > 0}] "bank pins joined to the top's nets: $joined, ports left as pins: [llength [dict get $stitch kept]]"
   foreach bank $banks {
     read_spef -path $bank $bank_spef
   }
@@ -147,9 +160,11 @@ if {[catch {
   report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
 } message]} {
+  file delete -force $work_dir/top_${mode}_${corner}.spef
   puts "FAIL flat timing could not run: $message"
   exit 1
 }
+file delete -force $work_dir/top_${mode}_${corner}.spef
 
 if {$failures} {
   puts "FLAT TIMING FAIL $mode $corner: $failures item(s)"

@@ -36,7 +36,7 @@ SIGN_CPUS  := 0-8
 VIEW_CPUS  := 9-11
 SIDE_CPUS  := 12-14
 STEPS      := mutant_proofs mutant_proofs_bad bank_views bank_signoff top_flow top_views top_signoff views checks checks_bad
-TOP_STAGES := top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-clock-pin top-final
+TOP_STAGES := top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-final
 
 .PHONY: summary $(STEPS)
 summary: $(STEPS)

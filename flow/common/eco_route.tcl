@@ -41,45 +41,6 @@ proc pin_net {block pin} {
   return NULL
 }
 
-set destroyed 0
-if {[info exists ::env(ECO_DESTROY_ALL)] && $::env(ECO_DESTROY_ALL)} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      incr destroyed [destroy_wire $net]
-    }
-  }
-  utl::info FLW 962 "wires of every signal net removed ($destroyed nets)"
-} elseif {[file exists $::env(ECO_EXTRA_PINS)]} {
-  set handle [open $::env(ECO_EXTRA_PINS)]
-  set pins [split [string trim [read $handle]] "\n"]
-  close $handle
-  foreach pin $pins {
-    set net [pin_net $block $pin]
-    if {$net eq "NULL"} {
-      utl::error FLW 963 "pin $pin from $::env(ECO_EXTRA_PINS) has no net here"
-    }
-    incr destroyed [destroy_wire $net]
-  }
-  utl::info FLW 964 "wires of the nets of [llength $pins] more pins removed ($destroyed had wires)"
-}
-
-# The flow's own detailed route settings (detail_route.tcl)
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_maze.log -verbose 1 {*}$route_args
-
-# UNROUTED NETS
-# A net that the router leaves without wire is accepted only where its pins
-# overlap, so that they are joined without one. Any other stops the round,
-# with the database written for a look.
 proc pin_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -102,6 +63,67 @@ proc boxes_overlap {boxes} {
   return 1
 }
 
+set destroyed 0
+if {[info exists ::env(ECO_DESTROY_ALL)] && $::env(ECO_DESTROY_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      incr destroyed [destroy_wire $net]
+    }
+  }
+  utl::info FLW 962 "wires of every signal net removed ($destroyed nets)"
+} elseif {[file exists $::env(ECO_EXTRA_PINS)]} {
+  set handle [open $::env(ECO_EXTRA_PINS)]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach pin $pins {
+    set net [pin_net $block $pin]
+    if {$net eq "NULL"} {
+      utl::error FLW 963 "pin $pin from $::env(ECO_EXTRA_PINS) has no net here"
+    }
+    incr destroyed [destroy_wire $net]
+  }
+  utl::info FLW 964 "wires of the nets of [llength $pins] more pins removed ($destroyed had wires)"
+}
+
+# A net without wire whose pins overlap needs none.
+proc open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set boxes [pin_boxes $net]
+    if {[llength $boxes] >= 2 && ![boxes_overlap $boxes]} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+
+# The flow's own detailed route settings (detail_route.tcl)
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# A repair that changed nothing leaves every net routed, and the router is
+# not started.
+set open [open_nets $block]
+if {[llength $open]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_maze.log -verbose 1 {*}$route_args
+} else {
+  utl::info FLW 972 "every net is routed, so the detailed route is skipped"
+}
+
+# UNROUTED NETS
+# A net that the router leaves without wire is accepted only where its pins
+# overlap, so that they are joined without one. Any other stops the round,
+# with the database written for a look.
 set unrouted {}
 set joined {}
 foreach net [$block getNets] {

@@ -38,10 +38,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The clock enters at the band's mid-height, where the trunk starts. The
-# location is the pin's centre, so it sits half a pin length inside the edge.
-set clock_pin_size {0.128 0.064}      ;# cut to one M6 track after routing (clock_pin.tcl)
-place_pin -pin_name core_clk -layer M6 -location [list [expr {[lindex $clock_pin_size 0] / 2}] $middle] \
+# The clock enters at the band's mid-height, where the trunk starts, on the
+# M6 track nearest to it. The pin is one track tall, because the deck's M6.W.3
+# forbids an M6 shape whose height is an even multiple of the minimum width.
+# The location is the pin's centre, so it sits half a pin length inside the edge.
+set clock_layer [[ord::get_db_tech] findLayer M6]
+set clock_track ""
+foreach y [[$block findTrackGrid $clock_layer] getGridY] {
+  set y [ord::dbu_to_microns $y]
+  if {$clock_track eq "" || abs($y - $middle) < abs($clock_track - $middle)} {
+    set clock_track $y
+  }
+}
+set clock_pin_size [list 0.128 [ord::dbu_to_microns [$clock_layer getWidth]]]
+place_pin -pin_name core_clk -layer M6 -location [list [expr {[lindex $clock_pin_size 0] / 2}] $clock_track] \
   -pin_size $clock_pin_size
 
 set_io_pin_constraint -pin_names $west -region left:$pin_low-$pin_high
@@ -56,8 +66,8 @@ set die [$block getDieArea]
 set excluded 0
 
 # The clock pin is placed above, so the placer is kept off it in the same way.
-set low [format %.3f [expr {$middle - [lindex $clock_pin_size 1] / 2 - 0.2}]]
-set high [format %.3f [expr {$middle + [lindex $clock_pin_size 1] / 2 + 0.2}]]
+set low [format %.3f [expr {$clock_track - [lindex $clock_pin_size 1] / 2 - 0.2}]]
+set high [format %.3f [expr {$clock_track + [lindex $clock_pin_size 1] / 2 + 0.2}]]
 append ::env(PLACE_PINS_ARGS) " -exclude left:$low-$high"
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
