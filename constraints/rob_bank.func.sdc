@@ -17,7 +17,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # BOUNDARY
+# Each data input is driven as by one of the top's BUFx4 band repeaters at
+# the far end of 20 fF of band wire, an edge of about 80 ps at SS, and each
+# output drives 10 fF. The bank's timing view carries both as pin limits.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 20 [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # CORE_CLK INTERFACES
@@ -53,7 +57,9 @@ set_input_delay {*}$outside -min 0 [get_ports queue_pop]
 # Outputs, each driven from a register. The top needs up to about 700 ps
 # after the bank pin for the distributed return mux or the arbiter, so the
 # budget is 800 ps and the bank keeps 340 ps for clock to output and the wire
-# to its north edge.
+# to its north edge. Each output also holds its value 40 ps past the mean
+# clock arrival, for the top's registers that sit next to the bank and are
+# clocked after the bank flops' mean.
 set bank_outputs [get_ports {
     scan_out* release_valid release_wave*
     free_valid free_entry*
@@ -64,4 +70,4 @@ set bank_outputs [get_ports {
     fill_error_valid fill_error_entry*
 }]
 set_output_delay {*}$outside -max 800 $bank_outputs
-set_output_delay {*}$outside -min 0 $bank_outputs
+set_output_delay {*}$outside -min -40 $bank_outputs

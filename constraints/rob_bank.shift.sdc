@@ -17,7 +17,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # BOUNDARY
+# Each data input is driven as by one of the top's BUFx4 band repeaters at
+# the far end of 20 fF of band wire, an edge of about 80 ps at SS, and each
+# output drives 10 fF. The bank's timing view carries both as pin limits.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 20 [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # CORE_CLK INTERFACES
@@ -54,4 +58,4 @@ set functional_outputs [get_ports {
     fill_error_valid fill_error_entry*
 }]
 set_output_delay {*}$outside -max 5000 $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs
+set_output_delay {*}$outside -min -40 $functional_outputs

@@ -31,7 +31,7 @@ bank_cts_inputs = flow/rob_bank/cts.mk flow/common/pre_cts.tcl flow/common/post_
 bank_grt_inputs = flow/rob_bank/route.mk
 bank_eco_inputs = flow/common/eco_hold.tcl flow/common/eco_nets.tcl flow/common/extract.tcl
 bank_eco_route_inputs = flow/common/eco_route.tcl flow/common/eco_route.mk
-bank_views_inputs = flow/common/write_views.tcl flow/common/flow.sdc constraints/rob_bank.func.sdc
+bank_views_inputs = flow/common/write_views.tcl flow/common/flow.sdc constraints/rob_bank.func.sdc flow/flow.mk
 
 # Each stamp holds the checksums of a stage's inputs and is rewritten only
 # when they change, so a stage reruns on a change of content, not of date.
@@ -100,14 +100,20 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 
 # VIEWS
 # Each Liberty view is written by an OpenROAD run with its corner alone. The
-# abstract comes from the slow run.
+# abstract comes from the slow run. The pin limit on the data inputs is the
+# edge that the constraints' BUFx4 gives into 20 fF at SS (82 ps rising,
+# 63 ps falling).
 BANK_VIEW_FOLDER = $(abspath build/views)
+BANK_INPUT_TRANSITION = 80
 BANK_VIEW_RUN = $(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
 	VIEW_ODB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
-	VIEW_FLOW_SDC=$(abspath flow/common/flow.sdc) VIEW_DIR=$(BANK_VIEW_FOLDER)
+	VIEW_FLOW_SDC=$(abspath flow/common/flow.sdc) VIEW_DIR=$(BANK_VIEW_FOLDER) \
+	VIEW_PIN_LIMITS=1 VIEW_INPUT_TRANSITION=$(BANK_INPUT_TRANSITION)
 
-$(BANK_VIEW_FOLDER)/rob_bank_ss.lib $(BANK_VIEW_FOLDER)/rob_bank.lef &: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
-	$(BANK_VIEW_RUN) VIEW_CORNER=ss VIEW_LEF=1 RUN_LOG_NAME_STEM=views_ss
+# The slow run also writes the budget view that the top's flow closes on.
+$(BANK_VIEW_FOLDER)/rob_bank_ss.lib $(BANK_VIEW_FOLDER)/rob_bank_ss_budget.lib $(BANK_VIEW_FOLDER)/rob_bank.lef &: \
+		$(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
+	$(BANK_VIEW_RUN) VIEW_CORNER=ss VIEW_LEF=1 VIEW_BUDGET_LIB=1 RUN_LOG_NAME_STEM=views_ss
 
 $(BANK_VIEW_FOLDER)/rob_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/views.md5
 	$(BANK_VIEW_RUN) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$*
@@ -144,7 +150,7 @@ bank-route: $(BANK_RESULTS)/5_3_fillcell.odb
 bank-eco: $(BANK_RESULTS)/5_route.odb
 bank-final: $(BANK_RESULTS)/6_final.odb
 bank-gds: $(BANK_RESULTS)/6_final.gds
-bank-views: $(addprefix $(BANK_VIEW_FOLDER)/,rob_bank.lef rob_bank.gds rob_bank_ss.lib rob_bank_tt.lib \
+bank-views: $(addprefix $(BANK_VIEW_FOLDER)/,rob_bank.lef rob_bank.gds rob_bank_ss.lib rob_bank_ss_budget.lib rob_bank_tt.lib \
 	rob_bank_ff.lib rob_bank.v rob_bank.spef rob_bank.sdc rob_bank.shift.sdc)
 
 # Layout picture for the run record

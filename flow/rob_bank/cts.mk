@@ -12,9 +12,12 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export CLOCK_DETACH_MASTERS = fakeregfile_32x46
 
 # Timing repair runs in the hook, once the constraints have been read again
-# against the built tree. Hold is closed with 10 ps to spare because flat
-# timing at the top reads hold inside the bank a few ps worse.
+# against the built tree. Hold is repaired to 30 ps at the fast corner,
+# because the detailed route moves hold by up to 14.4 ps from the global
+# route's estimate (median 1.8 ps, over 5,895 endpoints under 40 ps, release
+# 1.0 layout), and the ECO on extracted wires aims at 15 ps. With 10 ps here
+# that ECO had 202 repairs and three route sessions to make.
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(COMMON_DIR)/flow.sdc
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0

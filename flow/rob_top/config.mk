@@ -72,6 +72,8 @@ export SCAN_REPORT = $(REPORTS_DIR)/scan_chains.rpt
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/regions.tcl
+export TOP_CENTRE_WIDTH             ?= 48
 
 # Slew and capacitance are repaired with a 20% margin at every stage. Without
 # it the global route's repair left 33 slew misses on nets to pairs of bank
