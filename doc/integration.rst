@@ -133,13 +133,8 @@ Hand-off views
      - ``views-top``
      - no
    * - ``rob_top.sdc``, ``rob_top.shift.sdc``
-     - constraints of the top
+     - constraints of the top as evaluated on its final layout
      - ``func``, ``shift``
-     - ``views-top``
-     - no
-   * - ``rob_top.ss.model.sdc``, ``rob_top.tt.model.sdc``, ``rob_top.ff.model.sdc``
-     - the ``func`` constraints without ``set_driving_cell`` that each model was written from
-     - SS, TT, FF
      - ``views-top``
      - no
    * - ``rob_bank.gds``
@@ -153,10 +148,15 @@ Hand-off views
      - ``bank-views``
      - no
    * - ``rob_bank_ss.lib``, ``rob_bank_tt.lib``, ``rob_bank_ff.lib``
-     - partition timing model, as the top's flow and sign-off read it
+     - partition timing model, as sign-off reads it, with the boundary budgets as pin limits (``max_transition`` 80 ps on the data inputs, ``max_capacitance`` 10 fF on the outputs); the SS model is characterized at an 80 ps input edge
      - SS, TT, FF, ``func``
      - ``bank-views``
      - no, since no port path reaches an SRAM
+   * - ``rob_bank_ss_budget.lib``
+     - the SS model with the port budgets as its arcs, which the top's flow closes setup on
+     - SS, ``func``
+     - ``bank-views``
+     - no
    * - ``rob_bank.v``
      - gate-level netlist without physical-only cells
      -
@@ -168,13 +168,8 @@ Hand-off views
      - ``bank-views``
      - no
    * - ``rob_bank.sdc``, ``rob_bank.shift.sdc``
-     - constraints of the partition
+     - constraints of the partition as evaluated on its final layout
      - ``func``, ``shift``
-     - ``bank-views``
-     - the SRAM's 10% derate
-   * - ``rob_bank.ss.model.sdc``, ``rob_bank.tt.model.sdc``, ``rob_bank.ff.model.sdc``
-     - the ``func`` constraints without ``set_driving_cell`` that each model was written from
-     - SS, TT, FF
      - ``bank-views``
      - the SRAM's 10% derate
 
@@ -197,7 +192,9 @@ Each level is extracted once, by OpenRCX in the flow's final report with the pla
 Constraints and layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The SDC files are the project's constraints as they stand. Their port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), which they source from the sign-off installation's ``sdc.tcl``. They must be read after the netlist and parasitics, with ``::clock_tree_built`` set to 1.
+The project's constraints count the port budgets from the mean clock arrival at the registers, which ``at_mean_arrival`` of the sign-off installation's ``sdc.tcl`` finds on the loaded layout. The SDC views are therefore written by an OpenROAD session of their own for each level and mode (``write_view_sdc.tcl``). It reads the final database and parasitics with the SS libraries, sources the project's constraints with the clock tree marked as built, and writes the result with ``write_sdc``. Each budget then names the register clock pin nearest the mean as ``-reference_pin``, the clocks are propagated, and the files read without any other file. They state their units (ps, fF) and give every constraint bit by bit. The reason for each exception is given in the project's constraint file only.
+
+The reference pin is chosen at SS. At TT and FF the budgets count from the same pin, which need not be the one nearest that corner's own mean.
 
 The kit has no layout for ``fakeregfile_32x46``. Both GDS files place the SRAMs by name only (7 in the bank, 56 in the top), without a structure, and the chip must merge the SRAM's own layout.
 
@@ -207,7 +204,7 @@ Read-back
 Every view is read back as part of ``make views``, and any warning or mismatch fails the target with a ``FAIL`` line:
 
 - OpenROAD reads each LEF with the kit's technology LEF, and each Liberty model. The macro must be a block of the LEF outline, each model's pins must equal the abstract's, and each model's nominal conditions must be its corner's (0.63 V and 100 C at SS, 0.70 V and 25 C at TT, 0.77 V and 0 C at FF).
-- OpenSTA links each netlist with the kit's cell libraries of one corner, the bank with the SRAM's Liberty and the top with the bank model of that corner, and reads the SPEF and the SDC of one mode, in a session for each corner and mode. Every instance must have a timing model, and every net with a load must have parasitics (unloaded outputs such as the clock tree's dummy loads are not extracted). The level's own model must have the netlist's ports, and an input without an arc must drive nothing.
+- OpenSTA links each netlist with the kit's cell libraries of one corner, the bank with the SRAM's Liberty and the top with the bank model of that corner, and reads the SPEF and the SDC of one mode, in a session for each corner and mode. Every instance must have a timing model, and every net with a load must have parasitics (unloaded outputs such as the clock tree's dummy loads are not extracted). The SDC must source no file outside its own folder. At SS the setup and hold slack at every port must be within 0.1 ps of the slack that the project's constraints gave on the same layout, which the SDC's writer records beside the final database (``6_final_port_slack_MODE.txt``). The level's own model must have the netlist's ports, and an input without an arc must drive nothing.
 - KLayout opens each GDS. It must have one top cell of the abstract's outline, no cell but the SRAM may be referenced without layout, and the top must place 8 banks and 56 SRAMs.
 
 ``make views-bad`` shows each kind of read failing for the expected reason on a bad input:
@@ -216,6 +213,8 @@ Every view is read back as part of ``make views``, and any warning or mismatch f
 - the bank's SPEF cut off halfway
 - the bank's TT model renamed as its SS model
 - the top's GDS with the bank's layout taken out
+- the bank's ``func`` SDC with a line that sources ``/opt/signoff/sdc.tcl``
+- the bank's ``func`` SDC with the setup budget of ``alloc_valid`` 1 ps later
 
 Estimates
 ~~~~~~~~~

@@ -130,13 +130,25 @@ $(BANK_VIEW_FOLDER)/rob_bank.spef: $(BANK_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BANK_RESULTS)/6_final.spef $@
 
-$(BANK_VIEW_FOLDER)/rob_bank.sdc: constraints/rob_bank.func.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The view constraints are the project's own, evaluated on the final layout
+# at the slow corner and written out flat, so that they read without the
+# sign-off installation's sdc.tcl. Each run also records the slack at every
+# port, which the read-back must find again with the written file.
+bank_sdc_func_inputs = flow/common/write_view_sdc.tcl constraints/rob_bank.func.sdc /opt/signoff/sdc.tcl
+bank_sdc_shift_inputs = flow/common/write_view_sdc.tcl constraints/rob_bank.shift.sdc /opt/signoff/sdc.tcl
+bank_port_slack = $(BANK_RESULTS)/6_final_port_slack_$(1).txt
+BANK_VIEW_SDC_RUN = $(BANK_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_view_sdc.tcl) \
+	VIEW_ODB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef
 
-$(BANK_VIEW_FOLDER)/rob_bank.shift.sdc: constraints/rob_bank.shift.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(BANK_VIEW_FOLDER)/rob_bank.sdc $(call bank_port_slack,func) &: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/sdc_func.md5
+	@mkdir -p $(BANK_VIEW_FOLDER)
+	$(BANK_VIEW_SDC_RUN) VIEW_SDC_SOURCE=$(abspath constraints/rob_bank.func.sdc) VIEW_SDC=$(BANK_VIEW_FOLDER)/rob_bank.sdc \
+	  VIEW_SLACK=$(call bank_port_slack,func) RUN_LOG_NAME_STEM=view_sdc_func
+
+$(BANK_VIEW_FOLDER)/rob_bank.shift.sdc $(call bank_port_slack,shift) &: $(BANK_RESULTS)/6_final.odb $(BANK_STAMPS)/sdc_shift.md5
+	@mkdir -p $(BANK_VIEW_FOLDER)
+	$(BANK_VIEW_SDC_RUN) VIEW_SDC_SOURCE=$(abspath constraints/rob_bank.shift.sdc) VIEW_SDC=$(BANK_VIEW_FOLDER)/rob_bank.shift.sdc \
+	  VIEW_SLACK=$(call bank_port_slack,shift) RUN_LOG_NAME_STEM=view_sdc_shift
 
 .PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-gds \
 	bank-views bank-picture bank-signoff bank-early bank-check-wrong-port FORCE

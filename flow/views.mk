@@ -33,7 +33,7 @@ $(VIEW_FOLDER)/rob_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.
 		$(BANK_VIEW_FOLDER)/rob_bank_%.lib $(top_view_inputs)
 	$(TOP_VIEW_RUN) VIEW_CORNER=$* ADDITIONAL_LIBS=$(BANK_VIEW_FOLDER)/rob_bank_$*.lib RUN_LOG_NAME_STEM=views_$*
 
-# TOP LAYOUT, NETLIST, PARASITICS AND CONSTRAINTS
+# TOP LAYOUT, NETLIST AND PARASITICS
 # The kit has one RC rule set for every corner, so each corner's SPEF is a
 # copy of the one extraction of the final report.
 $(VIEW_FOLDER)/rob_top.gds: $(TOP_RESULTS)/6_final.gds
@@ -48,13 +48,29 @@ $(VIEW_FOLDER)/rob_top_%.spef: $(TOP_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_FOLDER)/rob_top.sdc: constraints/rob_top.func.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# TOP CONSTRAINTS
+# Written as the bank's are (write_view_sdc.tcl), over the bank's slow model,
+# each with the slack at every port for the read-back.
+top_port_slack = $(TOP_RESULTS)/6_final_port_slack_$(1).txt
+top_sdc_inputs = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(BANK_VIEW_FOLDER)/rob_bank_ss.lib \
+	flow/common/write_view_sdc.tcl /opt/signoff/sdc.tcl
+TOP_VIEW_SDC_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_view_sdc.tcl) \
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	ADDITIONAL_LIBS=$(BANK_VIEW_FOLDER)/rob_bank_ss.lib
+TOP_VIEW_SDC = $(VIEW_FOLDER)/rob_top.sdc $(VIEW_FOLDER)/rob_top.shift.sdc $(call top_port_slack,func) $(call top_port_slack,shift)
 
-$(VIEW_FOLDER)/rob_top.shift.sdc: constraints/rob_top.shift.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(TOP_VIEW_SDC): TOP_CPUS = $(VIEW_CPUS)
+$(TOP_VIEW_SDC): TOP_CORES = $(VIEW_THREADS)
+
+$(VIEW_FOLDER)/rob_top.sdc $(call top_port_slack,func) &: constraints/rob_top.func.sdc $(top_sdc_inputs)
+	@mkdir -p $(VIEW_FOLDER)
+	$(TOP_VIEW_SDC_RUN) VIEW_SDC_SOURCE=$(abspath constraints/rob_top.func.sdc) VIEW_SDC=$(VIEW_FOLDER)/rob_top.sdc \
+	  VIEW_SLACK=$(call top_port_slack,func) RUN_LOG_NAME_STEM=view_sdc_func
+
+$(VIEW_FOLDER)/rob_top.shift.sdc $(call top_port_slack,shift) &: constraints/rob_top.shift.sdc $(top_sdc_inputs)
+	@mkdir -p $(VIEW_FOLDER)
+	$(TOP_VIEW_SDC_RUN) VIEW_SDC_SOURCE=$(abspath constraints/rob_top.shift.sdc) VIEW_SDC=$(VIEW_FOLDER)/rob_top.shift.sdc \
+	  VIEW_SLACK=$(call top_port_slack,shift) RUN_LOG_NAME_STEM=view_sdc_shift
 
 # READ BACK
 # Each read writes PASS and FAIL lines into a log of its own.
@@ -123,31 +139,35 @@ views-read-bank-gds: $(BANK_VIEW_FILES)
 
 # The top links the banks to their model of the same corner. Each level's
 # own model is read after the link, to compare its pins with the netlist's
-# ports. The bank's one SPEF serves every corner.
+# ports. The bank's one SPEF serves every corner. At SS, the corner that the
+# constraints were written at, the slack at every port must be the one that
+# the project's constraints gave.
 view_sdc = $(1)$(if $(filter shift,$(2)),.shift).sdc
 
 # $(1) corner, $(2) mode
 define read_timing_rules
-views-read-top-$(1)-$(2): $$(TOP_VIEW_FILES) $$(BANK_VIEW_FILES)
+views-read-top-$(1)-$(2): $$(TOP_VIEW_FILES) $$(BANK_VIEW_FILES) $(if $(filter ss,$(1)),$$(call top_port_slack,$(2)))
 	$$(call read_view,top_$(1)_$(2),READ_DESIGN=rob_top READ_CORNER=$(1) READ_MODE=$(2) \
 	  READ_NETLIST=$$(VIEW_FOLDER)/rob_top.v READ_SPEF=$$(VIEW_FOLDER)/rob_top_$(1).spef \
 	  READ_SDC=$$(VIEW_FOLDER)/$$(call view_sdc,rob_top,$(2)) READ_LIBS=$$(BANK_VIEW_FOLDER)/rob_bank_$(1).lib \
-	  READ_MODEL=$$(VIEW_FOLDER)/rob_top_$(1).lib $$(READ_STA))
+	  READ_MODEL=$$(VIEW_FOLDER)/rob_top_$(1).lib $(if $(filter ss,$(1)),READ_SLACK=$$(call top_port_slack,$(2))) $$(READ_STA))
 
-views-read-bank-$(1)-$(2): $$(BANK_VIEW_FILES)
+views-read-bank-$(1)-$(2): $$(BANK_VIEW_FILES) $(if $(filter ss,$(1)),$$(call bank_port_slack,$(2)))
 	$$(call read_view,bank_$(1)_$(2),READ_DESIGN=rob_bank READ_CORNER=$(1) READ_MODE=$(2) \
 	  READ_NETLIST=$$(BANK_VIEW_FOLDER)/rob_bank.v READ_SPEF=$$(BANK_VIEW_FOLDER)/rob_bank.spef \
 	  READ_SDC=$$(BANK_VIEW_FOLDER)/$$(call view_sdc,rob_bank,$(2)) READ_LIBS=$$(SRAM_LIB) \
-	  READ_MODEL=$$(BANK_VIEW_FOLDER)/rob_bank_$(1).lib $$(READ_STA))
+	  READ_MODEL=$$(BANK_VIEW_FOLDER)/rob_bank_$(1).lib $(if $(filter ss,$(1)),READ_SLACK=$$(call bank_port_slack,$(2))) $$(READ_STA))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call read_timing_rules,$(corner),$(mode)))))
 
 # BAD INPUTS
 # Each read must fail on its bad input, and for the expected reason:
-#   bank_wrong_port    bank constraints with a budget on alloc_sector, a port of the top only
-#   bank_cut_spef      the bank's SPEF cut off halfway
-#   bank_wrong_corner  the bank's TT model renamed as its SS model
-#   top_unmerged_gds   the top's GDS with the bank's layout taken out
+#   bank_wrong_port      bank constraints with a budget on alloc_sector, a port of the top only
+#   bank_cut_spef        the bank's SPEF cut off halfway
+#   bank_wrong_corner    the bank's TT model renamed as its SS model
+#   top_unmerged_gds     the top's GDS with the bank's layout taken out
+#   bank_outside_source  the bank's constraints sourcing the sign-off installation's sdc.tcl
+#   bank_moved_budget    the bank's constraints with the alloc_valid setup budget 1 ps later
 # $(1) log name, $(2) expected line, $(3) command
 define read_view_fails
 @mkdir -p $(VIEW_BAD_LOGS)
@@ -163,10 +183,12 @@ BAD_PORT_LINE   = ^FAIL constraints .*rob_bank_wrong_port.sdc read without warni
 BAD_SPEF_LINE   = ^FAIL every net with a load is annotated: [1-9][0-9]* drivers without parasitics
 BAD_CORNER_LINE = ^FAIL model ss at 0.70 V, 25.0 C, kit corner 0.63 V, 100 C
 BAD_GDS_LINE    = ^FAIL cells referenced without layout: .*of which not expected: rob_bank
+BAD_SOURCE_LINE = ^FAIL constraints source no file outside .*: 1 sourced \(/opt/signoff/sdc.tcl\)
+BAD_BUDGET_LINE = ^FAIL slack at every port within 0.1 ps of the project's constraints: .*, 1 differ \(alloc_valid:setup:
 BANK_READ_SS = READ_DESIGN=rob_bank READ_CORNER=ss READ_MODE=func READ_NETLIST=$(BANK_VIEW_FOLDER)/rob_bank.v \
 	READ_LIBS=$(SRAM_LIB) READ_MODEL=$(BANK_VIEW_FOLDER)/rob_bank_ss.lib
 
-views-bad: $(BANK_VIEW_FILES) $(TOP_VIEW_FILES)
+views-bad: $(BANK_VIEW_FILES) $(TOP_VIEW_FILES) $(call bank_port_slack,func)
 	@rm -rf $(VIEW_BAD_LOGS)
 	$(call read_view_fails,bank_wrong_port,$(BAD_PORT_LINE), \
 	  $(BANK_READ_SS) READ_SPEF=$(BANK_VIEW_FOLDER)/rob_bank.spef READ_SDC=tests/cases/rob_bank_wrong_port.sdc $(READ_STA))
@@ -179,3 +201,11 @@ views-bad: $(BANK_VIEW_FILES) $(TOP_VIEW_FILES)
 	$(call read_view_fails,top_unmerged_gds,$(BAD_GDS_LINE), \
 	  $(READ_GDS) $(VIEW_FOLDER)/rob_top.gds --top rob_top --lef $(VIEW_FOLDER)/rob_top.lef \
 	  --cell rob_bank=8 --cell fakeregfile_32x46=56 --external fakeregfile_32x46 --drop-layout rob_bank)
+	@sed "1a source /opt/signoff/sdc.tcl" $(BANK_VIEW_FOLDER)/rob_bank.sdc > $(VIEW_BAD_LOGS)/rob_bank_outside_source.sdc
+	$(call read_view_fails,bank_outside_source,$(BAD_SOURCE_LINE), \
+	  $(BANK_READ_SS) READ_SPEF=$(BANK_VIEW_FOLDER)/rob_bank.spef READ_SDC=$(VIEW_BAD_LOGS)/rob_bank_outside_source.sdc $(READ_STA))
+	@sed -E "s/^set_input_delay 650\.0000 (.* -max .*\[get_ports \{alloc_valid\}\])$$/set_input_delay 651.0000 \1/" \
+	  $(BANK_VIEW_FOLDER)/rob_bank.sdc > $(VIEW_BAD_LOGS)/rob_bank_moved_budget.sdc
+	$(call read_view_fails,bank_moved_budget,$(BAD_BUDGET_LINE), \
+	  $(BANK_READ_SS) READ_SPEF=$(BANK_VIEW_FOLDER)/rob_bank.spef READ_SDC=$(VIEW_BAD_LOGS)/rob_bank_moved_budget.sdc \
+	  READ_SLACK=$(call bank_port_slack,func) $(READ_STA))

@@ -140,10 +140,88 @@ if {[catch {
     "every net with a load is annotated: [llength $missing] drivers without parasitics ([first $missing]), $partial in part, $dangling unloaded drivers left out"
 
   # CONSTRAINTS
-  set ::clock_tree_built 1
+  # The constraints must read from their own folder alone. A file sourced
+  # from elsewhere is still read, so that the rest of the read is reported.
+  set sdc_folder [file dirname [file normalize $::env(READ_SDC)]]
+  set sourced_outside {}
+  rename source source_file
+  proc source {args} {
+    set file [file normalize [lindex $args end]]
+    if {[string first "$::sdc_folder/" $file] != 0} {
+      lappend ::sourced_outside $file
+    }
+    uplevel 1 [list source_file {*}$args]
+  }
   read_quietly "constraints $::env(READ_SDC)" { source $::env(READ_SDC) }
+  rename source {}
+  rename source_file source
+  judge [expr {[llength $sourced_outside] == 0}] \
+    "constraints source no file outside $sdc_folder: [llength $sourced_outside] sourced ([first $sourced_outside])"
   set clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
   judge [expr {[llength $clocks] > 0}] "clocks defined: $clocks"
+
+  # write_view_sdc.tcl recorded the worst setup and hold slack, and the slack
+  # at every port, with the project's own constraints on the same layout. The
+  # view must time the layout the same, and so constrain the same ports.
+  if {[info exists ::env(READ_SLACK)]} {
+    set stream [open $::env(READ_SLACK)]
+    set expected {}
+    set worst {}
+    foreach line [split [string trim [read $stream]] "\n"] {
+      if {[regexp {^design (\S+) (\S+) (\S+)$} $line -> name setup hold]} {
+        set worst [list $setup $hold]
+      } elseif {[regexp {^port (\S+) (\S+) (\S+)$} $line -> name setup hold]} {
+        dict set expected $name [list $setup $hold]
+      } else {
+        error "unparsed line of $::env(READ_SLACK): $line"
+      }
+    }
+    close $stream
+    if {[llength $worst] != 2} {
+      error "no design line in $::env(READ_SLACK)"
+    }
+    set now [list [sta::worst_slack -max] [sta::worst_slack -min]]
+    judge [expr {abs([lindex $now 0] - [lindex $worst 0]) <= 0.1 && abs([lindex $now 1] - [lindex $worst 1]) <= 0.1}] \
+      [format "worst slack within 0.1 ps of the project's constraints: setup %.2f ps against %.2f, hold %.2f ps against %.2f" \
+         [lindex $now 0] [lindex $worst 0] [lindex $now 1] [lindex $worst 1]]
+    set ports 0
+    set timed 0
+    set timed_before 0
+    set differ {}
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      incr ports
+      if {![dict exists $expected $name]} {
+        lappend differ $name:new
+        continue
+      }
+      set now [list [get_property $port slack_max] [get_property $port slack_min]]
+      set before [dict get $expected $name]
+      dict unset expected $name
+      if {$now ne {INF INF}} {
+        incr timed
+      }
+      if {$before ne {INF INF}} {
+        incr timed_before
+      }
+      foreach check {setup hold} value $now reference $before {
+        if {$value eq "INF" || $reference eq "INF"} {
+          set same [expr {$value eq $reference}]
+        } else {
+          set same [expr {abs($value - $reference) <= 0.1}]
+        }
+        if {!$same} {
+          lappend differ $name:$check:$reference:$value
+        }
+      }
+    }
+    foreach name [dict keys $expected] {
+      lappend differ $name:gone
+    }
+    judge [expr {[llength $differ] == 0 && $ports > 0}] \
+      "slack at every port within 0.1 ps of the project's constraints: $ports ports, $timed timed by the view and\
+       $timed_before by the project's constraints, [llength $differ] differ ([first $differ])"
+  }
 
   # The model's pins against the netlist's ports. An input without an arc
   # must drive nothing.

@@ -42,7 +42,9 @@ if {$pin_limits} {
 if {$pin_limits && $corner eq "ss"} {
   lappend kept "set_input_transition $::env(VIEW_INPUT_TRANSITION) \[all_inputs -no_clocks\]"
 }
-set view_sdc [file join $out $design.$corner.model.sdc]
+# The model's constraints stay beside the flow's results, out of the views
+# folder, since they source the sign-off installation's sdc.tcl.
+set view_sdc [file join $::env(RESULTS_DIR) $design.$corner.model.sdc]
 set stream [open $view_sdc w]
 puts $stream [join $kept "\n"]
 close $stream
