@@ -73,25 +73,35 @@ The top launches from a register at the centre of the band, with about 70 ps fro
      - 800 ps
      - 341 ps
      - 700 ps of top path after the pin and 100 ps of margin, which leaves the bank clock to output and its output buffer
-   * - minimum delays
+   * - minimum input delays
      - 0
      - 0
-     - hold across the boundary is closed in flat timing at FF
+     - input hold across the boundary is closed in flat timing at FF
+   * - minimum output delay, every output
+     - -40 ps
+     - the bank holds each output 40 ps past the mean
+     - the top's registers next to a bank are clocked after the bank flops' mean; on the release 1.0 top at global route the error reports needed 34.6 ps beyond a zero minimum (bank budgets at global route)
+   * - edge at each data input
+     - ``BUFx4_ASAP7_75t_R`` through 20 fF, 82 ps rising and 63 ps falling at SS
+     - the bank's input cells see that edge
+     - one of the top's band repeaters at the far end of about 100 um of band wire; the top holds 80 ps at every data pin
+   * - load on each output
+     - 10 fF
+     - the bank drives it
+     - about 45 um of band wire to the top's first buffer; the top holds 10 fF at every output pin
 
-The same set holds for every instance because the nearer instances only gain margin. Hold is left to flat timing, since it depends on the skew between the levels, which no budget sees. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse flat than alone.
+The same set holds for every instance because the nearer instances only gain margin. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse flat than alone.
+
+The edge and the load are what made the top's part grow past the plan in release 1.0: the fill select drove the band wire with a 254 ps edge at the pin and the allocation path reached ``u_bank3`` with 404 ps, both well inside the kit's limits, and the first bank cell then took several times its delay at a sharp edge. With the edge and the load in the budgets, each level is closed against the same pin conditions.
 
 As built
 ~~~~~~~~
 
-``constraints/rob_bank.func.sdc`` carries the set. The registered inputs have an input delay of 650 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 800 ps and 0. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period.
+``constraints/rob_bank.func.sdc`` carries the set. The registered inputs have an input delay of 650 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 800 ps and -40 ps. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Every input is driven by ``BUFx4_ASAP7_75t_R``, the data inputs also load 20 fF, and the outputs load 10 fF. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period, with the same drivers, loads and output hold.
 
-Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank's signoff run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold.
+The bank's views carry the edge and the load as pin limits, ``max_transition`` 80 ps on each data input and ``max_capacitance`` 10 fF on each output, so that the top's repair and signoff hold them, and the SS view is characterized at an 80 ps edge on the data inputs. The slow view run also writes a budget view, ``rob_bank_ss_budget.lib``, whose setup arcs require each input by its budget after the bank flops' mean clock arrival and whose clock-to-output arcs give each output at the end of the bank's 341 ps share, at 10 fF. The top's flow closes setup on it, so that it keeps to its own share and cannot spend the bank's spare inside share. Sign-off and flat timing read the real views. The budget view does not count the modelled driver's delay, which the bank alone is timed with, so it is stricter than the budgets by that delay.
 
-Because the minimum input delay is zero, the bank's hold repair put three to five hold buffers behind every registered input. The bank alone's worst setup slack at each class, at SS, is the bank-alone column of the flat timing tables below, and the inside share less that slack is what the bank uses:
-
-- The registered inputs leave about half of their share.
-- The outputs leave about a quarter.
-- ``queue_pop`` leaves about a tenth, the least of any bank port, because it drives the pop fanout and the release enable without a bank register. Its bank-alone slack is within a few picoseconds of the bank's sign-off setup slack of +67.3 ps (closure run).
+Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank's signoff run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold (closure run).
 
 Clock insertion
 ---------------
@@ -255,7 +265,7 @@ Each level's SPEF ends a net that crosses into a bank at the bank's pin, and Ope
 Results
 ~~~~~~~
 
-The budgets close in flat timing, but the top does not stay within its part of them on four interfaces in setup and on one in hold:
+In release 1.0 (closure run) the budgets close in flat timing, but the top does not stay within its part of them on four interfaces in setup and on one in hold:
 
 - ``bank_allocation``: the allocation path to the farthest bank takes far longer than the 370 ps of the plan, and more than its 650 ps.
 - ``bank_fill``: the fill path starts at the fill crossbar's issue register and passes the fanout of the per-bank channel select before the band wire, which the derivation did not count. It overruns its budget by the most, and it leaves the thinnest flat setup slack.
@@ -264,8 +274,12 @@ The budgets close in flat timing, but the top does not stay within its part of t
 
 The bank's inside share is large enough to absorb each of them, so the flat paths keep positive slack.
 
-The budgets also say nothing of the edge that reaches a bank pin. The bank alone is driven by ``BUFx4_ASAP7_75t_R``, about 15 ps at SS. In the eighth run the fill select drove the band wire with a 266 ps edge, and that wire and the first bank cell then took 197 ps, against 28 ps for the cell alone. A slow edge at the pin leaves the flat setup slack below what the bank alone and the margin predict, and the flat hold slack above it. This is most of the residuals flagged on ``bank_fill``, ``bank_control``, ``release_vector`` and ``grant_vector``, and the largest is on ``bank_control`` (``parity_inject``, driven from the configuration block).
+The release 1.0 budgets also said nothing of the edge that reaches a bank pin. The bank alone is driven by ``BUFx4_ASAP7_75t_R``, about 15 ps at SS. In the eighth run the fill select drove the band wire with a 266 ps edge, and that wire and the first bank cell then took 197 ps, against 28 ps for the cell alone. A slow edge at the pin leaves the flat setup slack below what the bank alone and the margin predict, and the flat hold slack above it. This is most of the residuals flagged on ``bank_fill``, ``bank_control``, ``release_vector`` and ``grant_vector``, and the largest is on ``bank_control`` (``parity_inject``, driven from the configuration block).
 
 In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path. The setup margin on ``bank_scan_in`` and ``bank_scan_out`` therefore reads negative by design, while those paths keep about 4 ns of slack.
+
+For release 1.1 the causes were read and fixed at the top (the bank budgets at global route run record): the allocation stage, the acquire tracker, the return arbiter and the fill issue registers are held at the band's centre, the top repairs to the pin limits, and its flow closes setup on the budget view. At global route, on bank views from the bank at its global route, every bank class then has a margin of at least 0 at every instance, in setup at SS and in hold at FF (worst ``queue_report`` setup +11.0 ps at ``u_bank3``, against -62.8 ps on the release 1.0 flow). This is an estimate until both levels are laid out again and ``make flat-interfaces`` confirms it on the final layouts, which has not yet been run.
+
+The tables below are release 1.0's.
 
 .. include:: ../runs/flat_interfaces.rst

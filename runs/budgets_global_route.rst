@@ -1,0 +1,110 @@
+Bank budgets at global route
+============================
+
+Release 1.0 left the top using more than its share of the bank budgets on four classes (closure run, ``make flat-interfaces``). We read the causes on the top at global route and judged each fix there with ``make flat-interfaces-stage``, which times both levels flat on the stage's wire estimates, in the ``func`` mode at SS and FF, for every class at each of the eight instances. Both runs below start from one synthesis and floorplan of the top, on bank views written from the bank at its global route (the release 1.0 bank flow, restarted ``make signoff`` of 9f74d19), with the bank's release 1.1 constraints for the bank-alone side. The fixed run is variant ``fix1``, flow of commit b827663 with the budget view of that commit. Neither run was routed, and the bank has not been closed against the new constraints in them.
+
+Causes
+------
+
+The top's part of each path, read from the paths at global route and at the clock tree on the release 1.0 flow:
+
+- ``bank_fill``: the issue registers sat at x = 431 um, near the east skid buffers, against a band centre of 263 um. The channel select for ``u_bank0`` crossed 235 um in three buffers, fanned out to 261 multiplexers through two ``BUFx5`` at 130 and 145 ps of edge (299 ps), and the multiplexer drove the band wire with a 202 ps edge, 254 ps at the bank pin. The top's part came to about 770 ps against 650.
+- ``bank_allocation``: the allocation stage's mean lay at x = 185 um, pulled west to its port buffer, so ``u_bank3`` was 320 um away. Three ``BUFx5`` repeaters ended in a 404 ps edge at the pin.
+- ``queue_report`` and ``release_report``: the return arbiter (x = 229 um) and the acquire tracker (x = 198 um) sat west of centre, so the east column's outputs crossed about 170 um more band, from bank outputs loaded with up to 13 fF.
+- Behind all four: the bank's timing view times each input against the bank's own path behind it, so the flow saw ``u_bank0``'s fill path with 188 ps of slack and never worked on it, while the budget was overrun by 118 ps.
+- ``error_report`` in hold: the top's error status registers next to the bank are clocked after the bank flops' mean, so the top needs more hold than the zero minimum output delay gave it.
+
+Fixes
+-----
+
+- The allocation stage, the acquire tracker, the return arbiter and the fill issue registers are held to a 48 um wide region at the band's centre (7,654 cells, 1,161 um\ :sup:`2`, 33% of the box, ``flow/rob_top/regions.tcl``).
+- The bank's constraints drive every data input with ``BUFx4_ASAP7_75t_R`` through 20 fF (82 ps rising and 63 ps falling at SS), and its views carry that edge as ``max_transition`` 80 ps on each data input and the 10 fF output load as ``max_capacitance``, so the top's repair buffers the band wire and the bank outputs to them at every stage (the placement repair added 2,663 buffers on 2,264 nets for them).
+- The top's flow closes setup on a budget view of the bank (``rob_bank_ss_budget.lib``), whose arcs are the bank's port budgets counted from the bank flops' mean clock arrival, in place of the bank's own paths.
+- Every bank output holds its value at least 40 ps past the mean clock arrival (``set_output_delay -min -40``). The bank alone keeps 14.8 ps or more of hold at every output class with it.
+
+Results
+-------
+
+Worst margin of each bank class over the eight instances, with the instance, in ps. A negative margin is what the top needs beyond its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS, release 1.0 flow
+     - setup at SS, fixed
+     - hold at FF, release 1.0 flow
+     - hold at FF, fixed
+   * - ``bank_allocation``
+     - -133.5 (u_bank3)
+     - 46.0 (u_bank0)
+     - 31.3 (u_bank4)
+     - 30.1 (u_bank6)
+   * - ``bank_fill``
+     - -162.4 (u_bank4)
+     - 48.9 (u_bank0)
+     - 37.0 (u_bank7)
+     - 42.9 (u_bank3)
+   * - ``bank_control``
+     - 286.2 (u_bank7)
+     - 101.3 (u_bank3)
+     - 49.8 (u_bank1)
+     - 55.1 (u_bank1)
+   * - ``queue_pop``
+     - 48.5 (u_bank7)
+     - 46.6 (u_bank3)
+     - 67.7 (u_bank5)
+     - 46.5 (u_bank5)
+   * - ``release_vector``
+     - 63.2 (u_bank3)
+     - 57.3 (u_bank3)
+     - 47.2 (u_bank5)
+     - 32.7 (u_bank5)
+   * - ``grant_vector``
+     - 230.4 (u_bank7)
+     - 85.0 (u_bank3)
+     - 83.7 (u_bank5)
+     - 51.8 (u_bank5)
+   * - ``bank_scan_in``
+     - 502.6 (u_bank4)
+     - 505.2 (u_bank4)
+     - 8.2 (u_bank4)
+     - 3.3 (u_bank0)
+   * - ``release_report``
+     - -29.2 (u_bank3)
+     - 32.3 (u_bank7)
+     - 80.0 (u_bank5)
+     - 79.0 (u_bank5)
+   * - ``free_report``
+     - 258.7 (u_bank7)
+     - 187.5 (u_bank3)
+     - 51.7 (u_bank1)
+     - 63.6 (u_bank5)
+   * - ``queue_report``
+     - -62.8 (u_bank7)
+     - 11.0 (u_bank3)
+     - 39.3 (u_bank5)
+     - 39.7 (u_bank5)
+   * - ``return_head``
+     - 232.1 (u_bank3)
+     - 209.2 (u_bank3)
+     - 43.9 (u_bank5)
+     - 41.4 (u_bank5)
+   * - ``error_report``
+     - 374.1 (u_bank3)
+     - 314.2 (u_bank3)
+     - 5.4 (u_bank5)
+     - 7.6 (u_bank1)
+   * - ``bank_scan_out``
+     - 629.8 (u_bank4)
+     - 630.3 (u_bank4)
+     - 87.1 (u_bank2)
+     - 86.8 (u_bank1)
+
+Every class now has a margin of at least 0 at every instance at global route, in setup at SS and in hold at FF, and every flat slack is positive (worst flat setup 11.6 ps on ``return_out``, worst flat hold 1.5 ps on ``allocation_in``). The top's own timing on the budget view reads -29.0 ps at global route (TNS -411.9 ps), because that view does not count the modelled driver's delay that the bank alone is timed with, so it is stricter than the flat margins. The top has 46,959 cells at global route against 40,313 before.
+
+Not checked
+-----------
+
+- Neither run was detail routed or extracted, and the bank views came from the bank at global route. The margins must be confirmed on the final layouts of both levels, in both modes (``make flat-interfaces``).
+- The ``shift`` mode was not run at this stage.
