@@ -6,7 +6,16 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 `rob_top` from the release GDS (525.74 x 203.58 um). The eight banks stand in two rows with their SRAM rows (orange, drawn from the SRAM's LEF outline, since the kit's SRAM layout is empty) along the outer edges. The top's own logic fills the band between them, and the pins (red) lie on the west and east edges.
 
-**Status: signed off, Release 1.0.** One `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, and every own check passed. A second draw of signoff's sampled DRC then found the top's clock pin too tall for the M6 width rule. A scripted stage after the second ECO round now cuts it to one track, and on that layout the top gives SIGNOFF PASS again, in a whole run and with `--release`, with the same figures (runs/clock_pin_drc.rst). The items that stay open are listed below and in `signoff/pending`.
+**Status.** Release 1.0 (commit 9f74d19) is signed off: one `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, every own check passed, and the top's clock pin was then cut to one M6 track, on which the top gave SIGNOFF PASS again (runs/clock_pin_drc.rst). Release 1.1, one set of bank port budgets that flat timing confirms at every instance, is in progress. Its flow, budgets and checks have landed and are judged at global route, but neither level has been laid out again with them. The table below is release 1.0's.
+
+## Releases
+
+| release | commit | figures from | state |
+|---|---|---|---|
+| 1.0 | 9f74d19 | the closure run (`make signoff` at commit 7ef7db5) and the top's signoff on its layout with the clock pin cut (flow of commit de5acb2) | signed off at both levels |
+| 1.1 | not yet released | global route of the top on early bank views (runs/budgets_global_route.rst) | in progress; the items below are open |
+
+The design of release 1.0 is built by `make signoff` on a checkout of 9f74d19. The repository holds no tags, so a release is named by its commit.
 
 ## Targets and results
 
@@ -64,6 +73,7 @@ It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`,
 | `make signoff` | both levels from a clean checkout to GDS, signoff at each level, the hand-off views and the own checks, side by side within 15 threads and 48 GB; the closure run took 331 minutes (about 5.5 hours) |
 | `make views` | the hand-off views of both levels in `build/views/`, each read back (integration notes, section Hand-off views) |
 | `make checks`, `make checks-bad` | flat timing, flat timing by interface class, clock insertion and skew, scan shift, four-state, SLVT share, and their bad inputs |
+| `make flat-interfaces-stage` | flat timing by interface class and bank instance at a stage of the top before the detailed route (`INTERFACE_STAGE`, default `5_1_grt`), on that stage's wire estimates |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the proofs behind the top's two surviving mutants and their bad inputs (about 4 minutes) |
 | `make hold-buffers`, `make power-estimate`, `make latency-table`, `make budget-tables` | reports from the signoff runs' views |
 | `make bench`, `make model` | the testbench through signoff, and the Murphi models of the ordering rules |
@@ -77,7 +87,8 @@ The project needs the `signoff` command (sign-off of both levels; only `SIGNOFF 
 Closed, each from the closure run unless named:
 
 - Both levels give **SIGNOFF PASS** from one `make signoff` on a clean checkout (runs/closure_run.rst), and every own check and bad input passes (runs/rob_top_checks.txt). The top's well item passes since the top places the bank's tap master (design review, row F-1), so the project's own well tap check was removed.
-- The top's clock pin, which broke the M6 width rule in a window that signoff's sample had left out, is cut to one track by a scripted stage, and the top signs off again on that layout (runs/clock_pin_drc.rst).
+- The top's clock pin, which broke the M6 width rule in a window that signoff's sample had left out, was cut to one track by a scripted stage in release 1.0, and the top signed off again on that layout (runs/clock_pin_drc.rst). From release 1.1 `flow/rob_top/pins.tcl` places it one track tall and the stage is retired; signoff's DRC has not yet been drawn on a layout with it.
+- The hand-off SDC views read without the signoff installation's `sdc.tcl`, and the views read-back fails on a view SDC that sources a file outside the views folder or whose slack at any port moves by more than 0.1 ps; shown on the release 1.0 bank's final layout, and at the top by a dry run only.
 - Flat timing closes across both levels in both modes at SS and FF. Clock insertion, skew, drop, SLVT and the outlines meet the requirements' targets (table above).
 - Hand-off views of both levels, each read back in 16 reads (runs/views_read.txt). The budgets, with flat timing by interface class, are in the Digenite-ROB budgets document, and the integration notes list the views.
 - Every bank returns in 6 cycles in the sustained workload, on the RTL and on the final netlist.
@@ -88,14 +99,18 @@ Open (`signoff/pending` lists each with its figure):
 - **Top size.** The top's own logic is 32,474 cells at synthesis against the requirements' estimate of about 16,000. No function was padded or cut. The locked planned sizes are twice the estimates, so signoff's size check is looser than the specification.
 - **SRAM power.** signoff counts each SRAM at about 5.9 mW (its Liberty's 4.7 mW plus the limits' 1.2 mW), so power reads 430.8 mW against the estimate of about 130 mW. With each SRAM at 1.2 mW the same run gives 167.0 mW.
 - **SRAM clock.** The SRAM clock pins are not clocked early as the plan intended. Their hold is met by 17 of the bank's 3,402 hold buffers (+13.8 ps at FF). An early SRAM clock is left for a power and area change after the release.
-- **Bank budgets.** Flat timing closes every interface class, but on four classes the top uses more than its share of the bank budget, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8 and -45.3 ps on `bank_allocation`, `bank_fill`, `release_report` and `queue_report`, runs/flat_interfaces.rst). The one set of bank budgets is therefore not confirmed on those four classes.
-- **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the run's 331 minutes.
-- **Not yet one command.** The clock pin stage, the views step and the interface-class flat timing joined `make signoff` after the closure run. Each ran on the closure run's databases, but not yet inside one `make signoff` from a clean checkout.
+- **Bank budgets.** In release 1.0 flat timing closes every interface class, but the top uses more than its share of the bank budget on four classes in setup and on `error_report` in hold at FF, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8, -45.3 and -23.2 ps on `bank_allocation`, `bank_fill`, `release_report`, `queue_report` and `error_report`, runs/flat_interfaces.rst). For release 1.1 the causes were fixed at the top and the budgets now give the edge, the load and the output hold at the bank pins (Digenite-ROB budgets, section Bank ports). At global route, on early bank views, every class then has a margin of at least 0 at every instance (worst `queue_report` setup +11.0 ps, runs/budgets_global_route.rst), but this is not yet confirmed on final layouts.
+- **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the closure run's 331 minutes. From release 1.1 the bank repairs hold to 20 ps before the route, so that its ECO on extracted wires has little or nothing to do, and an ECO that changes nothing skips the route.
+- **Release 1.1 not laid out.** The release 1.1 flow (stages restartable, clock pin one track tall at placement, centre region, pin limits, budget view, bank hold repaired to 20 ps before the route) and the standalone hand-off SDC have not yet run inside one `make signoff` from a clean checkout, and release 1.1 has no final layout, signoff verdict or confirmed flat figure yet.
 - **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Six draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
-- **Known weaknesses.** `make flat-timing` leaves the top's wire on nets that cross into a bank untimed, and `make flat-interfaces` times those nets by class, because OpenSTA stopped on an assertion when the whole design was searched with those parasitics. The hand-off SDC files source the signoff installation's `sdc.tcl`. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure.
+- **Known weaknesses.** At release 1.0 `make flat-timing` left the top's wire on nets that cross into a bank untimed, because OpenSTA stopped on an assertion with those parasitics; it now reads the same stitched parasitics as `make flat-interfaces`, which ran without the assertion on global-route estimates but has not yet run on extracted parasitics. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure. Read in plain OpenSTA, the bank's `shift` constraints leave the flops behind the entry clock gates untimed (2,697 of 4,985 flops on the release 1.0 bank), because OpenSTA passes no edge through an ICG whose test enable is held at 1; signoff and the project's flat timing time them.
+
+## Restarting a stopped run
+
+A second `make signoff` on the same build folder goes on from the first stage that did not finish: each stage's result stays in `build/`, and a stage runs again only when the stage before it is newer or the checksums of its own inputs change. The step logs are written afresh, the mutant proofs and any signoff step run again whole. We stopped one `make signoff` of 9f74d19 in the bank's detailed route and started it again on the same folder; it went on from that stage and the bank gave SIGNOFF PASS with the closure run's figures (runs/restart_run.rst). At 9f74d19 the top's stages still ran again from the clock tree after a stop; from commit f8df7a5 they are result files with stamps as the bank's are.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is the closure run's (`make signoff` at commit 7ef7db5, SIGNOFF PASS at both levels), with the top's clock pin cut to one M6 track by `make top-clock-pin`, which `make signoff` now runs after the second ECO round. The commits after 7ef7db5 change no RTL, constraint or flow setting that shapes the layout other than that stage. They also add the views step and the interface-class flat timing to `make signoff`, reports and records, and remove the well tap stand-in. `signoff run --release` gives SIGNOFF PASS at `rob_bank` on the closure run's views (commit 12fb38e) and at `rob_top` on the release layout (at the flow of commit de5acb2). The hand-off views were written from the release layout and read back (runs/views_read.txt). What stays open is listed above.
+Release 1.0 is commit 9f74d19. Its layout is the closure run's (`make signoff` at commit 7ef7db5, SIGNOFF PASS at both levels), with the top's clock pin cut to one M6 track by `make top-clock-pin`, which `make signoff` ran after the second ECO round at that commit. The commits between 7ef7db5 and 9f74d19 change no RTL, constraint or flow setting that shapes the layout other than that stage. `signoff run --release` gives SIGNOFF PASS at `rob_bank` on the closure run's views (commit 12fb38e) and at `rob_top` on the release layout (at the flow of commit de5acb2). The hand-off views were written from the release layout and read back (runs/views_read.txt).
 
 The history of the runs is in runs/runs.rst and the run records beside it.
