@@ -180,7 +180,7 @@ Timing models
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own, with one corner loaded. With several corners loaded, the fast model took the slow corner's clock-to-output, which hides hold misses at the level above. The session reads the level's final database and parasitics, propagates the clocks and sets their source latency to zero, so the clock arcs carry the insertion as built. The top's session reads the bank model of its own corner.
 
-The constraints are those of the ``func`` mode without ``set_driving_cell``, because ``write_timing_model`` adds the driving cell's delay to every arc and the chip models its own drivers. ``scan_en`` is left free, as in the flow, so that the scan arcs are in the models. At the top its setup arc spans the whole macro and holds only at the ``shift`` mode's 10 ns period. In the ``func`` mode the chip holds ``scan_en`` low.
+The constraints are those of the ``func`` mode without ``set_driving_cell``, because ``write_timing_model`` adds the driving cell's delay to every arc and the chip models its own drivers. The bank's SS model is characterized with an 80 ps edge on every data input and carries its boundary budgets as pin limits (``max_transition`` 80 ps on the data inputs, ``max_capacitance`` 10 fF on the outputs), so that a level that places the bank holds the pin conditions that the bank was closed with (Digenite-ROB budgets, section Bank ports). ``scan_en`` is left free, as in the flow, so that the scan arcs are in the models. At the top its setup arc spans the whole macro and holds only at the ``shift`` mode's 10 ns period. In the ``func`` mode the chip holds ``scan_en`` low.
 
 Both models list ``VDD`` and ``VSS`` as plain inputs without arcs. The top's model has no arc on ``apb_paddr[1:0]`` and ``apb_pwdata[31:8]``, which drive no logic.
 

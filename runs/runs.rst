@@ -326,3 +326,33 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations; signoff drc passes with the default draw and seeds 2 to 6, where seed 3 had found M6.W.3 at the pin before the cut
      - 61.2%
      - the release layout: SIGNOFF PASS at the top in a whole run and with ``--release``, figures unchanged (runs/clock_pin_drc.rst)
+   * - restarted make signoff, bank
+     - bank, ``make signoff`` from a fresh clone of 9f74d19, stopped in the bank's detailed route and started again on the same build folder
+     - GDS, views and whole signoff run
+     - +67.3
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0 router violations at the third ECO try (DRT-1231 twice, same pins); signoff drc passes
+     - 66.0%
+     - a second make signoff goes on from the stage that did not finish and reaches the closure run's figures; record 48 of 48 (runs/restart_run.rst)
+   * - budgets at global route, release 1.0 flow
+     - top, release 1.0 flow on bank views from the bank at global route
+     - global route, flat timing by interface class at the stage
+     - +0.4 (bank views)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - four bank classes below 0 at their worst instance (bank_allocation -133.5, bank_fill -162.4, release_report -29.2, queue_report -62.8 ps); causes read from the paths (runs/budgets_global_route.rst)
+   * - budgets at global route, fixed
+     - top, centre region, pin limits and budget view (variant fix1)
+     - global route, flat timing by interface class at the stage
+     - -29.0 (budget view)
+     - -411.9
+     - -
+     - -
+     - -
+     - -
+     - every bank class at least 0 at every instance in setup at SS and hold at FF (worst queue_report setup +11.0 ps); 46,959 cells against 40,313 (runs/budgets_global_route.rst)
