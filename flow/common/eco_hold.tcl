@@ -36,9 +36,11 @@ set connections [eco_connections $block]
 global_route -start_incremental
 
 # SLEW AND CAPACITANCE
-# At the top, the global route's own repair left slew misses on long nets
-# to pairs of bank pins, so they are repaired here on extracted wires, with a
-# margin for the wire that the router adds to the new buffers.
+# Slew and capacitance are repaired again on extracted wires, with a margin
+# for the wire that the router adds to the new buffers. At the top the global
+# route's own repair left slew misses on long nets to pairs of bank pins, and
+# in the bank a NAND2x1 with seven loads reached 325 ps against the 320 ps
+# limit once routed (release 1.1 bank, before this repair).
 if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
 }

@@ -12,12 +12,13 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export CLOCK_DETACH_MASTERS = fakeregfile_32x46
 
 # Timing repair runs in the hook, once the constraints have been read again
-# against the built tree. Hold is repaired to 30 ps at the fast corner,
-# because the detailed route moves hold by up to 14.4 ps from the global
-# route's estimate (median 1.8 ps, over 5,895 endpoints under 40 ps, release
-# 1.0 layout), and the ECO on extracted wires aims at 15 ps. With 10 ps here
-# that ECO had 202 repairs and three route sessions to make.
+# against the built tree. Hold is repaired to 20 ps at the fast corner. The
+# detailed route moved hold by up to 14.4 ps from the global route's estimate
+# on the release 1.0 layout (median 1.8 ps, 99th percentile 7.5 ps, over
+# 5,895 endpoints under 40 ps), and the ECO on extracted wires aims at 15 ps:
+# with 10 ps here that ECO had 202 repairs and three route sessions to make,
+# and with 30 ps the repair here ran out of buffers (RSZ-0060 at 4,776).
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(COMMON_DIR)/flow.sdc
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
