@@ -35,6 +35,46 @@ set connections [eco_connections $block]
 
 global_route -start_incremental
 
+# CLOCK PIN SLEW
+# signoff holds register clock pins to 60 ps at the typical corner. In the
+# release 1.1 bank seven flops hung far enough from their leaf buffer that
+# the routed wire took them to 64.6 ps. Pins over ECO_CLOCK_SLEW at the slow
+# corner get a buffer of the tree's kind, midway between their driver and
+# them.
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      dict lappend far [[$iterm getNet] getName] $iterm
+    }
+  }
+  set count 0
+  dict for {name loads} $far {
+    set driver [[$block findNet $name] getFirstOutput]
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    lassign [$driver getAvgXY] found x y
+    set x [ord::dbu_to_microns [expr {($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]]
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_${count}_buffer -net_name eco_clock_${count}_net
+    [[lindex $loads 0] getNet] setSigType CLOCK
+    incr count
+  }
+  utl::info FLW 978 "$count clock nets with register pins over $::env(ECO_CLOCK_SLEW) ps buffered"
+}
+
 # SLEW AND CAPACITANCE
 # Slew and capacitance are repaired again on extracted wires, with a margin
 # for the wire that the router adds to the new buffers. At the top the global
