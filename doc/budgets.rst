@@ -278,7 +278,7 @@ The release 1.0 budgets also said nothing of the edge that reaches a bank pin. T
 
 In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path. The setup margin on ``bank_scan_in`` and ``bank_scan_out`` therefore reads negative by design, while those paths keep about 4 ns of slack.
 
-For release 1.1 the causes were read and fixed at the top (the bank budgets at global route run record): the allocation stage, the acquire tracker, the return arbiter and the fill issue registers are held at the band's centre, the top repairs to the pin limits, and its flow closes setup on the budget view. At global route, on bank views from the bank at its global route, every bank class then has a margin of at least 0 at every instance, in setup at SS and in hold at FF (worst ``queue_report`` setup +11.0 ps at ``u_bank3``, against -62.8 ps on the release 1.0 flow). This is an estimate until both levels are laid out again and ``make flat-interfaces`` confirms it on the final layouts, which has not yet been run.
+For release 1.1 the causes were read and fixed at the top (the bank budgets at global route run record): the allocation stage, the acquire tracker, the return arbiter and the fill issue registers are held at the band's centre, the top repairs to the pin limits, and its flow closes setup on the budget view. At global route, on bank views from the bank at its global route, every bank class then has a margin of at least 0 at every instance, in setup at SS and in hold at FF (worst ``queue_report`` setup +11.0 ps at ``u_bank3``, against -62.8 ps on the release 1.0 flow). On the release 1.1 bank's own final views, the top at global route still needs more than its budget on three classes at their worst instance: ``queue_report`` (-36.5 ps) and ``bank_allocation`` (-15.1 ps) at ``u_bank3``, and ``bank_fill`` (-5.1 ps) at ``u_bank0``. Every flat slack stays positive. Neither level has yet been laid out to its final layout with the release 1.1 flow and checked by ``make flat-interfaces``.
 
 The tables below are release 1.0's.
 

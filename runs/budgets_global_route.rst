@@ -101,7 +101,62 @@ Worst margin of each bank class over the eight instances, with the instance, in 
      - 87.1 (u_bank2)
      - 86.8 (u_bank1)
 
-Every class now has a margin of at least 0 at every instance at global route, in setup at SS and in hold at FF, and every flat slack is positive (worst flat setup 11.6 ps on ``return_out``, worst flat hold 1.5 ps on ``allocation_in``). The top's own timing on the budget view reads -29.0 ps at global route (TNS -411.9 ps), because that view does not count the modelled driver's delay that the bank alone is timed with, so it is stricter than the flat margins. The top has 46,959 cells at global route against 40,313 before.
+On those early bank views every class has a margin of at least 0 at every instance at global route, in setup at SS and in hold at FF, and every flat slack is positive (worst flat setup 11.6 ps on ``return_out``, worst flat hold 1.5 ps on ``allocation_in``). The top's own timing on the budget view reads -29.0 ps at global route (TNS -411.9 ps), because that view does not count the modelled driver's delay that the bank alone is timed with, so it is stricter than the flat margins. The top has 46,959 cells at global route against 40,313 before.
+
+Top on the release 1.1 bank
+---------------------------
+
+The bank was then laid out against the release 1.1 constraints (the bank flow of commit b827663 with the hold margin of 20 ps that commit 42edadc records, before that commit's ECO repairs), and the top was synthesized and taken to global route again on that bank's final views with the top flow of commit 42edadc, 12 threads. ``make flat-interfaces-stage`` on it, with that bank's final netlist and parasitics for the bank side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+   * - ``bank_allocation``
+     - -15.1 (u_bank3)
+     - 26.0 (u_bank4)
+   * - ``bank_fill``
+     - -5.1 (u_bank0)
+     - 34.9 (u_bank3)
+   * - ``bank_control``
+     - 127.3 (u_bank7)
+     - 41.8 (u_bank1)
+   * - ``queue_pop``
+     - 85.1 (u_bank3)
+     - 52.4 (u_bank5)
+   * - ``release_vector``
+     - 78.5 (u_bank3)
+     - 28.5 (u_bank5)
+   * - ``grant_vector``
+     - 104.4 (u_bank3)
+     - 42.5 (u_bank5)
+   * - ``bank_scan_in``
+     - 503.2 (u_bank2)
+     - 27.1 (u_bank4)
+   * - ``release_report``
+     - 29.2 (u_bank3)
+     - 97.5 (u_bank5)
+   * - ``free_report``
+     - 219.1 (u_bank7)
+     - 77.4 (u_bank5)
+   * - ``queue_report``
+     - -36.5 (u_bank3)
+     - 47.7 (u_bank5)
+   * - ``return_head``
+     - 186.5 (u_bank3)
+     - 47.5 (u_bank5)
+   * - ``error_report``
+     - 339.9 (u_bank3)
+     - 13.8 (u_bank5)
+   * - ``bank_scan_out``
+     - 658.7 (u_bank0)
+     - 67.8 (u_bank0)
+
+Three classes stay below 0 at their worst instance: ``queue_report`` at -36.5 ps and ``bank_allocation`` at -15.1 ps, both at ``u_bank3`` at the east end, and ``bank_fill`` at -5.1 ps at ``u_bank0`` at the west end. They are 26 to 157 ps better than on the release 1.0 flow, but worse than on the early bank views, on which the bank's mean clock arrival and paths were those of its global route. The top's flow read -69.6 ps (TNS -1,445 ps) on the budget view after its global route repair, so it stopped short of the budgets on those paths. ``queue_report`` is the arbiter's credit update, about 520 ps of logic after some 230 ps of band from the east column. Every flat slack stays positive and every hold margin is at least 13.8 ps. The top has 46,995 cells at global route.
+
+This is the first of the attempts on the three classes. It was not routed.
 
 Not checked
 -----------

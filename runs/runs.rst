@@ -356,3 +356,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - -
      - -
      - every bank class at least 0 at every instance in setup at SS and hold at FF (worst queue_report setup +11.0 ps); 46,959 cells against 40,313 (runs/budgets_global_route.rst)
+   * - budgets at global route, release 1.1 bank
+     - top, flow of commit 42edadc on the release 1.1 bank's final views, synthesized again
+     - global route, flat timing by interface class at the stage
+     - -69.6 (budget view)
+     - -1,445
+     - -
+     - -
+     - -
+     - -
+     - three bank classes still below 0 at their worst instance (queue_report -36.5, bank_allocation -15.1, bank_fill -5.1 ps); every flat slack positive; first attempt on them (runs/budgets_global_route.rst)
