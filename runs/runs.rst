@@ -366,3 +366,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - -
      - -
      - three bank classes still below 0 at their worst instance (queue_report -36.5, bank_allocation -15.1, bank_fill -5.1 ps); every flat slack positive; first attempt on them (runs/budgets_global_route.rst)
+   * - release 1.1 bank
+     - bank, release 1.1 constraints (BUFx4 through 20 fF on inputs, output hold -40 ps), hold repaired to 20 ps before the route, ECO with slew and clock pin repair (flow of commit fb49a3d, 12 threads)
+     - GDS, views and whole signoff run with ``--record``
+     - +42.1
+     - 0
+     - +14.8 at FF
+     - 0
+     - 0 router violations; hold ECO 14 endpoints under 15 ps (974 at release 1.0), routed at the first try; signoff drc passes
+     - -
+     - SIGNOFF PASS; setup 25 ps below release 1.0's from the 80 ps edge on ``queue_pop``; runs/signoff.csv recorded again (runs/rob_bank_release_1_1_signoff.txt, runs/rob_bank_release_1_1.png)

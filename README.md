@@ -6,7 +6,7 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 `rob_top` from the release GDS (525.74 x 203.58 um). The eight banks stand in two rows with their SRAM rows (orange, drawn from the SRAM's LEF outline, since the kit's SRAM layout is empty) along the outer edges. The top's own logic fills the band between them, and the pins (red) lie on the west and east edges.
 
-**Status.** Release 1.0 (commit 9f74d19) is signed off: one `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, every own check passed, and the top's clock pin was then cut to one M6 track, on which the top gave SIGNOFF PASS again (runs/clock_pin_drc.rst). Release 1.1, one set of bank port budgets that flat timing confirms at every instance, is in progress. Its flow, budgets and checks have landed. The bank has been laid out against the new budgets (its signoff result is in the run history), and the top has been judged at global route only, where three bank classes still miss their budgets. The table below is release 1.0's.
+**Status.** Release 1.0 (commit 9f74d19) is signed off: one `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, every own check passed, and the top's clock pin was then cut to one M6 track, on which the top gave SIGNOFF PASS again (runs/clock_pin_drc.rst). Release 1.1, one set of bank port budgets that flat timing confirms at every instance, is in progress. Its flow, budgets and checks have landed. The bank has been laid out against the new budgets and gives SIGNOFF PASS (setup +42.1 ps, hold +14.8 ps at FF, runs/rob_bank_release_1_1_signoff.txt), and the top has been judged at global route only, where three bank classes still miss their budgets. The table below is release 1.0's.
 
 ## Releases
 
