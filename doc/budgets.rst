@@ -52,7 +52,39 @@ The banks stand in four columns on either side of the central band, every bank's
 - across it, half the band, 77.22 / 2 = 39 um
 - about 300 um in all
 
-The top launches from a register at the centre of the band, with about 70 ps from clock to output at SS, and buffered wire costs about 1 ps/um at SS. The top therefore needs about 370 ps to reach the farthest bank pin. These are the plan's estimates (Digenite-ROB specification, section Port budgets). The outputs are sized from the other side, because the top needs up to about 700 ps after a bank pin, either for the arbiter's decision or for the distributed return mux into the register at the west end.
+The plan sized the budgets from estimates (Digenite-ROB specification, section Port budgets): about 370 ps from a band register to the farthest bank pin (70 ps from clock to output and about 1 ps/um of buffered wire at SS), and up to about 700 ps after a bank pin for the arbiter's decision or the distributed return mux. Release 1.0 gave the top 650 ps on the registered inputs and 800 ps on the outputs from them, and the top overran both (section Results).
+
+For release 1.1 we derived them again from the top as measured, at the worst of the eight instances. The top was taken to global route on the views of the first release 1.1 bank layout, with the centre region and the pin limits in place (bank budgets at global route run record, section Top on the release 1.1 bank). At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - worst instance
+     - top's part, measured
+     - bank's part, measured
+   * - allocation inputs
+     - ``u_bank3``
+     - 665 ps
+     - at most 268 ps on any registered input (``bank_fill``)
+   * - fill inputs
+     - ``u_bank0``
+     - 655 ps
+     -
+   * - ``queue_pop``
+     - ``u_bank3``
+     - 365 ps
+     - 623 ps, the bank's pop fanout and release enable
+   * - queue reports (outputs)
+     - ``u_bank3``
+     - 836 ps after the pin
+     - at most 251 ps on any output (``error_report``)
+   * - release reports (outputs)
+     - ``u_bank3``
+     - 771 ps after the pin
+     -
+
+The top's part is the budget less the margin that ``make flat-interfaces-stage`` reads, and the bank's part is its inside share less the bank-alone slack at the class's ports. The allocation and fill paths are longer than the plan's 370 ps because of the band repeaters and the fanout at the band registers (the allocation path to ``u_bank3`` passes seven repeaters). The queue reports cross about 230 ps of band from the east column before some 580 ps of the arbiter's credit logic, 13 cells deep. Both levels' parts fit one period with room to spare, so the budgets split that room between them.
 
 .. list-table::
    :header-rows: 1
@@ -60,27 +92,27 @@ The top launches from a register at the centre of the band, with about 70 ps fro
    * - bank ports
      - outside (top)
      - inside (bank)
-     - derivation
+     - margin
    * - registered inputs: ``alloc_*``, ``fill_*``, ``release_vector``, ``grant_vector``, ``parity_inject``, ``rst_n``, ``scan_in``
-     - 650 ps
-     - 491 ps
-     - 370 ps of top path and 280 ps of margin, so the bank keeps its input buffer, hold buffers and edge register
+     - 700 ps
+     - 1,176 - 35 - 700 = 441 ps
+     - 35 ps for the top, about 170 ps for the bank
    * - ``queue_pop``
      - 450 ps
      - 691 ps
-     - straight from the grant register, 370 ps and 80 ps of margin, and used without a bank register for the pop fanout and the release enable
+     - 85 ps for the top; the bank's share is unchanged
    * - every output, each driven from a register
-     - 800 ps
-     - 341 ps
-     - 700 ps of top path after the pin and 100 ps of margin, which leaves the bank clock to output and its output buffer
+     - 860 ps
+     - 281 ps
+     - 24 ps for the top, 30 ps for the bank
    * - minimum input delays
      - 0
      - 0
      - input hold across the boundary is closed in flat timing at FF
    * - minimum output delay, every output
      - -40 ps
-     - the bank holds each output 40 ps past the mean
-     - the top's registers next to a bank are clocked after the bank flops' mean; on the release 1.0 top at global route the error reports needed 34.6 ps beyond a zero minimum (bank budgets at global route)
+     - the bank holds each output 40 ps past the reference register's early arrival
+     - the top's registers next to a bank are clocked after the bank flops; on the release 1.0 top at global route the error reports needed 34.6 ps beyond a zero minimum
    * - edge at each data input
      - ``BUFx4_ASAP7_75t_R`` through 20 fF, 82 ps rising and 63 ps falling at SS
      - the bank's input cells see that edge
@@ -90,18 +122,18 @@ The top launches from a register at the centre of the band, with about 70 ps fro
      - the bank drives it
      - about 45 um of band wire to the top's first buffer; the top holds 10 fF at every output pin
 
-The same set holds for every instance because the nearer instances only gain margin. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse flat than alone.
+The margins are those of the measured parts above. The outputs leave less margin than the inputs because the arbiter's credit logic is the longest path of either level, and the bank keeps its own 30 ps for its layout to move. The same set holds for every instance because the nearer instances only gain margin. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse flat than alone.
 
 The edge and the load are what made the top's part grow past the plan in release 1.0: the fill select drove the band wire with a 254 ps edge at the pin and the allocation path reached ``u_bank3`` with 404 ps, both well inside the kit's limits, and the first bank cell then took several times its delay at a sharp edge. With the edge and the load in the budgets, each level is closed against the same pin conditions.
 
 As built
 ~~~~~~~~
 
-``constraints/rob_bank.func.sdc`` carries the set. The registered inputs have an input delay of 650 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 800 ps and -40 ps. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Every input is driven by ``BUFx4_ASAP7_75t_R``, the data inputs also load 20 fF, and the outputs load 10 fF. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period, with the same drivers, loads and output hold.
+``constraints/rob_bank.func.sdc`` carries the set. The registered inputs have an input delay of 700 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 860 ps and -40 ps. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Every input is driven by ``BUFx4_ASAP7_75t_R``, the data inputs also load 20 fF, and the outputs load 10 fF. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period, with the same drivers, loads and output hold.
 
-The bank's views carry the edge and the load as pin limits, ``max_transition`` 80 ps on each data input and ``max_capacitance`` 10 fF on each output, so that the top's repair and signoff hold them, and the SS view is characterized at an 80 ps edge on the data inputs. The slow view run also writes a budget view, ``rob_bank_ss_budget.lib``, whose setup arcs require each input by its budget after the bank flops' mean clock arrival and whose clock-to-output arcs give each output at the end of the bank's 341 ps share, at 10 fF. The top's flow closes setup on it, so that it keeps to its own share and cannot spend the bank's spare inside share. Sign-off and flat timing read the real views. The budget view does not count the modelled driver's delay, which the bank alone is timed with, so it is stricter than the budgets by that delay.
+The bank's views carry the edge and the load as pin limits, ``max_transition`` 80 ps on each data input and ``max_capacitance`` 10 fF on each output, so that the top's repair and signoff hold them, and the SS view is characterized at an 80 ps edge on the data inputs. The slow view run also writes a budget view, ``rob_bank_ss_budget.lib``, whose setup arcs require each input by its budget after the bank flops' mean clock arrival and whose clock-to-output arcs give each output at the end of the bank's 281 ps share, at 10 fF. Where the bank's own arc is later than its budget, the budget view keeps the bank's own. The top's flow closes setup on it, so that it keeps to its own share and cannot spend the bank's spare inside share. Sign-off and flat timing read the real views. The budget view does not count the modelled driver's delay, which the bank alone is timed with, so it is stricter than the budgets by that delay.
 
-Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank's signoff run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold (closure run).
+Note that OpenSTA starts a delay from the reference pin's late arrival for setup and from its early arrival for hold. In the bank's signoff run at SS the reference register is clocked at 229.5 ps late and 190.9 ps early, against a mean of 210.2 ps, so each budget effectively starts 19 ps after the mean for setup and 19 ps before it for hold (closure run). An output that the bank alone closes at zero slack can therefore reach its pin up to about 19 ps after the end of its share, which is why the budget view keeps a later own arc.
 
 Clock insertion
 ---------------
@@ -278,7 +310,7 @@ The release 1.0 budgets also said nothing of the edge that reaches a bank pin. T
 
 In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path. The setup margin on ``bank_scan_in`` and ``bank_scan_out`` therefore reads negative by design, while those paths keep about 4 ns of slack.
 
-For release 1.1 the causes were read and fixed at the top (the bank budgets at global route run record): the allocation stage, the acquire tracker, the return arbiter and the fill issue registers are held at the band's centre, the top repairs to the pin limits, and its flow closes setup on the budget view. At global route, on bank views from the bank at its global route, every bank class then has a margin of at least 0 at every instance, in setup at SS and in hold at FF (worst ``queue_report`` setup +11.0 ps at ``u_bank3``, against -62.8 ps on the release 1.0 flow). On the release 1.1 bank's own final views, the top at global route still needs more than its budget on three classes at their worst instance: ``queue_report`` (-36.5 ps) and ``bank_allocation`` (-15.1 ps) at ``u_bank3``, and ``bank_fill`` (-5.1 ps) at ``u_bank0``. Every flat slack stays positive. Neither level has yet been laid out to its final layout with the release 1.1 flow and checked by ``make flat-interfaces``.
+For release 1.1 the causes were read and fixed at the top (the bank budgets at global route run record): the allocation stage, the acquire tracker, the return arbiter and the fill issue registers are held at the band's centre, the top repairs to the pin limits, and its flow closes setup on the budget view. On the first release 1.1 bank's final views, the top at global route still needed more than the release 1.0 budgets on three classes at their worst instance: ``queue_report`` (-36.5 ps) and ``bank_allocation`` (-15.1 ps) at ``u_bank3``, and ``bank_fill`` (-5.1 ps) at ``u_bank0``. The budgets were then derived again from those measured parts (section Derivation). A trial of the new set at global route, on the signed-off release 1.1 bank with its views written against it, gave every class a margin of at least 0 at every instance (worst setup +22.4 ps on ``queue_report`` at ``u_bank7``, worst hold +3.8 ps on ``error_report`` at ``u_bank1`` at SS).
 
 The tables below are release 1.0's.
 

@@ -94,8 +94,20 @@ Each row gives the run that covers it and its result. Figures of the top come fr
      - minor
      - The interface, specification and integration notes now say up to two edges. Nothing is lost, only delayed.
      - Reading of the RTL. No run.
+   * - R4-1
+     - Review of the bank budgets derived again for release 1.1 (700 ps on registered inputs, 860 ps on outputs). The budget view that the top's flow closes on gives each output at the mean clock arrival plus the bank's share, while the bank's own constraints count from the reference register's late arrival, 18.2 ps after the mean at SS. A bank that closed an output at zero slack would then deliver it up to about 27 ps after what the top's flow is told, and the top would read that much less in flat timing.
+     - serious
+     - The budget view keeps the bank's own arc wherever it is later than the budget, on outputs and on input setup (``flow/common/write_views.tcl``).
+     - The views run reports how many pins keep their own arcs. Flat timing by interface on the final layouts of both levels.
+   * - R4-2
+     - The constraints said that the output minimum of -40 ps holds each output 40 ps past the mean clock arrival. OpenSTA counts it from the reference register's early arrival, 18.2 ps before the mean at SS and 10.4 ps at FF, so the outputs are held only about 22 ps (SS) and 30 ps (FF) past the mean.
+     - minor
+     - The constraints and the budgets document say what is held. The flat hold margins are counted in the same frame and stay positive.
+     - Flat timing by interface at FF on the final layouts.
 
 The same review worked the release loop (a picked entry's column cleared without room), the three-cycle grant correction and the 29-entry tags through concrete cases and found no fault.
+
+The review of the release 1.1 budgets worked every class of bank port in both modes, setup at SS and hold at FF, at the nearest and the farthest instance, against the fixed latencies and the clock plan, and found no other fault.
 
 Faults of the flow
 ------------------

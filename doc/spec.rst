@@ -515,7 +515,7 @@ No path runs from an input port to an output port, since every output is driven 
 Bank
 ~~~~
 
-One set of budgets holds for all eight instances, so it is sized for the farthest bank pin. The top launches from a register at the centre of the band and crosses at most about 300 um of band: about 70 ps clock to output and about 1 ps per um of buffered wire at SS give 370 ps.
+One set of budgets holds for all eight instances, so it is sized for the farthest bank pin. The top launches from a register at the centre of the band and crosses at most about 300 um of band. The first plan estimated that at 370 ps (about 70 ps clock to output and about 1 ps per um of buffered wire at SS) and gave the top up to about 700 ps after a bank pin. Measured on the laid-out top, the band's repeaters and the fanout at the band registers take the allocation and fill paths to about 665 ps, and the arbiter's credit logic takes the queue reports to about 840 ps after the pin. The budgets below are sized from those figures (Digenite-ROB budgets, section Bank ports).
 
 .. list-table::
    :header-rows: 1
@@ -525,19 +525,35 @@ One set of budgets holds for all eight instances, so it is sized for the farthes
      - inside (bank)
      - reason
    * - registered inputs
-     - 650 ps
-     - 491 ps
-     - 280 ps of margin on the top's 370 ps
+     - 700 ps
+     - 441 ps
+     - about 665 ps of top path to the farthest pin; the bank needs under 270 ps
    * - ``queue_pop``
      - 450 ps
      - 691 ps
      - straight from the grant register, used without a bank register for the pop fanout and the release enable
    * - outputs
-     - 800 ps
-     - 341 ps
-     - the top needs up to about 700 ps after the pin for the distributed return mux or the arbiter
+     - 860 ps
+     - 281 ps
+     - about 840 ps after the pin for the arbiter's credit logic; the bank needs about 250 ps
+   * - minimum input delay
+     - 0
+     -
+     - input hold across the boundary is closed in flat timing at FF
+   * - minimum output delay
+     - -40 ps
+     -
+     - the top's registers next to a bank are clocked after the bank's flops
+   * - edge at each data input
+     - ``BUFx4_ASAP7_75t_R`` through 20 fF
+     -
+     - a band repeater at the far end of its wire, about 80 ps at SS
+   * - load on each output
+     - 10 fF
+     -
+     - the band wire to the top's first buffer
 
-Minimum delays are zero on both sides. Hold across the boundary depends on the skew between the levels, which the budgets cannot see, so it is closed in flat timing at FF. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse in flat timing than alone. Flat timing on extracted parasitics across both levels confirms the budgets.
+Hold across the boundary also depends on the skew between the levels, which the budgets cannot see, so it is closed in flat timing at FF. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse in flat timing than alone. Flat timing on extracted parasitics across both levels confirms the budgets.
 
 Power
 -----

@@ -204,7 +204,7 @@ views-bad: $(BANK_VIEW_FILES) $(TOP_VIEW_FILES) $(call bank_port_slack,func)
 	@sed "1a source /opt/signoff/sdc.tcl" $(BANK_VIEW_FOLDER)/rob_bank.sdc > $(VIEW_BAD_LOGS)/rob_bank_outside_source.sdc
 	$(call read_view_fails,bank_outside_source,$(BAD_SOURCE_LINE), \
 	  $(BANK_READ_SS) READ_SPEF=$(BANK_VIEW_FOLDER)/rob_bank.spef READ_SDC=$(VIEW_BAD_LOGS)/rob_bank_outside_source.sdc $(READ_STA))
-	@sed -E "s/^set_input_delay 650\.0000 (.* -max .*\[get_ports \{alloc_valid\}\])$$/set_input_delay 651.0000 \1/" \
+	@sed -E "s/^set_input_delay 700\.0000 (.* -max .*\[get_ports \{alloc_valid\}\])$$/set_input_delay 701.0000 \1/" \
 	  $(BANK_VIEW_FOLDER)/rob_bank.sdc > $(VIEW_BAD_LOGS)/rob_bank_moved_budget.sdc
 	$(call read_view_fails,bank_moved_budget,$(BAD_BUDGET_LINE), \
 	  $(BANK_READ_SS) READ_SPEF=$(BANK_VIEW_FOLDER)/rob_bank.spef READ_SDC=$(VIEW_BAD_LOGS)/rob_bank_moved_budget.sdc \

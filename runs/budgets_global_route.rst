@@ -158,6 +158,61 @@ Three classes stay below 0 at their worst instance: ``queue_report`` at -36.5 ps
 
 This is the first of the attempts on the three classes. It was not routed.
 
+Budgets derived again
+---------------------
+
+The second attempt on the three classes reads them as a split of the period rather than as a fault of the top. On the run above the top needed 665 ps on the allocation inputs (``u_bank3``), 655 ps on the fill inputs (``u_bank0``) and 836 ps after the pin on the queue reports (``u_bank3``), while the bank alone used at most 268 ps of its 491 ps on any registered input and 251 ps of its 341 ps on any output. The budgets were derived again from those figures (Digenite-ROB budgets, section Bank ports): 700 ps on the registered inputs and 860 ps on the outputs, with ``queue_pop``, the minimum delays, the edge and the load unchanged.
+
+The trial (variant ``b2``) took the top from synthesis to global route on the signed-off release 1.1 bank (bank flow of commit fb49a3d), with that layout's slow and budget views written again against the new constraints, at 3 threads. It is a trial of the split, not a faithful run, because the bank has not been laid out against the new constraints in it. ``make flat-interfaces-stage`` on it, with the same bank's final netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+   * - ``bank_allocation``
+     - 53.2 (u_bank7)
+     - 23.9 (u_bank4)
+   * - ``bank_fill``
+     - 55.1 (u_bank4)
+     - 38.5 (u_bank3)
+   * - ``bank_control``
+     - 142.4 (u_bank3)
+     - 42.9 (u_bank1)
+   * - ``queue_pop``
+     - 76.4 (u_bank0)
+     - 58.9 (u_bank5)
+   * - ``release_vector``
+     - 77.9 (u_bank3)
+     - 30.0 (u_bank5)
+   * - ``grant_vector``
+     - 107.9 (u_bank3)
+     - 39.9 (u_bank5)
+   * - ``bank_scan_in``
+     - 552.6 (u_bank4)
+     - 21.5 (u_bank4)
+   * - ``release_report``
+     - 48.5 (u_bank3)
+     - 99.2 (u_bank5)
+   * - ``free_report``
+     - 295.3 (u_bank3)
+     - 77.2 (u_bank5)
+   * - ``queue_report``
+     - 22.4 (u_bank7)
+     - 43.5 (u_bank5)
+   * - ``return_head``
+     - 270.4 (u_bank3)
+     - 48.6 (u_bank5)
+   * - ``error_report``
+     - 426.4 (u_bank3)
+     - 9.8 (u_bank6)
+   * - ``bank_scan_out``
+     - 719.9 (u_bank4)
+     - 68.0 (u_bank0)
+
+Every class has a margin of at least 0 at every instance, setup at SS and hold at FF. The thinnest are ``queue_report`` setup (+22.4 ps at ``u_bank7``) and ``error_report`` hold (+9.8 ps at FF at ``u_bank6``, and +3.8 ps at SS at ``u_bank1``). The top's flow closed the budget view to 0.000 ps after its global-route repair, against -17.8 ps after the tree (-36.5 ps on the old budgets). Flat setup is at least +3.0 ps (``miss_ready``) and flat hold at least +10.4 ps at FF. The top has 47,069 cells at global route.
+
 Not checked
 -----------
 

@@ -40,8 +40,8 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.8]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.86]
 
 [[timing.port]]
 name = "*"

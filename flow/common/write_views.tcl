@@ -113,6 +113,10 @@ if {$pin_limits} {
 # and each output is taken as valid only at the end of the partition's inside
 # share, at the load that its constraints give. The real model would let the
 # flow spend the partition's spare inside share. Sign-off reads the real one.
+# Where the partition itself needs more than its share, the real arc is kept,
+# because its constraints count the budgets from the reference register's
+# late arrival, about 18 ps after the mean at SS, and can pass an output up
+# to that much after its share.
 if {[info exists ::env(VIEW_BUDGET_LIB)] && $::env(VIEW_BUDGET_LIB)} {
   set clock [get_clocks core_clk]
   set period [get_property $clock period]
@@ -144,6 +148,7 @@ if {[info exists ::env(VIEW_BUDGET_LIB)] && $::env(VIEW_BUDGET_LIB)} {
   set table ""
   set index {}
   set changed 0
+  set over {}
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
       set type ""
@@ -155,7 +160,10 @@ if {[info exists ::env(VIEW_BUDGET_LIB)] && $::env(VIEW_BUDGET_LIB)} {
       set values [lmap value [split $numbers ,] {string trim $value}]
       if {$type eq "setup_rising" && [dict exists $input_budget $pin]} {
         set setup [expr {$period - $uncertainty - [dict get $input_budget $pin] - $reference}]
-        set line "${indent}values(\"[format %.5f $setup]\");"
+        if {[tcl::mathfunc::max {*}$values] > $setup} {
+          dict set over $pin 1
+        }
+        set line "${indent}values(\"[join [lmap value $values {format %.5f [expr {max($value, $setup)}]}] ,]\");"
         incr changed
       } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
         set load [string trimright $output_load {;}]
@@ -167,7 +175,10 @@ if {[info exists ::env(VIEW_BUDGET_LIB)] && $::env(VIEW_BUDGET_LIB)} {
             break
           }
         }
-        set shift [expr {$output_valid - $at_load}]
+        if {$at_load > $output_valid} {
+          dict set over $pin 1
+        }
+        set shift [expr {max(0.0, $output_valid - $at_load)}]
         set line "${indent}values(\"[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]\");"
         incr changed
       }
@@ -178,5 +189,6 @@ if {[info exists ::env(VIEW_BUDGET_LIB)] && $::env(VIEW_BUDGET_LIB)} {
   set stream [open $budget_model w]
   puts -nonewline $stream [join $written "\n"]
   close $stream
-  utl::info FLW 977 "budget view $budget_model: $changed tables set to the budgets"
+  utl::info FLW 977 "budget view $budget_model: $changed tables set to the budgets,\
+    [dict size $over] pins kept at their own later arcs ([lrange [dict keys $over] 0 4])"
 }
