@@ -376,3 +376,33 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations; hold ECO 14 endpoints under 15 ps (974 at release 1.0), routed at the first try; signoff drc passes
      - -
      - SIGNOFF PASS; setup 25 ps below release 1.0's from the 80 ps edge on ``queue_pop``; runs/signoff.csv recorded again (runs/rob_bank_release_1_1_signoff.txt, runs/rob_bank_release_1_1.png)
+   * - budgets derived again, trial
+     - top, variant b2, on the signed-off release 1.1 bank with its slow and budget views written against the new budgets (700 ps in, 860 ps out), 3 threads
+     - global route, flat timing by interface class at the stage
+     - 0.0 (budget view)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - every bank class at least 0 at every instance (worst queue_report setup +22.4 ps, error_report hold +3.8 ps); second attempt on the three classes (runs/budgets_global_route.rst)
+   * - release 1.1 bank, budgets derived again
+     - bank, flow of commit c700740 (700 ps in, 860 ps out), 12 threads; 100 minutes from synthesis to the views
+     - GDS, views and whole signoff run with ``--record``
+     - +24.2
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 router violations; hold ECO 11 endpoints, routed in two sessions (the first stopped on DRT-1231 at u_entries.g_entry[0].lanes[4]/D)
+     - -
+     - SIGNOFF PASS; worst setup on ``queue_pop`` (budget unchanged); worst hold on input paths (fill_data, alloc_lanes), which cross the boundary and are closed in flat timing, while register and SRAM paths keep +14.9 ps; runs/signoff.csv recorded again (runs/rob_bank_release_1_1_signoff.txt, runs/rob_bank_release_1_1.png)
+   * - top on the new bank, global route
+     - top, flow of commit c700740 on the views of the bank above, 12 threads
+     - global route, flat timing by interface class at the stage
+     - -47.2 (budget view)
+     - -377.0
+     - +9.1
+     - 0
+     - -
+     - 47,056 cells
+     - every bank class at least 0 at every instance but queue_report (-27.7 ps at u_bank3, through 17 LVT cells of the arbiter's credit logic to last_granted[4]); flat hold of two top input ports at -1.3 and -0.9 ps at FF on estimates; the trial above read +22.4 ps on the same class, so the class swings by about 50 ps between two placements of the same flow
