@@ -621,7 +621,7 @@ The measured power is far above the estimate. The closure run's whole signoff ru
 Threshold voltages
 ------------------
 
-At most 32% of the cells of each level may be SLVT. Synthesis maps to LVT and RVT only, and SLVT can enter only through timing repair. The closure run's final netlists have no SLVT cell at either level (0% of the bank's 25,951 and of the top's 41,371 placed cells, ``make slvt-share``). The share is counted on the final netlist of each level by the project's own check, since the sign-off command does not measure it.
+At most 32% of the cells of each level may be SLVT. Synthesis maps to LVT and RVT only, and SLVT can enter only through timing repair. The bank's flow leaves SLVT out altogether. The top's repairs may use it, for the return arbiter's credit logic behind the east column's queue reports, which on LVT alone missed the bank budgets at global route. The closure run of release 1.0 has no SLVT cell at either level (0% of the bank's 25,951 and of the top's 41,371 placed cells, ``make slvt-share``). The share is counted on the final netlist of each level by the project's own check, since the sign-off command does not measure it.
 
 Scan
 ----

@@ -60,7 +60,7 @@ $(TOP_STAMPS)/%.md5: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL" do-yosys-canonicalize do-yosys do-1_synth
 	$(TOP_ORFS) do-synth-report
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.md5

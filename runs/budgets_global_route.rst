@@ -213,6 +213,61 @@ The trial (variant ``b2``) took the top from synthesis to global route on the si
 
 Every class has a margin of at least 0 at every instance, setup at SS and hold at FF. The thinnest are ``queue_report`` setup (+22.4 ps at ``u_bank7``) and ``error_report`` hold (+9.8 ps at FF at ``u_bank6``, and +3.8 ps at SS at ``u_bank1``). The top's flow closed the budget view to 0.000 ps after its global-route repair, against -17.8 ps after the tree (-36.5 ps on the old budgets). Flat setup is at least +3.0 ps (``miss_ready``) and flat hold at least +10.4 ps at FF. The top has 47,069 cells at global route.
 
+The same flow on the bank laid out against the new budgets (bank flow of commit c700740, 12 threads) read ``queue_report`` at -27.7 ps at ``u_bank3`` at global route, every other class at least 0. The path runs from ``u_bank3/u_queue.queue_wave0[1]`` through about 200 ps of band and then 17 LVT cells of the arbiter's credit logic (615 ps) to ``u_return_arbiter/last_granted[4]``, and the top's repair stopped at -47.2 ps on the budget view. The class thus moves by about 50 ps between two placements of one flow.
+
+SLVT in the top's repairs
+-------------------------
+
+The third attempt gives the top's timing repairs SLVT cells, which the requirements allow up to 32% of a level's cells. Synthesis still maps to LVT and RVT only (``*_ASAP7_75t_SL`` is left out for synthesis in ``flow/top.mk``), so only the repairs place SLVT, where a path needs it. The run (variant ``slvt``, then moved to ``base``) took the top from synthesis to global route on the bank above at 3 threads, with the flow of commit c700740, the synthesis rule of ``flow/top.mk`` as it now stands, and ``ASAP7_USE_VT`` given on the make command line as ``flow/rob_top/config.mk`` now sets it. After the tree the budget view read +1.3 ps (-15.6 ps on LVT and RVT), and after the global route's repair +0.011 ps (-47.2 ps), with 363 SLVT cells of 46,392 (0.8%). ``make flat-interfaces-stage`` with the bank's final netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+   * - ``bank_allocation``
+     - 51.8 (u_bank3)
+     - 21.5 (u_bank5)
+   * - ``bank_fill``
+     - 39.2 (u_bank6)
+     - 33.0 (u_bank3)
+   * - ``bank_control``
+     - 198.7 (u_bank7)
+     - 68.9 (u_bank1)
+   * - ``queue_pop``
+     - 98.7 (u_bank7)
+     - 47.9 (u_bank1)
+   * - ``release_vector``
+     - 162.9 (u_bank3)
+     - 17.4 (u_bank5)
+   * - ``grant_vector``
+     - 236.0 (u_bank3)
+     - 23.4 (u_bank5)
+   * - ``bank_scan_in``
+     - 537.4 (u_bank3)
+     - 34.0 (u_bank4)
+   * - ``release_report``
+     - 39.3 (u_bank3)
+     - 97.7 (u_bank5)
+   * - ``free_report``
+     - 317.5 (u_bank7)
+     - 75.8 (u_bank1)
+   * - ``queue_report``
+     - 29.0 (u_bank0)
+     - 39.8 (u_bank5)
+   * - ``return_head``
+     - 334.8 (u_bank3)
+     - 41.7 (u_bank5)
+   * - ``error_report``
+     - 497.6 (u_bank3)
+     - 0.7 (u_bank6)
+   * - ``bank_scan_out``
+     - 737.6 (u_bank1)
+     - 72.7 (u_bank1)
+
+Every class has a margin of at least 0 at every instance, setup at SS and hold at FF. The thinnest is ``error_report`` hold at ``u_bank6`` (+0.7 ps at FF, and -3.1 ps at SS, where the class is not judged), which the ECO rounds' hold repair on extracted wires (12 ps margin) works on. Flat setup is at least +10.9 ps (``return_out``) and flat hold at least +1.8 ps at FF (``fill_in``). This layout was taken on to detailed routing.
+
 Not checked
 -----------
 

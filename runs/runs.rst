@@ -406,3 +406,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - -
      - 47,056 cells
      - every bank class at least 0 at every instance but queue_report (-27.7 ps at u_bank3, through 17 LVT cells of the arbiter's credit logic to last_granted[4]); flat hold of two top input ports at -1.3 and -0.9 ps at FF on estimates; the trial above read +22.4 ps on the same class, so the class swings by about 50 ps between two placements of the same flow
+   * - SLVT in the top's repairs
+     - top, SLVT allowed after synthesis (flow/rob_top/config.mk, flow/top.mk), variant slvt at 3 threads, on the same bank views
+     - global route, flat timing by interface class at the stage
+     - +0.0 (budget view)
+     - 0
+     - +9.8
+     - 0
+     - -
+     - 46,392 cells, 363 SLVT (0.8%)
+     - every bank class at least 0 at every instance (worst queue_report setup +29.0 ps, error_report hold +0.7 ps at FF); third attempt; taken on to detailed routing as the base variant, and the LVT run above was stopped in its first ECO round's route (it had read -58.1 ps on the budget view after the route and +34.9 ps on estimates after the repair)

@@ -25,7 +25,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
 
 # SYNTHESIS
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT
+
+# Synthesis maps to LVT and RVT only (flow/top.mk). SLVT is left to the
+# timing repairs for the return arbiter's credit logic, 17 cells deep behind
+# about 200 ps of band from the east column's queue reports: on LVT alone it
+# missed the bank budgets at global route by up to 28 ps.
+export ASAP7_USE_VT            = LVT RVT SLVT
 
 # One tap master through the hierarchy. The first VT named above would give the
 # top TAPCELL_ASAP7_75t_L, while each bank places TAPCELL_ASAP7_75t_R (its first
