@@ -61,7 +61,7 @@ top-synth-ci:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/rob_top/config.mk) PROJECT_ROOT=$(CURDIR) \
 	  WORK_HOME=$(TOP_CI_WORK) NUM_CORES=$(JOBS) \
-	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*' \
+	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* *_ASAP7_75t_SL' \
 	  ADDITIONAL_LEFS= ADDITIONAL_LIBS= BANK_SLOW_LIB= BANK_FAST_LIB= \
 	  SYNTH_BLACKBOXES=rob_bank \
 	  VERILOG_FILES="$(TOP_CI_SOURCES)" \
