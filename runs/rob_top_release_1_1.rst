@@ -42,4 +42,4 @@ Setup is read on the bank's budget view, which is stricter than the budgets by t
      - +12.01
      - 96 resized, 16 buffers, 36 hold buffers; 596 nets to route again
 
-The first round's repairs gained 91 ps on estimates and kept 15 ps of it once routed and extracted. The repairs' new buffers on the band's long nets are estimated as placed, and the router then takes longer ways round the band's congestion.
+The first round's repairs gained 91 ps on estimates and kept 15 ps of it once routed and extracted. Where the other 76 ps went has not yet been read from the paths.
