@@ -41,5 +41,70 @@ Setup is read on the bank's budget view, which is stricter than the budgets by t
      - 0
      - +12.01
      - 96 resized, 16 buffers, 36 hold buffers; 596 nets to route again
+   * - second ECO round routed, final report
+     - -4.38
+     - -13.08
+     - -
+     - one route session; 47,050 cells, 559 of them SLVT (1.2%, ``scripts/slvt_share.tcl`` on the final database)
 
 The first round's repairs gained 91 ps on estimates and kept 15 ps of it once routed and extracted. Where the other 76 ps went has not yet been read from the paths.
+
+Flat timing by interface
+------------------------
+
+``make flat-interfaces`` on the final layouts of both levels, with signoff's extracted parasitics (the bank's whole signoff run, and the top's ``signoff run --only parasitics``), in the ``func`` mode. Worst margin of each bank class over the eight instances, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+   * - ``bank_allocation``
+     - 62.0 (u_bank3)
+     - 16.5 (u_bank4)
+   * - ``bank_fill``
+     - 83.5 (u_bank6)
+     - 28.2 (u_bank3)
+   * - ``bank_control``
+     - 214.6 (u_bank7)
+     - 68.8 (u_bank5)
+   * - ``queue_pop``
+     - 90.2 (u_bank0)
+     - 51.6 (u_bank1)
+   * - ``release_vector``
+     - 134.5 (u_bank3)
+     - 16.3 (u_bank5)
+   * - ``grant_vector``
+     - 214.5 (u_bank3)
+     - 21.6 (u_bank5)
+   * - ``bank_scan_in``
+     - 542.3 (u_bank2)
+     - 26.9 (u_bank4)
+   * - ``release_report``
+     - 111.9 (u_bank3)
+     - 104.3 (u_bank5)
+   * - ``free_report``
+     - 310.4 (u_bank3)
+     - 79.1 (u_bank1)
+   * - ``queue_report``
+     - 15.8 (u_bank0)
+     - 43.4 (u_bank5)
+   * - ``return_head``
+     - 323.6 (u_bank3)
+     - 53.9 (u_bank5)
+   * - ``error_report``
+     - 495.8 (u_bank3)
+     - 9.6 (u_bank6)
+   * - ``bank_scan_out``
+     - 737.9 (u_bank5)
+     - 71.1 (u_bank0)
+
+Every class has a margin of at least 0 at each of the eight instances, setup at SS and hold at FF (208 instance checks in each corner, none below 0, hold at SS included). Both ``func`` runs give FLAT INTERFACES PASS, with 12 and 4 flagged residuals. The worst flat setup slack of any interface class is +39.9 ps (``miss_ready``) and the worst flat hold slack +13.3 ps at FF (``fill_in``).
+
+Not yet run on this layout
+--------------------------
+
+- The top's whole signoff run, so this layout has no sign-off verdict.
+- ``make flat-interfaces`` in the ``shift`` mode, ``make flat-timing`` on the stitched extracted parasitics, the other own checks, the hand-off views and their read-back.
+- signoff's DRC with seeds 2 to 6 at the top, and one clean ``make signoff`` of a release commit.

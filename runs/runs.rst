@@ -416,3 +416,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - -
      - 46,392 cells, 363 SLVT (0.8%)
      - every bank class at least 0 at every instance (worst queue_report setup +29.0 ps, error_report hold +0.7 ps at FF); third attempt; taken on to detailed routing as the base variant, and the LVT run above was stopped in its first ECO round's route (it had read -58.1 ps on the budget view after the route and +34.9 ps on estimates after the repair)
+   * - release 1.1 top layout
+     - top, flow of commit a6465a6 on the bank of commit c700740; synthesis to global route at 3 threads, later stages at 12
+     - GDS; flat timing by interface class on the final layouts of both levels (func)
+     - -4.38 (budget view)
+     - -13.08
+     - -
+     - 0
+     - 0 router violations after each route; the first ECO round's route stopped twice on DRT-1231
+     - 47,050 cells, 559 SLVT (1.2%)
+     - every bank class at least 0 at every instance on the final layouts (worst queue_report setup +15.8 ps, error_report hold +9.6 ps at FF); not yet signed off (runs/rob_top_release_1_1.rst)
