@@ -31,15 +31,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Registered inputs. The top launches them from a register at the centre of
-# the band and crosses at most about 300 um of band to the farthest bank pin.
-# The plan gave that 370 ps; measured at the top's global route on the
-# release 1.1 bank, the allocation path to the east column took 665 ps and
-# the fill path to the west column 655 ps, after the clock to output, the
-# fanout at the band register and the band repeaters. A budget of 700 ps
-# leaves the top 35 ps of margin on them, and the bank 441 ps from its pin
-# to the edge register, of which it used at most 268 ps. The scan ports,
-# idle in this mode, take the same budgets as the functional ports.
+# Registered inputs. The top needs up to about 665 ps to the farthest bank
+# pin, across the band from a register at its centre. The scan ports, idle
+# in this mode, take the same budget as the functional ports.
 set registered_inputs [get_ports {
     rst_n scan_in*
     alloc_valid alloc_entry* alloc_wave* alloc_line* alloc_dest* alloc_lanes*
@@ -51,21 +45,16 @@ set registered_inputs [get_ports {
 set_input_delay {*}$outside -max 700 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 
-# Queue pop. It comes straight from the grant register at the centre of the
-# band (370 ps as above) and is used without a bank register. A budget of
-# 450 ps leaves the bank 640 ps for the pop fanout and the release enable.
+# Queue pop. It comes straight from the grant register and is used without
+# a bank register, for the pop fanout and the release enable.
 set_input_delay {*}$outside -max 450 [get_ports queue_pop]
 set_input_delay {*}$outside -min 0 [get_ports queue_pop]
 
-# Outputs, each driven from a register. The plan gave the top up to about
-# 700 ps after the bank pin for the distributed return mux or the arbiter.
-# Measured at the top's global route on the release 1.1 bank, the queue
-# reports took 836 ps from the pin of the east column's bank through the
-# band and the arbiter's credit logic. A budget of 860 ps leaves the top
-# 24 ps of margin there, and the bank 281 ps for clock to output and the
-# wire to its north edge, of which it used at most 251 ps. Each output also
-# holds its value 40 ps past the mean clock arrival, for the top's registers
-# that sit next to the bank and are clocked after the bank flops' mean.
+# Outputs, each driven from a register. The top needs up to about 840 ps
+# after the pin, for the arbiter's credit logic or the distributed return
+# mux. The minimum of -40 ps holds each output past the reference register's
+# early arrival, for the top's registers next to the bank, which are clocked
+# after the bank flops.
 set bank_outputs [get_ports {
     scan_out* release_valid release_wave*
     free_valid free_entry*
