@@ -35,7 +35,7 @@ set outside [at_mean_arrival core_clk]
 # pin, across the band from a register at its centre. The scan ports, idle
 # in this mode, take the same budget as the functional ports.
 set registered_inputs [get_ports {
-    rst_n scan_in*
+    scan_in*
     alloc_valid alloc_entry* alloc_wave* alloc_line* alloc_dest* alloc_lanes*
     alloc_acquire alloc_wait* alloc_ahead*
     fill_valid fill_entry* fill_data*
@@ -44,6 +44,13 @@ set registered_inputs [get_ports {
 }]
 set_input_delay {*}$outside -max 700 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
+
+# Reset. It is used without a bank register, so that the bank's logic is
+# reset at the first edge at which it is low. It keeps the registered inputs'
+# budget, because the top's longer path to it is the reset assertion through
+# the asynchronous clears, bounded in the top's constraints.
+set_input_delay {*}$outside -max 700 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Queue pop. It comes straight from the grant register and is used without
 # a bank register, for the pop fanout and the release enable.

@@ -94,7 +94,13 @@ set_false_path -setup -to $core_scan_outputs
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers.
 # Their paths, including the reset gating of the port valids and readies, are
-# bounded to one core cycle instead of a clocked check.
+# bounded to one core cycle instead of a clocked check. A core reset pulse
+# shorter than a cycle must reach every register of the top and of the banks
+# by the second edge after it begins, the last edge before the top leaves
+# reset, or a bank report from before the reset reaches the running top.
+# These paths pass through the asynchronous clears of the synchronizers and of
+# the bank reset registers, which the timer leaves out unless told.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 

@@ -62,6 +62,7 @@ module rob_bank #(
 
   // INPUT REGISTERS
   logic         reset;
+  logic         reset_q;
   logic         alloc_valid_q;
   logic [4:0]   alloc_entry_q;
   logic [4:0]   alloc_wave_q;
@@ -78,9 +79,17 @@ module rob_bank #(
   logic [31:0]  grant_vector_q;
   logic         parity_inject_q;
 
+  // RESET
+  // The logic is reset at the first edge after rst_n falls, through the
+  // pin itself, so that a reset that reaches the bank late in a cycle
+  // still clears every report before the top leaves reset. The register
+  // holds the reset for one edge after rst_n rises, which keeps the bank in
+  // reset two cycles after the top.
   always_ff @(posedge clk) begin
-    reset <= ~rst_n;
+    reset_q <= ~rst_n;
   end
+
+  assign reset = reset_q || !rst_n;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -56,8 +56,8 @@ module rob_reset_control (
   // One register per bank, placed by its column, so that the bank reset
   // does not share the synchronizer's long net. It is cleared with the
   // synchronizer output, so even a pulse shorter than a cycle reaches every
-  // bank. Behind the bank's own reset register the bank logic enters reset
-  // one edge after the top's logic and leaves it two cycles later.
+  // bank. The bank's logic enters reset at the first edge at which its pin
+  // is low and leaves it two cycles after the top's logic.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       bank_reset_n <= '0;
