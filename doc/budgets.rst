@@ -93,7 +93,7 @@ The top's part is the budget less the margin that ``make flat-interfaces-stage``
      - outside (top)
      - inside (bank)
      - margin
-   * - registered inputs: ``alloc_*``, ``fill_*``, ``release_vector``, ``grant_vector``, ``parity_inject``, ``rst_n``, ``scan_in``
+   * - registered inputs: ``alloc_*``, ``fill_*``, ``release_vector``, ``grant_vector``, ``parity_inject``, ``scan_in``, and ``rst_n``, which the bank uses without a register
      - 700 ps
      - 1,176 - 35 - 700 = 441 ps
      - 35 ps for the top, about 170 ps for the bank
@@ -122,6 +122,8 @@ The top's part is the budget less the margin that ``make flat-interfaces-stage``
      - the bank drives it
      - about 45 um of band wire to the top's first buffer; the top holds 10 fF at every output pin
 
+The bank's reset fanout starts at ``rst_n`` itself, so that a reset reaches every bank register at the first edge after the pin falls (Digenite-ROB specification, section Core reset). It keeps the registered inputs' budget rather than that of ``queue_pop``. The top's column register stands next to its bank, but the assertion reaches it through the asynchronous clears of the synchronizer and of that register, and the top's constraints bound that path and the bank's fanout together to one period.
+
 The margins are those of the measured parts above. The outputs leave less margin than the inputs because the arbiter's credit logic is the longest path of either level, and the bank keeps its own 30 ps for its layout to move. The same set holds for every instance because the nearer instances only gain margin. The bank keeps 10 ps of hold margin of its own, because hold inside a block reads a few picoseconds worse flat than alone.
 
 The edge and the load are what made the top's part grow past the plan in release 1.0: the fill select drove the band wire with a 254 ps edge at the pin and the allocation path reached ``u_bank3`` with 404 ps, both well inside the kit's limits, and the first bank cell then took several times its delay at a sharp edge. With the edge and the load in the budgets, each level is closed against the same pin conditions.
@@ -129,7 +131,7 @@ The edge and the load are what made the top's part grow past the plan in release
 As built
 ~~~~~~~~
 
-``constraints/rob_bank.func.sdc`` carries the set. The registered inputs have an input delay of 700 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 860 ps and -40 ps. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Every input is driven by ``BUFx4_ASAP7_75t_R``, the data inputs also load 20 fF, and the outputs load 10 fF. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period, with the same drivers, loads and output hold.
+``constraints/rob_bank.func.sdc`` carries the set. The registered inputs and ``rst_n`` have an input delay of 700 ps (``-max``) and 0 (``-min``), ``queue_pop`` has 450 ps and 0, and every output has an output delay of 860 ps and -40 ps. All of them are given against ``at_mean_arrival core_clk``, which names the bank register nearest the mean clock arrival as ``-reference_pin``. Every input is driven by ``BUFx4_ASAP7_75t_R``, the data inputs also load 20 fF, and the outputs load 10 fF. ``constraints/rob_bank.shift.sdc`` gives every port 5,000 ps, half the shift period, with the same drivers, loads and output hold.
 
 The bank's views carry the edge and the load as pin limits, ``max_transition`` 80 ps on each data input and ``max_capacitance`` 10 fF on each output, so that the top's repair and signoff hold them, and the SS view is characterized at an 80 ps edge on the data inputs. The slow view run also writes a budget view, ``rob_bank_ss_budget.lib``, whose setup arcs require each input by its budget after the bank flops' mean clock arrival and whose clock-to-output arcs give each output at the end of the bank's 281 ps share, at 10 fF. Where the bank's own arc is later than its budget, the budget view keeps the bank's own. The top's flow closes setup on it, so that it keeps to its own share and cannot spend the bank's spare inside share. Sign-off and flat timing read the real views. The budget view does not count the modelled driver's delay, which the bank alone is timed with, so it is stricter than the budgets by that delay.
 
@@ -290,7 +292,9 @@ A bank class is compared with the bank alone at its boundary cell, which is the 
 - The margin is what the budget left the top on the flat path. For an input it is how much earlier (setup) or later (hold) the flat path reaches the boundary cell than the budget has it. For an output it is how much later (setup) or earlier (hold) the flat path requires the driver's edge. A negative margin means that the top needs more than its budget.
 - The residual is the flat slack less the bank-alone slack through the same cell, less the margin. The bank alone sees none of the top's part of the clock tree, and the 5% derates on that part, late at one end of the path and early at the other, explain up to 10% of it (about 24 ps at SS and 17 ps at FF). A larger residual is flagged.
 
-A class that matches no port or pin, a class without a timed path, a negative flat slack, a port of either level in no class, or a boundary cell without bank-alone figures fails the check. Margins and residuals only flag.
+A class that matches no port or pin, a class without a timed path, a negative flat slack, a port of either level in no class, or a boundary cell without bank-alone figures fails the check. So does a negative margin of a bank class, on the class's worst flat path or on the worst path through any one instance, in both modes and at both corners. Residuals only flag.
+
+The top classes are judged by flat slack alone. Their budgets are the top's port budgets, which lie outside the unit and which signoff judges at the top, so there is no bank budget for the top to overrun on them.
 
 Each level's SPEF ends a net that crosses into a bank at the bank's pin, and OpenSTA takes a net's parasitics from its top-level net. The cell inside the bank is then not on the network, and the top's wire on that net goes untimed, so a bank output sees only pin loads. The check therefore reads a copy of the top's SPEF in which the cell pin inside the bank replaces the bank pin, which leaves out only the short stub from the pin to the cell.
 

@@ -70,7 +70,7 @@ A core reset empties every entry and buffer and loads each return port with ``RE
 
 When ``core_rst_n`` asserts, ``alloc_ready``, ``fill0_ready``, ``fill1_ready``, ``miss_valid``, ``ret0_valid`` and ``ret1_valid`` fall within the same cycle, at a time set by the reset and not by the clock. A neighbour that keeps running through a core reset samples them asynchronously. To avoid that, assert ``core_rst_n`` from a ``core_clk`` register of the chip's reset controller, or reset the neighbours with the core. After the reset, ``fill0_ready``, ``fill1_ready`` and ``miss_valid`` may rise up to two edges after ``alloc_ready``, because the east edge has its own reset synchronizer.
 
-An APB reset alone leaves traffic running. During a core reset, and for a few APB cycles after it, an access to a core-domain register completes with ``apb_pslverr`` and no effect (interface document, section Resets).
+An APB reset alone leaves traffic running. During a core reset, and for a few APB cycles after either reset ends, an access to a core-domain register completes with ``apb_pslverr`` and no effect (interface document, section Resets).
 
 Power
 -----

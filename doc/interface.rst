@@ -196,7 +196,7 @@ Each accepted load produces exactly one miss, in allocation order. ``miss_valid`
 Fill
 ~~~~
 
-Each channel takes one sector per cycle. ``fillN_ready`` is a register output. A fill carries the tag of an outstanding miss. The two channels are independent; both may carry fills for one bank in one cycle, and the unit then writes them one after the other (channel 0 first at the first such meeting, then the channel that waited last time first). A fill whose tag names an entry that is not allocated and waiting for its fill (free, already filled, or an entry number of ``ENTRIES`` or more) is accepted and dropped, and sets the fill error in ``STATUS``. Two fills for one tag are an L2 fault: the first written is kept and the second is dropped as above.
+Each channel takes one sector per cycle. ``fillN_ready`` is a register output. A fill carries the tag of an outstanding miss. The two channels are independent; both may carry fills for one bank in one cycle, and the unit then writes them one after the other. Channel 0 goes first at the first such meeting after a core reset, and after that the channel that waited at the last meeting on any bank goes first. A fill whose tag names an entry that is not allocated and waiting for its fill (free, already filled, or an entry number of ``ENTRIES`` or more) is accepted and dropped, and sets the fill error in ``STATUS``. Two fills for one tag are an L2 fault: the first written is kept and the second is dropped as above.
 
 Return
 ~~~~~~
@@ -231,12 +231,12 @@ A release is the cycle in which a bank picks an entry to return. Without port co
      - 1
    * - release of an acquire
      - the earliest release of a younger, filled load of its wave, in any bank
-     - at most 5, whatever the ports are doing
+     - at most 5 where the load's bank has room in its output queue. The load is ready by then whatever the ports are doing, and a bank whose output queue holds three released sectors releases nothing before the cycle in which one of them is popped, three cycles before that sector's ``retN_valid``.
    * - return of an acquire
      - return of a younger load of its wave that was filled and had no same-line wait at the acquire's release
      - at most 5
 
-A bank releases at most one entry per cycle, oldest ready entry first. The unit sustains one sector per cycle from allocation to return when traffic is spread over the banks, L2 takes misses and fills them, and the register file returns credits at once. It takes up to two fills and gives up to two returns in one cycle when they concern different banks.
+A bank releases at most one entry per cycle, oldest ready entry first. The unit sustains one sector per cycle from allocation to return when traffic is spread evenly over the banks, L2 holds ``miss_ready`` high and fills each miss within 223 cycles of taking it, and the register file, with ``RET_CREDITS`` of at least 4, returns credits at once. It takes up to two fills and gives up to two returns in one cycle when they concern different banks.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -265,14 +265,14 @@ Where requests meet
    * - A write to ``MON_COUNT[b]`` in the cycle in which bank *b* returns a sector
      - The clear wins, and that sector is not counted.
    * - A write that clears a ``STATUS`` bit in the cycle of a new error of that kind
-     - The new error sets the bit again and is recorded as the first error.
+     - The new error sets the bit again, and is recorded as the first error if the write leaves [1:0] both zero.
    * - Two errors in one cycle
      - The lower bank is recorded as the first, and a parity error before a fill error of the same bank.
 
 Registers
 ---------
 
-APB3 with wait states: ``apb_pready`` is low in the access phase until the register answers. ``ID`` and ``PARAMS`` answer in the first access cycle, or the second for an access whose setup cycle falls within the APB reset synchronizer's two cycles. The other registers are held in the ``core_clk`` domain, and an access to them takes a handshake of a few cycles of both clocks (at most 12 APB cycles). An access to an address not listed, a write to a read-only register, or an access to a core-domain register while the core side is not ready completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. Addresses are byte addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored.
+APB3 with wait states: ``apb_pready`` is low in the access phase until the register answers. ``ID`` and ``PARAMS`` answer in the first access cycle, or the second for an access whose setup cycle falls within the APB reset synchronizer's two cycles. The other registers are held in the ``core_clk`` domain, and an access to them takes a handshake of a few cycles of both clocks (at most 12 APB cycles from the setup cycle to the cycle in which ``apb_pready`` is high). An access to an address not listed, a write to a read-only register, or an access to a core-domain register while the core side is not ready completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored. Bits not listed read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -331,14 +331,15 @@ Core reset alone (``core_rst_n`` low, ``apb_rst_n`` high):
 - Every entry, queue, miss and fill buffer, acquire count and free vector is emptied. Each port's credit count is set to ``RET_CREDITS``. ``retN_credit`` is ignored while in reset.
 - The core-domain registers (``STATUS``, ``PARITY_INJECT`` and the monitors) return to their reset values.
 - A fill or credit that was in flight is lost, so the L2 interface and the register file's return side must be reset with the core, or drained first (integration notes).
-- APB keeps running. An access to a core-domain register completes with an error from the moment the reset is seen until the core side is ready again, which is at most 8 APB cycles after the core side leaves reset. ``ID`` and ``PARAMS`` answer as usual. An access that a core reset meets completes with ``apb_pslverr`` and has no effect if the core side had not yet performed it; a write that had been performed is lost with the rest of the core-domain state.
+- APB keeps running. An access to a core-domain register completes with an error from the moment the reset is seen until the core side is ready again, which is at most 8 APB cycles after ``core_rst_n`` rises. ``ID`` and ``PARAMS`` answer as usual. An access that a core reset meets completes with ``apb_pslverr`` and has no effect if the core side had not yet performed it; a write that had been performed is lost with the rest of the core-domain state, and a read that had been performed completes normally with the value read, or with ``apb_pslverr`` and ``apb_prdata`` zero where the reset clears the acknowledge before the APB side has seen it.
 
 APB reset alone (``apb_rst_n`` low, ``core_rst_n`` high):
 
 - ``apb_pready`` and ``apb_pslverr`` are low while in reset. Every register returns to its reset value, including the core-domain registers, whatever access was in flight.
+- An access to a core-domain register completes with ``apb_pslverr`` and no effect until the core side is ready again, at most 8 APB cycles after ``apb_rst_n`` rises.
 - Traffic keeps running: allocation, fills, misses and returns are not disturbed.
 
-After either reset ends, an access or transfer offered in the first cycle is taken as soon as the port's ready allows, and completes normally.
+After either reset ends, an access or transfer offered in the first cycle is taken as soon as the port's ready allows, and completes normally, except an access to a core-domain register before the core side is ready again.
 
 Scan
 ----
@@ -366,7 +367,7 @@ Scan flip-flops have only an inverted output, so a chain may invert; the shift s
 Partition ports (``rob_bank``)
 ------------------------------
 
-Every port is synchronous to ``clk``. Every input but ``queue_pop`` is registered at the bank's edge before use, and every output is driven from a register. Cycle numbers below are those of the release pipeline, cycle 0 being the release.
+Every port is synchronous to ``clk``, except that ``rst_n`` can fall at any point in a cycle. Every input but ``queue_pop``, ``rst_n`` and ``scan_en`` is registered at the bank's edge before use, and every output is driven from a register. Cycle numbers below are those of the release pipeline, cycle 0 being the release.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +383,7 @@ Every port is synchronous to ``clk``. Every input but ``queue_pop`` is registere
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, low active, from the top's reset synchronizer.
+     - Reset, low active, from the column's bank reset register in the top.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -471,7 +472,8 @@ Alignment at the partition boundary:
 - ``queue_wave1``, ``queue_acquire1`` and ``queue_ahead1`` mean something only while ``queue_count`` is 2 or more, and the ``head_*`` and ``queue_*0`` outputs only while it is 1 or more. A ``queue_pop`` on an empty queue is ignored.
 - ``parity_error_valid`` is reported with ``free_valid``, in cycle 2 of the release. ``fill_error_valid`` is reported in cycle *f* + 2 for a fill sampled at edge *f*.
 - An ``alloc_entry`` of ``ENTRIES`` or more writes nothing. The top never sends one.
-- ``scan_en`` reaches the clock gates' test enables directly, so it is the second input that is not registered at the bank edge. ``rst_n`` is registered, so the bank enters and leaves reset one edge after its pin changes.
+- The bank's logic is in reset at every edge at which ``rst_n`` is low and at the first edge at which it is high again, so it runs from the second edge after ``rst_n`` rises.
+- ``scan_en`` reaches the clock gates' test enables directly.
 
 Wrappers
 --------

@@ -53,7 +53,7 @@ The top's units sit in the central band between the two rows of banks.
 
 - Allocation. A two-entry skid buffer at the west edge behind a registered ``alloc_ready``, one register to the centre of the band, then the allocation stage (``rob_alloc_stage``). The stage hashes the line to a bank (bit *k* is the XOR of every line bit *j* with *j* mod 3 equal to *k*), takes the lowest free entry from that bank's free vector, snapshots the wave's wait count and ahead count, and issues the entry to the bank and the miss to the miss buffer. It stalls when the bank has no free entry, when the miss buffer is full, or when an acquire's wave already has seven acquires allocated and not yet granted.
 - Miss buffer (``rob_miss_buffer``) at the east edge. ``miss_ready`` pops it in its own cycle. A miss is offered no earlier than the cycle in which its bank writes the entry.
-- Fill crossbar (``rob_fill_crossbar``). Both channels enter skid buffers at the east edge. A conflict stage issues at most one fill per bank per cycle (channel 0 first, then the channel that waited last time), and both channels run west along the band, each bank selecting its own.
+- Fill crossbar (``rob_fill_crossbar``). Both channels enter skid buffers at the east edge. A conflict stage issues at most one fill per bank per cycle (channel 0 first at the first meeting after a core reset, then the channel that waited at the last meeting on any bank), and both channels run west along the band, each bank selecting its own.
 - Return arbiter (``rob_return_arbiter``) at the centre. It works one cycle ahead from each bank's registered report (queue occupancy, and wave, acquire flag and ahead count of the first two queue entries). It grants up to two banks a cycle, round robin from a one-hot last-grant register, each against a credit of its port, and registers the grant. A bank granted in the last cycle is judged by the entry behind its head, so one bank can be granted every cycle. Credit availability is kept in registered flags. The granted entries that are acquires form the grant vector that is broadcast to every bank (see Acquire ordering).
 - Return crossbar (``rob_return_crossbar``). The registered grant pops the bank's head and selects it through a distributed 8-to-2 mux along the band into a register at the west end, followed by a return register and the port register. The path is the same number of cycles for every bank.
 - Acquire tracker (``rob_acquire_tracker``). It keeps per wave the number of acquires allocated and not yet released, folds the banks' release reports into a 32-bit release vector, decrements the counts on the edge that loads the vector, and broadcasts the vector to all eight banks every cycle. The per-wave count of acquires allocated and not yet granted sits beside it and is decremented by the grant vector in the same way.
@@ -65,7 +65,7 @@ Bank
 
 The bank has 29 entries.
 
-- Input registers along the north edge. Every bank input except ``queue_pop`` is registered there before use, and every bank output is driven from a register.
+- Input registers along the north edge. Every bank input except ``queue_pop`` and ``rst_n`` is registered there before use, and every bank output is driven from a register.
 - Entry state and line CAM (``rob_bank_entries``). Per entry: valid, filled, wave, destination, lane mask, acquire flag, wait count and ahead count (3 bits each), and the 46-bit line. Line and wave are compared once, at allocation. A fill to an entry that is not waiting for one is dropped and reported.
 - Dependency matrix (``rob_bank_dependency``), ``ENTRIES`` by ``ENTRIES``. Bit (i, j) is set when entry i is allocated while j is valid, of the same wave and line, and not picked in that cycle. The CAM result is registered and the row is written one edge after the entry, which keeps the CAM out of the release loop. The entry cannot be filled before that edge. Every pick clears column j, whether or not the output queue has room, and the clear wins over a set on the same edge. Allocation of entry j also clears column j.
 - Age matrix and picker (``rob_bank_picker``). An entry is ready when it is valid and filled, has no dependency bit set and has a wait count of zero, and the ready flags are registered. The picker picks the oldest ready entry. The pick is a release only when the output queue has room, and a release clears the entry's valid flop, which removes it from the ready flags.
@@ -122,7 +122,7 @@ The SRAM clock pins arrive up to 44 ps before the latest bank flop at SS (see Cl
 Acquire release to younger loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An acquire's release is reported at its pick. The bank registers it on ``release_valid`` at the end of cycle 0, the tracker registers it in the release vector at the end of cycle 1, the banks register the vector at the end of cycle 2 and apply it to the wait counts at the end of cycle 3. A younger filled load of the wave can therefore be picked in cycle 4 in every bank, whatever the ports are doing, against the limit of five. The ahead count keeps that load behind the acquire at the ports.
+An acquire's release is reported at its pick. The bank registers it on ``release_valid`` at the end of cycle 0, the tracker registers it in the release vector at the end of cycle 1, the banks register the vector at the end of cycle 2 and apply it to the wait counts at the end of cycle 3. A younger filled load of the wave is therefore ready in cycle 4 in every bank, whatever the ports are doing, and is released then if its bank's output queue has room. The limit is five cycles. The ahead count keeps that load behind the acquire at the ports.
 
 Allocation
 ~~~~~~~~~~
@@ -178,7 +178,11 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` passes through a ``rob_sync`` reset synchronizer on ``core_clk``, whose output asserts asynchronously and releases on a clock edge. Core logic uses synchronous resets behind it, because the ASAP7 scan flop has no asynchronous reset. Each bank gets its own reset register, placed by its column and cleared asynchronously with the synchronizer output, so a pulse shorter than a cycle reaches every bank. The bank registers the reset once more, so its logic enters reset one edge after the top's logic and leaves it two cycles after the top.
+``core_rst_n`` passes through a ``rob_sync`` reset synchronizer on ``core_clk``, whose output asserts asynchronously and releases on a clock edge. Core logic uses synchronous resets behind it, because the ASAP7 scan flop has no asynchronous reset. Each bank gets its own reset register, placed by its column and cleared asynchronously with the synchronizer output, so a pulse shorter than a cycle reaches every bank. The bank uses its ``rst_n`` pin without an input register, and a register of its own holds the reset for one more edge after the pin rises.
+
+We call F1 the first edge at which the synchronizer output is low. Even for the shortest pulse the output is low at F1 and F2, so the top's logic is in reset at F2. It runs from F3, or from F4 where the synchronizer's first stage settles a cycle late. The column register rises after the first edge at which the top runs, so each bank runs two edges after the top (from F5 where the top runs from F3). A bank enters reset at the first edge at which its pin is low, which can be an edge before or after the top's logic, depending on where the two clears arrive. In every case each bank is in reset at F2, so the top never runs on a bank report loaded before the reset. A transfer that the top sent before the reset may be dropped by a bank already in reset, and the top forgets it in the same reset. No transfer that the top starts after the reset reaches a bank before the bank runs.
+
+This rests on one path being shorter than a period. It runs from the fall of ``core_rst_n`` through the synchronizer's clear, the net to the column register and that register's clear, into the bank and through its reset fanout to every bank register. The top's constraints bound every path from ``core_rst_n`` to one period and have the timer time through the asynchronous clears. The bank's part is its input budget on ``rst_n`` (section Port budgets).
 
 The ready and valid outputs are each gated by a synchronizer output. A reset that asserts mid-cycle would otherwise leave a ready loaded at the last edge high for one more edge, and the L1 would hand over a load that the skid buffer drops as it resets. The path from ``core_rst_n`` through the synchronizer's clear to these outputs is bounded to one period with ``set_max_delay``.
 
@@ -192,10 +196,10 @@ Core-ready flag
 
 An APB access to a core-domain register crosses to ``core_clk`` by a four-phase request and acknowledge handshake. A core reset must end such an access with ``apb_pslverr`` and no effect, and must leave no request behind. The scheme is as follows:
 
-- A core-ready flag in the core domain is cleared asynchronously by the core reset. It is a flop with an asynchronous clear and is kept off the scan chains.
+- A core-ready flag in the core domain is cleared by either reset. It is a register reset synchronously by the synchronized core or APB reset (``register_reset_n``), and it is on the scan chains. Each reset synchronizer holds its output low for at least two edges, so even the shortest pulse clears the flag.
 - The APB side reads the flag only through two ``apb_clk`` synchronizer flops, so the access state machine and the request flop always see the same value.
 - While the synchronized flag is low, the APB side starts no core-domain access. A request that is already high is withdrawn, the APB side waits for the acknowledge to fall, and the access completes with ``apb_pslverr``.
-- After its own reset ends, the core side holds its access logic in reset until it sees, through two ``core_clk`` synchronizer flops, that the APB side has seen the flag low and has lowered its request. Only then does it set the flag again.
+- After either reset ends, the core side holds its access logic in reset until it sees, through two ``core_clk`` synchronizer flops, that the APB side has seen the flag low and has lowered its request. Only then does it set the flag again.
 
 The last rule keeps the flag low long enough for the APB synchronizer to see even the shortest core reset pulse, and it keeps a request left from before the reset from being performed afterwards. An earlier form of the scheme fed the asynchronously cleared flag straight into the APB logic. The state flop and the request flop could then sample it differently in one cycle and leave a request high that nothing withdraws, which hangs the APB port.
 
@@ -204,7 +208,7 @@ The bound on when the core side is ready again is given in the interface documen
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` passes through a ``rob_sync`` on ``apb_clk`` for the APB logic, and through a second ``rob_sync`` on ``core_clk`` that resets the core-domain registers and the core-side access logic. No traffic state is reset, and the core-ready flag is not cleared. The flag's APB synchronizer is not reset by ``apb_rst_n``, so an access offered in the first cycle after an APB reset alone finds the core side ready and completes normally. The core side leaves the APB reset about two core cycles after ``apb_rst_n`` rises, well before the APB side, which takes two APB cycles.
+``apb_rst_n`` passes through a ``rob_sync`` on ``apb_clk`` for the APB logic, and through a second ``rob_sync`` on ``core_clk`` that resets the core-domain registers and the core-side access logic. No traffic state is reset. The APB reset clears the core-ready flag, as a core reset does, and also clears the flag's APB synchronizer, so that no request from before the reset is performed. The core side leaves the APB reset about two core cycles after ``apb_rst_n`` rises, well before the APB side, which takes two APB cycles.
 
 Crossings
 ~~~~~~~~~
@@ -528,6 +532,10 @@ One set of budgets holds for all eight instances, so it is sized for the farthes
      - 700 ps
      - 441 ps
      - about 665 ps of top path to the farthest pin; the bank needs under 270 ps
+   * - ``rst_n``
+     - 700 ps
+     - 441 ps
+     - used without a bank register for the reset fanout; the top's reset assertion through the asynchronous clears is bounded with the bank's part to one period
    * - ``queue_pop``
      - 450 ps
      - 691 ps
@@ -659,8 +667,8 @@ A reference model of the ports and the two Murphi models (see Ordering models) c
      - every load returns in order
      - pass
    * - ``+test=contention``
-     - banks contending for the ports against withheld credits while an acquire is released and its younger loads wait in other banks, and seven acquires of one wave released in seven banks with every credit spent
-     - ``contended_acquire_release_gap_max`` at most 5, and return order
+     - banks contending for the ports against withheld credits while an acquire is released and its younger loads wait in other banks, a younger load in a bank whose output queue holds zero to three released sectors waiting for credits, and seven acquires of one wave released in seven banks with every credit spent
+     - ``contended_acquire_release_gap_max`` at most 5 where the load's bank has room, a load behind three held sectors released in the cycle of its bank's first pop from cycle 4 on, and return order
      - 4
    * - ``+test=core_reset``
      - core reset alone while idle and in mid-traffic, asserted at a random point within a cycle, and transfers in the first cycle after it ends
