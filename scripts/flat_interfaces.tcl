@@ -300,10 +300,9 @@ if {[catch {
         if {$figures eq ""} {
           continue
         }
+        judge [expr {[dict get $figures margin] >= 0}] [format "%s %s %s %s: margin %.1f ps in the top's budget" \
+          $name $check $mode $corner [dict get $figures margin]]
         set notes {}
-        if {[dict get $figures margin] < 0} {
-          lappend notes "the top needs [format %.1f [expr {-[dict get $figures margin]}]] ps more than its budget"
-        }
         if {abs([dict get $figures residual]) > [dict get $figures allowed]} {
           lappend notes [format "flat and bank alone differ by %.1f ps beyond the margin, more than %.1f" \
             [dict get $figures residual] [dict get $figures allowed]]
@@ -341,6 +340,8 @@ if {[catch {
           if {$bank_figures eq ""} {
             continue
           }
+          judge [expr {[dict get $bank_figures margin] >= 0}] [format "%s %s %s %s %s: margin %.1f ps in the top's budget" \
+            $name $check $mode $corner $bank [dict get $bank_figures margin]]
           lappend instance_rows [list $name $check $bank [dict get $bank_figures slack] [dict get $bank_figures margin] \
             [dict get $bank_figures startpoint] [dict get $bank_figures endpoint]]
         }
@@ -369,7 +370,8 @@ puts $report [format "bank registers' mean clock arrival: alone %.1f, flat %.1f 
   [tcl::mathfunc::min {*}[dict values $reference]] [tcl::mathfunc::max {*}[dict values $reference]]]
 puts $report "flat: worst flat path of the class; alone: worst bank-alone slack at the class's ports;"
 puts $report "boundary: bank alone through the flat path's boundary cell; margin: the top's room in the budget on"
-puts $report "that path; residual: flat less boundary less margin, flagged beyond 10% of the top's part of the tree"
+puts $report "that path, failed below 0; residual: flat less boundary less margin, flagged beyond 10% of the top's"
+puts $report "part of the tree"
 puts $report ""
 set layout "%-16s %-5s %7s %7s %7s %7s %8s %-4s  %s -> %s"
 puts $report [format $layout class check flat alone boundary margin residual flag startpoint endpoint]

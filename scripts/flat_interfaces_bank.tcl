@@ -43,7 +43,7 @@ if {[catch {
   if {$corner ni {SS FF}} {
     error "FLAT_CORNER must be SS or FF, not '$corner'"
   }
-  set sdc [need_file $root/constraints/rob_bank.$mode.sdc]
+  set sdc [need_file [env_or FLAT_BANK_SDC $root/constraints/rob_bank.$mode.sdc]]
   source [need_file [env_or FLAT_INTERFACES_CLASSES $root/scripts/flat_interfaces_classes.tcl]]
 
   # LIBRARIES

@@ -31,6 +31,10 @@ STEP  := bash scripts/signoff_step.sh $(OUT)
 # stages must run one after another, and a failed stage must stop its step.
 SUBMAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory
 
+# After a change that moves the sign-off figures, SIGNOFF_RECORD=--record
+# renews runs/signoff.csv from both levels' whole runs.
+SIGNOFF_RECORD ?=
+
 FLOW_CPUS  := 0-11
 SIGN_CPUS  := 0-8
 VIEW_CPUS  := 9-11
@@ -53,7 +57,7 @@ bank_views:
 
 # After the mutant proofs too, which share its CPUs.
 bank_signoff: bank_views mutant_proofs_bad
-	@$(STEP) $@ $(SIDE_CPUS) bank_views signoff run signoff/rob_bank.toml -j 3 --out build/signoff/rob_bank
+	@$(STEP) $@ $(SIDE_CPUS) bank_views signoff run signoff/rob_bank.toml -j 3 $(SIGNOFF_RECORD) --out build/signoff/rob_bank
 
 top_flow: bank_views
 	@$(STEP) $@ $(FLOW_CPUS) bank_views $(SUBMAKE) $(TOP_STAGES)
@@ -65,7 +69,7 @@ top_views: top_flow bank_signoff
 	  --out build/signoff/rob_top_views
 
 top_signoff: top_flow bank_signoff
-	@$(STEP) $@ $(SIGN_CPUS) top_flow,bank_signoff signoff run signoff/rob_top.toml -j 8 --out build/signoff/rob_top
+	@$(STEP) $@ $(SIGN_CPUS) top_flow,bank_signoff signoff run signoff/rob_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/rob_top
 
 views: top_flow
 	@$(STEP) $@ $(VIEW_CPUS) top_flow $(SUBMAKE) views VIEW_CPUS=$(VIEW_CPUS)
