@@ -1824,6 +1824,118 @@ module rob_top_tb;
           worst = int'(distance);
       end
     end
+
+    // Now the younger load shares its bank with older released sectors of
+    // other waves, held there with every credit spent. Three of them fill the
+    // output queue, so the load can only go in the cycle of the bank's first
+    // pop, which the planned credits move from cycle 3 to cycle 8 of the
+    // acquire's release. A pop from cycle 4 on must take the load with it in
+    // that very cycle. With fewer held sectors the queue has room and the
+    // load must go within five cycles. Each monitor is read with one sector
+    // in it, and a pop is three cycles before its return.
+    begin
+      int  held_count[7] = '{3, 3, 3, 3, 2, 1, 0};
+      int  credit_lead[7] = '{3, 4, 5, 8, 6, 6, 6};
+      bit  pop_seen[9];
+      for (int trial = 0; trial < 7; trial++) begin
+        int          acquire_bank;
+        int          younger_bank;
+        int          spend_bank[$];
+        int unsigned held[$];
+        int unsigned acquire;
+        int unsigned younger;
+        logic [4:0]  wave;
+        longint      acquire_fill;
+        longint      acquire_release;
+        longint      younger_release;
+        longint      first_pop;
+        longint      distance;
+        longint      pop_distance;
+        logic [31:0] count;
+        logic [31:0] sum;
+        logic [31:0] maximum;
+
+        acquire_bank = (2 * trial + 1) % 8;
+        younger_bank = (acquire_bank + 1 + trial) % 8;
+        for (int bank = 0; bank < bank_count; bank++)
+          if (bank != acquire_bank && bank != younger_bank)
+            spend_bank.push_back(bank);
+        wave = 5'(24 + trial);
+
+        // credits out, queue loaded
+        exhaust_credits(spend_bank[0], spend_bank[1]);
+        reg_write(monitor_address(acquire_bank, 0), 32'h0);
+        for (int k = 0; k < held_count[trial]; k++)
+          held.push_back(offer_load(5'(1 + k), line_in_bank(younger_bank), 2'(k), 0, 0));
+        acquire = offer_load(wave, line_in_bank(acquire_bank), 2'd0, 1, -1);
+        younger = offer_load(wave, line_in_bank(younger_bank), 2'd1, 0, 0);
+        foreach (held[k])
+          wait_filled(held[k], 100);
+        wait_filled(younger, 100);
+        wait_cycles(10);
+
+        // Give back exactly one credit for the acquire and each held sector,
+        // so that the younger load stays in its bank until its monitor has
+        // been cleared.
+        fill_now(acquire);
+        wait_filled(acquire, 100);
+        acquire_fill = model.fill_cycle_of(acquire);
+        for (int k = 0; k <= held_count[trial]; k++)
+          credit_plan[k % 2].push_back(acquire_fill + credit_lead[trial] + k / 2);
+        wait_returned(acquire, 100);
+        foreach (held[k])
+          wait_returned(held[k], 100);
+        wait_cycles(10);
+        if (model.is_returned(younger))
+          fail($sformatf("load %0d returned on a credit given back for an older sector", younger));
+
+        // younger load out
+        reg_write(monitor_address(younger_bank, 0), 32'h0);
+        credits_withheld = 0;
+        wait_returned(younger, 300);
+        wait_drained(300);
+
+        // release cycles from the monitors
+        read_monitor(acquire_bank, count, sum, maximum);
+        if (count != 1)
+          fail($sformatf("bank %0d returned %0d sectors, expected only the acquire", acquire_bank, count));
+        acquire_release = model.return_cycle(acquire) - longint'(sum);
+        read_monitor(younger_bank, count, sum, maximum);
+        if (count != 1 || sum >= 255)
+          fail($sformatf("bank %0d monitor after the younger load: count %0d sum %0d, expected one unsaturated sector",
+                         younger_bank, count, sum));
+        younger_release = model.return_cycle(younger) - longint'(sum);
+        distance = younger_release - acquire_release;
+        first_pop = -1;
+        foreach (held[k])
+          if (first_pop < 0 || model.return_cycle(held[k]) - 3 < first_pop)
+            first_pop = model.return_cycle(held[k]) - 3;
+        pop_distance = first_pop - acquire_release;
+        if (held.size() > 0)
+          $display("acquire %0d released in cycle %0d, younger load %0d in bank %0d (%0d held) released in cycle %0d, first pop of the bank in cycle %0d",
+                   acquire, acquire_release, younger, younger_bank, held.size(), younger_release, first_pop);
+        else
+          $display("acquire %0d released in cycle %0d, younger load %0d in bank %0d (none held) released in cycle %0d",
+                   acquire, acquire_release, younger, younger_bank, younger_release);
+
+        // checks
+        if (held_count[trial] == 3 && pop_distance >= 4) begin
+          if (distance != pop_distance)
+            fail($sformatf("younger load %0d released in cycle %0d of its acquire %0d's release, the first pop of its full bank in cycle %0d",
+                           younger, distance, acquire, pop_distance));
+          if (pop_distance < 9)
+            pop_seen[pop_distance] = 1;
+        end else begin
+          if (distance < 1 || distance > 5)
+            fail($sformatf("younger load %0d released %0d cycles after its acquire %0d behind %0d held sectors, expected 1 to 5",
+                           younger, distance, acquire, held_count[trial]));
+          if (held_count[trial] < 3 && distance > worst)
+            worst = int'(distance);
+        end
+      end
+      if (!pop_seen[4] || !pop_seen[5])
+        fail("no first pop of a full bank fell in cycle 4 and in cycle 5 of an acquire's release");
+    end
     $display("FIGURE contended_acquire_release_gap_max %0d", worst);
 
     // With the credits used up, seven acquires of a wave are released in
