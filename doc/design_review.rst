@@ -88,7 +88,7 @@ Each row gives the run that covers it and its result. Figures of the top come fr
      - Review of the later changes (release loop, three-cycle grant correction, east reset copy, 29 entries). The banks reached reset through two registers after the top's synchronizer, so a core reset pulse shorter than a cycle put the top in reset at two edges and the banks at the two edges after. The top then left reset on bank reports loaded before the reset: a queued head could be granted and returned as a stale sector, or a bank's acquire release met a tracker count already cleared, which wrapped the wave's unreleased count to 7 and hung the wave. Behind a column register cleared with the synchronizer, the bank's own clocked reset register still put a bank in reset an edge too late whenever the clear reached it after the first edge, which any delay on that path allows for some pulse phase.
      - serious
      - The per-bank reset register is cleared asynchronously with the synchronizer output, and the bank uses its ``rst_n`` pin without an input register. Every path from ``core_rst_n`` through the asynchronous clears into every bank register is bounded to one period, so each bank is in reset at the second edge at which the synchronizer output is low, at which the top's logic is in reset as well. The bank leaves reset two cycles after the top, so no bank report from before the reset survives it.
-     - ``+test=reset_pulse`` (twelve sub-cycle pulses lined up with queued heads and an acquire picked from two cycles before to two cycles after the pulse). An Icarus test that delays each bank's ``rst_n`` by 0, 350 and 600 ps, with 50 ps pulses across the cycle, and fails on the design before the fix. A testbench check that every bank's reports are cleared at each edge at which its ``rst_n`` is low.
+     - ``+test=reset_pulse`` (twelve sub-cycle pulses lined up with queued heads and an acquire picked from two cycles before to two cycles after the pulse). ``make reset-delay`` (Icarus) delays each bank's ``rst_n`` by 0, 350 and 600 ps and applies 50 ps pulses at seven phases across the cycle, 112 trials for each delay, and checks at each bank's delayed pin that its reports are cleared at every edge at which the pin is low. It passes on the fixed design. On the bank whose logic is reset only from its reset register (``make reset-delay-bad``) 12 of 112 trials at 350 ps and 16 at 600 ps lose the wave's later load, and the pin check fails at every delay.
    * - R3-2
      - The east reset copy's first stage can settle a cycle later than the west copy's, so the fill ports and ``miss_valid`` can open two edges after ``alloc_ready``, where the interface said one.
      - minor

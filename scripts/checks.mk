@@ -15,8 +15,9 @@ CHECK_TOP_SCAN_REPORT  ?= $(abspath build/rob_top/reports/asap7/rob_top/base/sca
 .PHONY: checks checks-bad flat-timing flat-timing-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
 	four-state four-state-bad slvt-share slvt-share-bad checks-trial
 
-checks: flat-interfaces flat-timing clock-tree scan-shift four-state slvt-share
-checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad slvt-share-bad
+checks: flat-interfaces flat-timing clock-tree scan-shift four-state reset-delay slvt-share
+checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad four-state-bad reset-delay-bad \
+	slvt-share-bad
 
 # FLAT TIMING
 # Both levels linked flat, one sta session for each mode and corner, two at
@@ -118,8 +119,9 @@ flat-interfaces-stage:
 	echo "reports: $(STAGE_OUT)"; \
 	exit $$status
 
-# The class table with the queue_pop class naming a port that no bank has.
-flat-interfaces-bad:
+# The class table with the queue_pop class naming a port that no bank has,
+# then a budget that the top overruns.
+flat-interfaces-bad: flat-interfaces-budget-bad
 	@rm -rf $(INTERFACES_OUT)/bad
 	@mkdir -p $(INTERFACES_OUT)/bad
 	sed 's/{queue_pop}}/{queue_pull}}/' scripts/flat_interfaces_classes.tcl > $(INTERFACES_OUT)/bad/classes.tcl
@@ -140,6 +142,35 @@ flat-interfaces-bad:
 	  { echo "FAIL: the flat run did not reject the class"; status=1; }; \
 	exit $$status
 	@echo "PASS: flat timing by interface rejects a class that matches nothing"
+
+# The bank's constraints with 200 ps on the registered inputs in place of
+# 700, a budget that the top overruns at every instance.
+.PHONY: flat-interfaces-budget-bad
+flat-interfaces-budget-bad:
+	@rm -rf $(INTERFACES_OUT)/budget_bad
+	@mkdir -p $(INTERFACES_OUT)/budget_bad
+	sed 's/-max 700 $$registered_inputs/-max 200 $$registered_inputs/' constraints/rob_bank.func.sdc \
+	  > $(INTERFACES_OUT)/budget_bad/rob_bank.func.sdc
+	@grep -q -- '-max 200 $$registered_inputs' $(INTERFACES_OUT)/budget_bad/rob_bank.func.sdc || \
+	  { echo "FAIL: the bad bank constraints were not made"; exit 1; }
+	@status=0; \
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_INTERFACES_OUT=$(INTERFACES_OUT)/budget_bad \
+	  FLAT_BANK_SDC=$(INTERFACES_OUT)/budget_bad/rob_bank.func.sdc \
+	  $(CHECKS_STA) scripts/flat_interfaces_bank.tcl > $(INTERFACES_OUT)/budget_bad/flat_interfaces_bank.log 2>&1 || \
+	  { echo "FAIL: the bank alone did not run on the bad constraints"; status=1; }; \
+	if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_INTERFACES_OUT=$(INTERFACES_OUT)/budget_bad \
+	    $(CHECKS_STA) scripts/flat_interfaces.tcl > $(INTERFACES_OUT)/budget_bad/flat_interfaces.log 2>&1; then \
+	  echo "FAIL: flat timing by interface passed a budget that the top overruns"; status=1; \
+	fi; \
+	grep -h -E "^FAIL|^FLAT INTERFACES" $(INTERFACES_OUT)/budget_bad/flat_interfaces.log | head -5; \
+	grep -q -E "^FAIL bank_allocation setup func SS u_bank[0-9]: margin -[0-9.]+ ps" \
+	    $(INTERFACES_OUT)/budget_bad/flat_interfaces.log || \
+	  { echo "FAIL: no instance of bank_allocation failed on its margin"; status=1; }; \
+	if grep "^FAIL" $(INTERFACES_OUT)/budget_bad/flat_interfaces.log | grep -q -v "margin -"; then \
+	  echo "FAIL: the flat run failed for another reason as well"; status=1; \
+	fi; \
+	exit $$status
+	@echo "PASS: flat timing by interface fails a negative margin"
 
 # CLOCK TREE
 CLOCK_ENV = $(FLAT_ENV)
@@ -223,6 +254,40 @@ four-state-bad:
 	@grep -q "^FAIL miss_valid is x" $(CHECKS_OUT)/four_state/bad/check.log || \
 	  { echo "FAIL: the four-state run failed for another reason"; exit 1; }
 	@echo "PASS: the four-state run rejects the unreset miss buffer"
+
+# RESET DELAY
+# Core reset pulses shorter than a cycle, at phases across the cycle, with
+# each bank's rst_n arriving 0, 350 and 600 ps late.
+RESET_DELAY_BANK ?= $(CURDIR)/rtl/rob_bank.sv
+RESET_DELAY_OUT  := $(CHECKS_OUT)/reset_delay
+
+.PHONY: reset-delay reset-delay-bad
+reset-delay:
+	bash tb/reset_delay/run.sh $(RESET_DELAY_BANK) $(RESET_DELAY_OUT)/run
+
+# The bank with its logic reset only from the registered rst_n, as it was
+# before the pin itself reset it. At every delay its reports outlive the
+# first reset edge. Once the reset reaches the bank after the edge that
+# follows the pulse, loads are also lost and sectors from before the reset
+# are returned.
+reset-delay-bad:
+	@rm -rf $(RESET_DELAY_OUT)/bad
+	@mkdir -p $(RESET_DELAY_OUT)/bad/rtl
+	cp $(RESET_DELAY_BANK) $(RESET_DELAY_OUT)/bad/rtl/rob_bank.sv
+	patch -s -d $(RESET_DELAY_OUT)/bad -p1 < tests/cases/reset_delay_registered_reset.patch
+	@if bash tb/reset_delay/run.sh $(RESET_DELAY_OUT)/bad/rtl/rob_bank.sv $(RESET_DELAY_OUT)/bad/run \
+	    > $(RESET_DELAY_OUT)/bad/check.log 2>&1; then \
+	  cat $(RESET_DELAY_OUT)/bad/check.log; echo "FAIL: the reset delay test passed a bank with a registered reset"; exit 1; \
+	fi
+	@cat $(RESET_DELAY_OUT)/bad/check.log
+	@grep -q -E "^FAIL delay 0 ps: 0 of [0-9]+ trials failed, 0 later loads lost, 0 sectors from before the reset, 0 wrong transfers, 0 handshake time-outs, [1-9][0-9]* bank edges" \
+	    $(RESET_DELAY_OUT)/bad/check.log && \
+	  grep -q -E "^FAIL delay 350 ps: [1-9][0-9]* of [0-9]+ trials failed, .*, 0 wrong transfers, 0 handshake time-outs, [1-9][0-9]* bank edges" \
+	    $(RESET_DELAY_OUT)/bad/check.log && \
+	  grep -q -E "^FAIL delay 600 ps: [1-9][0-9]* of [0-9]+ trials failed, .*, 0 wrong transfers, 0 handshake time-outs, [1-9][0-9]* bank edges" \
+	    $(RESET_DELAY_OUT)/bad/check.log || \
+	  { echo "FAIL: the reset delay test failed for another reason"; exit 1; }
+	@echo "PASS: the reset delay test rejects the bank with a registered reset"
 
 # SLVT SHARE
 SLVT_BANK_INPUT ?= $(CHECK_BANK_DIR)/layout/final.odb

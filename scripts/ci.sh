@@ -51,6 +51,10 @@ step mutant_proofs_bad make mutant-proofs-bad
 step four_state make four-state
 step four_state_bad make four-state-bad
 
+# RESET DELAY
+step reset_delay make reset-delay
+step reset_delay_bad make reset-delay-bad
+
 # BANK FLOW THROUGH PLACEMENT
 step bank_place make -f flow/flow.mk bank-place
 step bank_check_bad_sdc make -f flow/flow.mk bank-check-wrong-port

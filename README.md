@@ -66,13 +66,14 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`, lock, design and bench on `rob_bank`, the proofs behind the top's two surviving mutants and their bad inputs, the four-state simulation and its bad case, the bank flow through detailed placement with its checks and bad SDC cases, the floorplan check and its bad case, and signoff's early checks on both levels. It ends with one line, `ci: N passed, M failed`.
+It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`, lock, design and bench on `rob_bank`, the proofs behind the top's two surviving mutants and their bad inputs, the four-state simulation and its bad case, the reset-delay simulation and its bad case, the bank flow through detailed placement with its checks and bad SDC cases, the floorplan check and its bad case, and signoff's early checks on both levels. It ends with one line, `ci: N passed, M failed`.
 
 | target | what it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, signoff at each level, the hand-off views and the own checks, side by side within 15 threads and 48 GB; the closure run took 331 minutes (about 5.5 hours) |
 | `make views` | the hand-off views of both levels in `build/views/`, each read back (integration notes, section Hand-off views) |
-| `make checks`, `make checks-bad` | flat timing, flat timing by interface class, clock insertion and skew, scan shift, four-state, SLVT share, and their bad inputs |
+| `make checks`, `make checks-bad` | flat timing, flat timing by interface class, clock insertion and skew, scan shift, four-state, reset delay, SLVT share, and their bad inputs |
+| `make reset-delay`, `make reset-delay-bad` | core reset pulses shorter than a cycle at seven phases with each bank's `rst_n` 0, 350 and 600 ps late (Icarus, about a minute), and the same against a bank whose logic is reset only from its registered `rst_n` |
 | `make flat-interfaces-stage` | flat timing by interface class and bank instance at a stage of the top before the detailed route (`INTERFACE_STAGE`, default `5_1_grt`), on that stage's wire estimates |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the proofs behind the top's two surviving mutants and their bad inputs (about 4 minutes) |
 | `make hold-buffers`, `make power-estimate`, `make latency-table`, `make budget-tables` | reports from the signoff runs' views |
