@@ -36,7 +36,7 @@ Implementation figures come from the closure run (`make signoff` at commit 7ef7d
 | router and DRC violations | 0 | 0 at both levels in signoff's sample of windows; on the release layout the top also passes five more draws (seeds 2 to 6), and the bank three | signoff `routing`, `drc` |
 | sustained throughput | 1000 sectors per 1000 cycles | 1000 | bench `+test=workload` |
 | release to return, uncontended | <= 6 cycles, every bank | 6 in every bank (spread 0) | bench `+test=uncontended` |
-| acquire release to younger loads eligible | <= 5 cycles | 4 | bench `+test=uncontended` |
+| acquire release to younger loads eligible | <= 5 cycles | ready in cycle 4 in every bank; released in cycle 4 where its bank's output queue has room, and behind three released sectors held for credits in the cycle of the bank's first pop (4, 5 and 8 in the trials) | bench `+test=uncontended`, `+test=contention` |
 | cells per bank | about 22,000 | 22,022 synthesized (`ENTRIES` = 29), 25,951 placed | signoff `size`, `placement` |
 | cells in the top's own logic | about 16,000 | 32,474 synthesized, 41,371 placed: **over the estimate** | signoff `size`, `placement` |
 | power at TT | estimate about 130 mW | 430.8 mW as signoff counts it; 167.0 mW with each SRAM at the requirements' 1.2 mW (estimate) | signoff `power`; `make power-estimate` |
