@@ -103,6 +103,12 @@ set_false_path -setup -to $core_scan_outputs
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+# The APB outputs are gated by the APB reset's synchronizer, so apb_rst_n
+# reaches them through its clear. A maximum delay that ends at an output
+# counts the output's budget (half the APB period) against it, so that bound
+# is one core cycle plus the budget: the reset reaches the port within one
+# core cycle.
+set_max_delay [expr {1176 + 5000}] -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_outputs
 
 # CROSSINGS
 # core_clk and apb_clk are asynchronous. Every crossing ends on a two-stage
