@@ -133,7 +133,7 @@ Hand-off views
      - ``views-top``
      - no
    * - ``rob_top.sdc``, ``rob_top.shift.sdc``
-     - constraints of the top as evaluated on its final layout
+     - constraints of the top as evaluated on its final layout; ``rob_top.sdc`` turns on OpenSTA's arcs through asynchronous clears (``sta_preset_clear_arcs_enabled``), without which its bound on the reset assertion into the banks is not timed, so another timer needs its own such setting
      - ``func``, ``shift``
      - ``views-top``
      - no
