@@ -104,7 +104,7 @@ Open (`signoff/pending` lists each with its figure):
 - **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the closure run's 331 minutes. From release 1.1 the bank repairs hold to 20 ps before the route, so that its ECO on extracted wires has little or nothing to do, and an ECO that changes nothing skips the route.
 - **Release 1.1 not signed off.** The release 1.1 top layout has no sign-off verdict yet, and the release 1.1 flow has not run inside one `make signoff` from a clean checkout. The bank's detailed route and its ECO took about 37 and 40 minutes, and the top's detailed route 44 minutes, its first ECO round about 55 minutes (three route sessions, two stopped on DRT-1231) and its second about 25 minutes, in the runs of runs/rob_top_release_1_1.rst, so the length of a clean run is not yet shown.
 - **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Six draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
-- **Known weaknesses.** At release 1.0 `make flat-timing` left the top's wire on nets that cross into a bank untimed, because OpenSTA stopped on an assertion with those parasitics; it now reads the same stitched parasitics as `make flat-interfaces`, which ran without the assertion on global-route estimates but has not yet run on extracted parasitics. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure. Read in plain OpenSTA, the bank's `shift` constraints leave the flops behind the entry clock gates untimed (2,697 of 4,985 flops on the release 1.0 bank), because OpenSTA passes no edge through an ICG whose test enable is held at 1; signoff and the project's flat timing time them. The check that a bank's logic is in reset at the first edge at which its `rst_n` is low is a checker on the bank's pins in the Icarus reset-delay test alone: signoff's bench allows no reference into the design, and its ports have no delay, so it cannot see a bank reset one edge late. A mutant that dropped the direct `rst_n` term of the bank's reset would survive signoff's mutant run if drawn; `make reset-delay` fails on that change (`make reset-delay-bad`). That test delays each bank's `rst_n` pin as a whole; the spread of the bank's own reset net is bounded by the bank's constraints (700 ps of the period at the pin) and timed by its sign-off, not simulated.
+- **Known weaknesses.** At release 1.0 `make flat-timing` left the top's wire on nets that cross into a bank untimed, because OpenSTA stopped on an assertion with those parasitics; it now reads the same stitched parasitics as `make flat-interfaces`, which ran without the assertion on global-route estimates but has not yet run on extracted parasitics. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure. Read in plain OpenSTA, the bank's `shift` constraints leave the flops behind the entry clock gates untimed (2,697 of 4,985 flops on the release 1.0 bank), because OpenSTA passes no edge through an ICG whose test enable is held at 1; signoff and the project's flat timing time them. The check that a bank's logic is in reset at the first edge at which its `rst_n` is low is a checker on the bank's pins in the Icarus reset-delay test alone: signoff's bench allows no reference into the design, and its ports have no delay, so it cannot see a bank reset one edge late. A mutant that dropped the direct `rst_n` term of the bank's reset would survive signoff's mutant run if drawn; `make reset-delay` fails on that change (`make reset-delay-bad`). The path from `apb_rst_n` through the APB reset synchronizer's clear to the gating of `apb_pready` and `apb_pslverr` is not timed: a maximum delay that ends at an output counts the output's budget (half the APB period) against it, and the limits allow no bound longer than one core period, so the APB reset's bound ends at the registers. That path is 145 to 158 ps on the top's CI synthesis netlist at SS in sta (`make top-synth-ci`, commit 3016a02's constraints). The reset-delay test delays each bank's `rst_n` pin as a whole; the spread of the bank's own reset net is bounded by the bank's constraints (700 ps of the period at the pin) and timed by its sign-off, not simulated.
 
 ## Restarting a stopped run
 
