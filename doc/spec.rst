@@ -208,7 +208,7 @@ The bound on when the core side is ready again is given in the interface documen
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` passes through a ``rob_sync`` on ``apb_clk`` for the APB logic, and through a second ``rob_sync`` on ``core_clk`` that resets the core-domain registers and the core-side access logic. No traffic state is reset. The APB reset clears the core-ready flag, as a core reset does, and also clears the flag's APB synchronizer, so that no request from before the reset is performed. The core side leaves the APB reset about two core cycles after ``apb_rst_n`` rises, well before the APB side, which takes two APB cycles.
+``apb_rst_n`` passes through a ``rob_sync`` on ``apb_clk`` for the APB logic, and through a second ``rob_sync`` on ``core_clk`` that resets the core-domain registers and the core-side access logic. No traffic state is reset. The APB reset clears the core-ready flag, as a core reset does, and also clears the flag's APB synchronizer, so that no request from before the reset is performed. The core side leaves the APB reset about two core cycles after ``apb_rst_n`` rises, well before the APB side, which takes two APB cycles. ``apb_pready`` and ``apb_pslverr`` are gated by the APB synchronizer's output. The top's constraints bound every path from ``apb_rst_n`` to a register to one period, and leave its path through that synchronizer's clear to the two outputs untimed, since a bound that ends at an output counts the output's budget of half the APB period against it.
 
 Crossings
 ~~~~~~~~~
