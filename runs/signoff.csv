@@ -33,18 +33,18 @@ rob_bank,bench_same_line_return_gap_max,1
 rob_bank,bench_sectors_per_kcycle,1000
 rob_bank,bench_steady_end_ns,3287.6
 rob_bank,bench_steady_start_ns,879.1
-rob_bank,cell_area_um2,4167.69
+rob_bank,cell_area_um2,4187.19
 rob_bank,core_area_um2,7380.98
 rob_bank,die_area_um2,7446.88
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,2
-rob_bank,hold_slack_ns,0.009083
+rob_bank,hold_slack_ns,0.006769
 rob_bank,period_ns,1.176
-rob_bank,power_mw,50.2008
-rob_bank,setup_slack_ns,0.024195
-rob_bank,synth_cells,22022
+rob_bank,power_mw,50.1539
+rob_bank,setup_slack_ns,0.010907
+rob_bank,synth_cells,22145
 rob_bank,timed_endpoints,24102
-rob_bank,wire_length_um,203233
+rob_bank,wire_length_um,203969
 rob_top,bench_acquire_return_gap_max,4
 rob_top,bench_alloc_stall_cycles,0
 rob_top,bench_contended_acquire_release_gap_max,4
