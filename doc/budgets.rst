@@ -312,7 +312,7 @@ The bank's inside share is large enough to absorb each of them, so the flat path
 
 The release 1.0 budgets also said nothing of the edge that reaches a bank pin. The bank alone is driven by ``BUFx4_ASAP7_75t_R``, about 15 ps at SS. In the eighth run the fill select drove the band wire with a 266 ps edge, and that wire and the first bank cell then took 197 ps, against 28 ps for the cell alone. A slow edge at the pin leaves the flat setup slack below what the bank alone and the margin predict, and the flat hold slack above it. This is most of the residuals flagged on ``bank_fill``, ``bank_control``, ``release_vector`` and ``grant_vector``, and the largest is on ``bank_control`` (``parity_inject``, driven from the configuration block).
 
-In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path. The setup margin on ``bank_scan_in`` and ``bank_scan_out`` therefore reads negative by design, while those paths keep about 4 ns of slack.
+In the ``shift`` mode the chains run from the top's scan ports straight into the banks, so the top's and the bank's half-period budgets meet on one path. The setup margin on ``bank_scan_in`` and ``bank_scan_out`` therefore reads negative (-466.6 and -590.4 ps at SS in the closure run), while those paths keep about 4 ns of slack. The check fails on it, so the shift-mode budgets are not confirmed until they leave the top a share of those paths; the pending row ``bank_budgets`` carries it.
 
 For release 1.1 the causes were read and fixed at the top (the bank budgets at global route run record): the allocation stage, the acquire tracker, the return arbiter and the fill issue registers are held at the band's centre, the top repairs to the pin limits, and its flow closes setup on the budget view. On the first release 1.1 bank's final views, the top at global route still needed more than the release 1.0 budgets on three classes at their worst instance: ``queue_report`` (-36.5 ps) and ``bank_allocation`` (-15.1 ps) at ``u_bank3``, and ``bank_fill`` (-5.1 ps) at ``u_bank0``. The budgets were then derived again from those measured parts (section Derivation). A trial of the new set at global route, on the signed-off release 1.1 bank with its views written against it, gave every class a margin of at least 0 at every instance (worst setup +22.4 ps on ``queue_report`` at ``u_bank7``, worst hold +3.8 ps on ``error_report`` at ``u_bank1`` at SS).
 

@@ -426,3 +426,23 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations after each route; the first ECO round's route stopped twice on DRT-1231
      - 47,050 cells, 559 SLVT (1.2%)
      - every bank class at least 0 at every instance on the final layouts (worst queue_report setup +15.8 ps, error_report hold +9.6 ps at FF); not yet signed off (runs/rob_top_release_1_1.rst)
+   * - reset mend layout run, bank
+     - bank with its logic reset from the ``rst_n`` pin itself, bank flow of commit 3ed9527 at 12 threads, then the ``bank_signoff`` step of ``make signoff`` at commit f3fb4a4 with ``--record``
+     - GDS, views, signoff
+     - +10.9
+     - 0
+     - +6.8
+     - 0
+     - 0; the hold ECO's route stopped once on DRT-1231
+     - 22,145 cells synthesized, 26,804 placed
+     - SIGNOFF PASS (runs/rob_bank_reset_mend_signoff.txt); 218 minutes of flow on this machine against 116 in the closure run (runs/reset_mend_run.rst)
+   * - reset mend layout run, top
+     - top on that bank, the ``top_flow`` step of ``make signoff`` at commit f3fb4a4, 12 threads
+     - global route, flat timing by interface class at the stage (func); detailed route under way when the session ended
+     - -3.01 (budget view)
+     - -4.91
+     - +10.0
+     - 0
+     - -
+     - 52,802 instances
+     - every bank class at least 0 at every instance (worst queue_report setup +23.3 ps at u_bank7, error_report hold +13.1 ps at SS at u_bank6); allocation_in hold -2.3 ps flat at FF; the reset assertion into the banks +1.4 ps flat at SS; not routed, not signed off

@@ -1,0 +1,94 @@
+Reset mend layout run
+=====================
+
+The layout run for the bank reset mend: each bank's logic is reset from its ``rst_n`` pin itself, so that it is in reset at the first edge at which the pin is low (Digenite-ROB specification, section Core reset), and the top's constraints time the reset assertion through the asynchronous clears (section RESETS of ``constraints/rob_top.func.sdc``). It ran as the steps of ``make signoff`` (``scripts/signoff_all.mk``) on an empty build folder, at 12 threads for the flows, in two invocations of that file:
+
+- ``bank_views``, ``mutant_proofs`` and ``mutant_proofs_bad`` from 00:16 (UTC, 2026-12-26) at commit 3ed9527, while the top's constraints were being mended;
+- every step (``summary``, with ``SIGNOFF_RECORD=--record``) from 03:54 at commit f3fb4a4, whose bank inputs are those of 3ed9527, so its ``bank_views`` step found the bank built and passed at once.
+
+The session that ran it ended at its time limit before the top was routed: the top's layout, its signoff, the views and the own checks on it did not run.
+
+Top constraints before the run
+------------------------------
+
+The first try of the top's flow on these constraints (a run that was lost with its machine, so no file of it is kept) stopped improving at the clock tree with -3970.8 ps at ``apb_pready``. Read in sta on the top's CI synthesis netlist (``make top-synth-ci``) at SS, the path ran from ``apb_rst_n`` through the clear of the APB reset synchronizer ``u_reset_control/u_apb_sync`` and the output's reset gate to ``apb_pready`` (144.7 ps), under the one-period bound from the reset ports, from which the output's 5,000 ps budget is subtracted: a required time of -3,824 ps. The timer had left such paths out before the clear arcs were turned on. A bound of 1,176 + 5,000 ps to the APB outputs (commit 3016a02) broke the limits' longest maximum delay (1.176 ns, CI's early signoff failed ``sdc``), so the APB reset's bound now ends at the registers and its path to the two outputs is untimed (commit 313df20, listed in the README). On the same netlist the path from ``core_rst_n`` to each ``u_bankN/rst_n`` is timed: 266.8 ps against 1,176 ps (243.4 ps to ``u_bank0``). Early signoff on that netlist then passed ``constrained``, ``exceptions`` and ``sdc``.
+
+Bank
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - result
+   * - synthesis to clock tree
+     - 00:16
+     - 00:31
+     - 22,145 cells synthesized
+   * - global route
+     - 00:31
+     - 00:35
+     -
+   * - detailed route
+     - 00:35
+     - 02:33
+     - 118 minutes
+   * - hold ECO: repair on extracted wires
+     - 02:33
+     - 02:35
+     - setup +2.00 ps, hold +14.76 ps before it; 2 endpoints, 2 hold buffers
+   * - hold ECO: first route session
+     - 02:35
+     - 03:06
+     - stopped with DRT-1231 at ``u_entries.g_entry[12].lanes[19]`` D, a pin that the ECO did not touch
+   * - hold ECO: second route session
+     - 03:06
+     - 03:50
+     - 0 violations
+   * - fill, final report, GDS, three Liberty views
+     - 03:50
+     - 03:54
+     - final report: setup +2.04 ps, hold +10.79 ps
+   * - ``bank_signoff`` (``-j 3``, CPUs 12-14, ``--record``)
+     - 03:57
+     - 04:36
+     - **SIGNOFF PASS**, 28 checks: setup +10.9 ps at SS, hold +6.8 ps at FF, 50.2 mW, 26,804 placed cells (runs/rob_bank_reset_mend_signoff.txt, runs/rob_bank_reset_mend.png)
+
+The bank's flow took 218 minutes against 116 in the closure run on the same flow settings; its detailed route alone took 118 minutes against 42. The route's first iterations took 15 to 20 minutes each at about ten threads busy (the router's cpu time against its elapsed time).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - result
+   * - synthesis to placement
+     - 03:54
+     - 04:12
+     -
+   * - clock tree, after repair
+     - 04:12
+     - 04:19
+     - setup +0.66 ps on the bank's budget view, hold +9.95 ps
+   * - global route, after repair
+     - 04:19
+     - 04:35
+     - setup -3.01 ps (TNS -4.91 ps), hold +10.0 ps, no overflow
+
+The detailed route started at 04:35 and was under way when the session ended, so the top has no routed layout from this run.
+
+Flat timing by interface class at the top's global route
+---------------------------------------------------------
+
+``make flat-interfaces-stage`` (``INTERFACE_STAGE`` = ``5_1_grt``, the ``func`` mode at SS and FF, CPUs 12-14) on the top's global-route database with its wire estimates and the signed-off bank above. The check fails a negative margin of a bank class on its worst flat path and at each instance.
+
+- SS: ``FLAT INTERFACES PASS func SS``, 9 residuals flagged. Worst bank-class margins: ``error_report`` hold +13.1 ps at ``u_bank6``, ``queue_report`` setup +23.3 ps at ``u_bank7``, ``bank_scan_in`` hold +32.1 ps.
+- FF: ``FLAT INTERFACES FAIL func FF: 1 item(s)``, 6 flagged. The failure is the top class ``allocation_in`` in hold: -2.3 ps flat from ``alloc_dest[2]`` to ``u_alloc_buffer/spare_data[35]`` D, on the wire estimates, which the top's ECO rounds on extracted wires repair. Every bank class has a margin of at least 0 at every instance: worst ``error_report`` hold +15.8 ps at ``u_bank6``, ``bank_scan_in`` hold +17.5 ps.
+
+The reset assertion is timed in the flat run: the worst ``bank_control`` setup path is ``core_rst_n`` to ``u_bank3/u_picker.ready_state[14]`` D, +1.4 ps at SS under the one-period bound. The same reset's gating is the worst setup path of the west and east port outputs: ``alloc_ready`` +9.3 ps, ``ret0_valid`` +4.1 ps, ``fill0_ready`` +3.2 ps, ``miss_valid`` +3.8 ps (each counting its port budget). These margins are thin, and only the routed top will settle them. The top's global-route repair ended with its worst endpoint at ``alloc_ready``.
