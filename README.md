@@ -100,7 +100,7 @@ Open (`signoff/pending` lists each with its figure):
 - **Top size.** The top's own logic is 32,474 cells at synthesis against the requirements' estimate of about 16,000. No function was padded or cut. The locked planned sizes are twice the estimates, so signoff's size check is looser than the specification.
 - **SRAM power.** signoff counts each SRAM at about 5.9 mW (its Liberty's 4.7 mW plus the limits' 1.2 mW), so power reads 430.8 mW against the estimate of about 130 mW. With each SRAM at 1.2 mW the same run gives 167.0 mW.
 - **SRAM clock.** The SRAM clock pins are not clocked early as the plan intended. Their hold is met by 17 of the bank's 3,402 hold buffers (+13.8 ps at FF). An early SRAM clock is left for a power and area change after the release.
-- **Bank budgets.** In release 1.0 flat timing closes every interface class, but the top uses more than its share of the bank budget on four classes in setup and on `error_report` in hold at FF, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8, -45.3 and -23.2 ps on `bank_allocation`, `bank_fill`, `release_report`, `queue_report` and `error_report`, runs/flat_interfaces.rst). Release 1.1 made three attempts, each judged at global route with `make flat-interfaces-stage` (runs/budgets_global_route.rst): the causes fixed at the top (centre region, pin limits at the bank pins, budget view), which left `queue_report` at -36.5 ps, `bank_allocation` at -15.1 ps and `bank_fill` at -5.1 ps; the budgets derived again from the measured parts of both levels (700 ps on registered inputs and 860 ps on outputs, Digenite-ROB budgets, section Bank ports), which left `queue_report` at -27.7 ps on the bank laid out against them; and SLVT in the top's repairs (1.2% of the top's cells), which gave every class a margin of at least 0 at every instance. On the layouts of runs/rob_top_release_1_1.rst the report of `make flat-interfaces` showed a margin of at least 0 for every class at every instance in the `func` mode (worst `queue_report` setup +15.8 ps, `error_report` hold +9.6 ps at FF), read off the report, since the check did not then judge margins. The check now fails on a negative margin at any instance, in every class, mode and corner that the budgets cover (Digenite-ROB budgets, section Comparing the levels, says which classes are judged by flat slack alone). On the reset mend layouts, with the top at global route, it passes every bank class in the `func` mode at SS and FF (worst `queue_report` setup +23.3 ps at `u_bank7`, `error_report` hold +13.1 ps at SS and +15.8 ps at FF at `u_bank6`) and fails on the top class `allocation_in` in hold at FF (-2.3 ps, runs/reset_mend_run.rst). In the `shift` mode the scan classes' setup margins read negative by the budgets' own construction, since the top's and the bank's half-period budgets meet on one path (-466.6 ps on `bank_scan_in` and -590.4 ps on `bank_scan_out` at SS in the closure run), so the check fails there until the shift budgets leave the top a share. No sign-off run has judged it yet: the row stays open until it passes on a routed top that signs off, in both modes, with `make flat-timing`.
+- **Bank budgets.** In release 1.0 flat timing closes every interface class, but the top uses more than its share of the bank budget on four classes in setup and on `error_report` in hold at FF, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8, -45.3 and -23.2 ps on `bank_allocation`, `bank_fill`, `release_report`, `queue_report` and `error_report`, runs/flat_interfaces.rst). Release 1.1 made three attempts, each judged at global route with `make flat-interfaces-stage` (runs/budgets_global_route.rst): the causes fixed at the top (centre region, pin limits at the bank pins, budget view), which left `queue_report` at -36.5 ps, `bank_allocation` at -15.1 ps and `bank_fill` at -5.1 ps; the budgets derived again from the measured parts of both levels (700 ps on registered inputs and 860 ps on outputs, Digenite-ROB budgets, section Bank ports), which left `queue_report` at -27.7 ps on the bank laid out against them; and SLVT in the top's repairs (1.2% of the top's cells), which gave every class a margin of at least 0 at every instance. On the layouts of runs/rob_top_release_1_1.rst the report of `make flat-interfaces` showed a margin of at least 0 for every class at every instance in the `func` mode (worst `queue_report` setup +15.8 ps, `error_report` hold +9.6 ps at FF), read off the report, since the check did not then judge margins. The check now fails on a negative margin at any instance, in every class, mode and corner that the budgets cover (Digenite-ROB budgets, section Comparing the levels, says which classes are judged by flat slack alone); on the bank's registered-input budget cut to 200 ps it fails with 32 negative margins at the top's global route (runs/reset_mend_run.rst). On the reset mend layouts, with the top at global route, it passes every bank class in the `func` mode at SS and FF (worst `queue_report` setup +23.3 ps at `u_bank7`, `error_report` hold +13.1 ps at SS and +15.8 ps at FF at `u_bank6`) and fails on the top class `allocation_in` in hold at FF (-2.3 ps, runs/reset_mend_run.rst). In the `shift` mode the scan classes' setup margins read negative by the budgets' own construction, since the top's and the bank's half-period budgets meet on one path (-466.6 ps on `bank_scan_in` and -590.4 ps on `bank_scan_out` at SS in the closure run), so the check fails there until the shift budgets leave the top a share. No sign-off run has judged it yet: the row stays open until it passes on a routed top that signs off, in both modes, with `make flat-timing`.
 - **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the closure run's 331 minutes. From release 1.1 the bank repairs hold to 20 ps before the route, so that its ECO on extracted wires has little or nothing to do, and an ECO that changes nothing skips the route.
 - **Release 1.1 not signed off.** The top on the bank with the reset mend has reached global route and has not been routed, signed off or checked by the own checks, and the release 1.1 flow has not run inside one `make signoff` to its end. On this machine the bank's flow took 218 minutes (detailed route 118 minutes, the hold ECO's two route sessions 76 minutes for 2 hold buffers, the first stopped on DRT-1231) against 116 in the closure run, so a whole `make signoff` takes longer than the closure run's 331 minutes (runs/reset_mend_run.rst). The reset assertion that the mend rests on is timed at the top as one bound from `core_rst_n` through the asynchronous clears into every bank register. At the top's global route its flat slack is +1.4 ps at SS (`core_rst_n` to `u_bank3`), and the same reset's gating of `alloc_ready`, `ret0_valid`, `fill0_ready` and `miss_valid` is the worst path of each of those outputs (+3.2 to +9.3 ps flat): thin margins that only a routed and signed-off top will settle.
 - **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Six draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
