@@ -94,3 +94,5 @@ Flat timing by interface class at the top's global route
 The reset assertion is timed in the flat run: the worst ``bank_control`` setup path is ``core_rst_n`` to ``u_bank3/u_picker.ready_state[14]`` D, +1.4 ps at SS under the one-period bound. The same reset's gating is the worst setup path of the west and east port outputs: ``alloc_ready`` +9.3 ps, ``ret0_valid`` +4.1 ps, ``fill0_ready`` +3.2 ps, ``miss_valid`` +3.8 ps (each counting its port budget). These margins are thin, and only the routed top will settle them. The top's global-route repair ended with its worst endpoint at ``alloc_ready``.
 
 The check was also run on a bad input at the same stage: the bank alone timed on its ``func`` constraints with the registered inputs' budget cut from 700 to 200 ps (as ``make flat-interfaces-budget-bad`` makes them), then the flat run at SS (``scripts/flat_interfaces_bank.tcl`` with ``FLAT_BANK_SDC``, then ``scripts/flat_interfaces.tcl``, the stage's views as the top). It gave ``FLAT INTERFACES FAIL func SS: 32 item(s)``, every one a negative margin: ``bank_allocation`` and ``bank_fill`` on their worst paths and at all eight instances (down to -446.8 ps at ``u_bank3`` and -440.4 ps at ``u_bank0``), ``release_vector`` and ``grant_vector`` at seven items each. ``make flat-interfaces-budget-bad`` itself, which reads the sign-off run's final top, has not run, since the top has no final layout.
+
+runs/rob_top_reset_mend_grt.png is the top's global-route database (``make -f flow/top.mk top-picture`` on ``5_1_grt.odb``): the eight bank outlines in two rows and the top's cells in the band between them, densest at the allocation and fill logic held at the band's centre region and at the east column.
