@@ -95,4 +95,4 @@ The reset assertion is timed in the flat run: the worst ``bank_control`` setup p
 
 The check was also run on a bad input at the same stage: the bank alone timed on its ``func`` constraints with the registered inputs' budget cut from 700 to 200 ps (as ``make flat-interfaces-budget-bad`` makes them), then the flat run at SS (``scripts/flat_interfaces_bank.tcl`` with ``FLAT_BANK_SDC``, then ``scripts/flat_interfaces.tcl``, the stage's views as the top). It gave ``FLAT INTERFACES FAIL func SS: 32 item(s)``, every one a negative margin: ``bank_allocation`` and ``bank_fill`` on their worst paths and at all eight instances (down to -446.8 ps at ``u_bank3`` and -440.4 ps at ``u_bank0``), ``release_vector`` and ``grant_vector`` at seven items each. ``make flat-interfaces-budget-bad`` itself, which reads the sign-off run's final top, has not run, since the top has no final layout.
 
-runs/rob_top_reset_mend_grt.png is the top's global-route database (``make -f flow/top.mk top-picture`` on ``5_1_grt.odb``): the eight bank outlines in two rows and the top's cells in the band between them, densest at the allocation and fill logic held at the band's centre region and at the east column.
+runs/rob_top_reset_mend_grt.png is the top's global-route database (``make -f flow/top.mk top-picture`` on ``5_1_grt.odb``): the eight bank outlines in two rows and the top's cells in the band between them, with two dense clusters, one west of the band's centre and one at its east end; which units they are was not read from the database.
