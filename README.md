@@ -94,6 +94,7 @@ Closed, each from the closure run unless named:
 - Hand-off views of both levels, each read back in 16 reads (runs/views_read.txt). The budgets, with flat timing by interface class, are in the Digenite-ROB budgets document, and the integration notes list the views.
 - Every bank returns in 6 cycles in the sustained workload, on the RTL and on the final netlist.
 - The top's two surviving mutants are backed by proofs (`make mutant-proofs`, runs/mutants.txt). Mutant 29 is proved to change no output of `rob_top` by k-induction. For mutant 28 the bank's output queue is proved equal to its mutated copy while it holds an entry, and that the top reads `head_age` only from a non-empty queue is argued, not checked.
+- A core reset pulse shorter than a cycle leaves no bank report from before it (design review, row R3-1): each bank's logic is reset from its `rst_n` pin itself, and the top's constraints time the assertion from `core_rst_n` through the asynchronous clears into every bank register within one period. `make reset-delay` (core reset pulses at seven phases, each bank's `rst_n` 0, 350 and 600 ps late, 112 trials each) passes, and fails on a bank reset only from its registered `rst_n` (`make reset-delay-bad`: 12 and 16 of 112 trials fail at 350 and 600 ps, with later loads lost and sectors from before the reset returned); both run in CI. The bank with the mend gives SIGNOFF PASS; the top with it is not yet laid out (below).
 
 Open (`signoff/pending` lists each with its figure):
 
