@@ -34,7 +34,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
   BANK_GDS=$(BANK_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-final \
+.PHONY: top-synth top-floorplan top-place top-place-report top-cts top-grt top-route top-eco top-eco2 top-eco-resume top-final \
   top-picture top-gds-picture top-congestion-map top-power-sources top-signoff top-clean
 
 # STAGES
@@ -147,6 +147,44 @@ $(TOP_RESULTS)/5_5_eco2_placed.odb: $(TOP_RESULTS)/5_4_eco.odb
 
 $(TOP_RESULTS)/5_5_eco2.odb: $(TOP_RESULTS)/5_5_eco2_placed.odb
 	$(call eco_route_tries,$(TOP_ORFS),$(call top_eco_args,5_4_eco,5_4_eco.sdc,5_5_eco2),$(TOP_LOGS),5_5_eco2,$(TOP_RESULTS)/5_5_eco2_extra_pins.txt,$(TOP_ECO_ROUTE_TRIES))
+
+# RESUMING A STOPPED ECO ROUTE
+# eco_route_tries starts at its first try and empties the list of stopped
+# pins, so a run stopped during a round's route sessions repeats every
+# DRT-1231 stop before it on its restart (about an hour each on a machine
+# with 2.0 GHz cores, runs/reset_mend_run.rst). top-eco-resume goes on with a
+# round's route from the pins listed so far (TOP_ECO_ROUND = 5_4_eco or
+# 5_5_eco2), within the same number of tries. Its sessions are the ones that
+# the loop would run next, since the route repeats exactly at the pinned
+# thread count. The loop is repeated here, not shared with
+# flow/common/eco_route.mk, because that file is an input of the bank's ECO
+# route stage and an edit would route the bank again.
+TOP_ECO_ROUND ?= 5_4_eco
+top_eco_round_input = $(if $(filter 5_4_eco,$(TOP_ECO_ROUND)),5_3_fillcell 5_1_grt.sdc,5_4_eco 5_4_eco.sdc)
+top-eco-resume:
+	@test -f $(TOP_RESULTS)/$(TOP_ECO_ROUND)_placed.odb || { echo "FAIL: no $(TOP_ECO_ROUND)_placed.odb to resume"; exit 1; }
+	@test ! -f $(TOP_RESULTS)/$(TOP_ECO_ROUND).odb || { echo "FAIL: $(TOP_ECO_ROUND).odb is already routed"; exit 1; }
+	@pins=$(TOP_RESULTS)/$(TOP_ECO_ROUND)_extra_pins.txt; \
+	if [ -f $$pins ] && [ $$pins -ot $(TOP_RESULTS)/$(TOP_ECO_ROUND)_placed.odb ]; then \
+	  echo "FAIL: $$pins is older than the round's repair"; exit 1; \
+	fi; \
+	try=$$(( $$(cat $$pins 2>/dev/null | wc -l) + 1 )); \
+	while :; do \
+	  if [ $$try = all ]; then extra=ECO_DESTROY_ALL=1; else extra=; fi; \
+	  log=$(TOP_LOGS)/$(TOP_ECO_ROUND)_route_$$try.log; \
+	  echo "ECO route resumed at try $$try"; \
+	  if $(TOP_ORFS) run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=$(TOP_ECO_ROUND)_route_$$try \
+	      $(call top_eco_args,$(word 1,$(top_eco_round_input)),$(word 2,$(top_eco_round_input)),$(TOP_ECO_ROUND)) $$extra; then \
+	    echo "ECO routed at try $$try"; break; \
+	  fi; \
+	  if [ $$try = all ]; then echo "ECO route failed at try all"; exit 1; fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log | head -n 1); \
+	  if [ -n "$$pin" ] && [ $$try -lt $(TOP_ECO_ROUTE_TRIES) ]; then \
+	    echo "$$pin" >> $$pins; try=$$((try + 1)); \
+	  else \
+	    echo "ECO route try $$try stopped with no pin to add or no try left; routing every net"; try=all; \
+	  fi; \
+	done
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_eco2.odb
 	cp $(TOP_RESULTS)/5_5_eco2.sdc $(TOP_RESULTS)/5_route.sdc

@@ -74,6 +74,7 @@ It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`,
 | `make views` | the hand-off views of both levels in `build/views/`, each read back (integration notes, section Hand-off views) |
 | `make checks`, `make checks-bad` | flat timing, flat timing by interface class, clock insertion and skew, scan shift, four-state, reset delay, SLVT share, and their bad inputs |
 | `make reset-delay`, `make reset-delay-bad` | core reset pulses shorter than a cycle at seven phases with each bank's `rst_n` 0, 350 and 600 ps late (Icarus, about a minute), and the same against a bank whose logic is reset only from its registered `rst_n` |
+| `make -f flow/top.mk top-eco-resume` | goes on with a stopped ECO round's route sessions (`TOP_ECO_ROUND` = `5_4_eco` or `5_5_eco2`) from the DRT-1231 stops listed so far, where `make signoff` would repeat each of them |
 | `make flat-interfaces-stage` | flat timing by interface class and bank instance at a stage of the top before the detailed route (`INTERFACE_STAGE`, default `5_1_grt`), on that stage's wire estimates |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the proofs behind the top's two surviving mutants and their bad inputs (about 4 minutes) |
 | `make hold-buffers`, `make power-estimate`, `make latency-table`, `make budget-tables` | reports from the signoff runs' views |
