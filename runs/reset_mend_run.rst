@@ -6,7 +6,7 @@ The layout run for the bank reset mend: each bank's logic is reset from its ``rs
 - ``bank_views``, ``mutant_proofs`` and ``mutant_proofs_bad`` from 00:16 (UTC, 2026-12-26) at commit 3ed9527, while the top's constraints were being mended;
 - every step (``summary``, with ``SIGNOFF_RECORD=--record``) from 03:54 at commit f3fb4a4, whose bank inputs are those of 3ed9527, so its ``bank_views`` step found the bank built and passed at once.
 
-The session that ran it ended at its time limit before the top was routed: the top's layout, its signoff, the views and the own checks on it did not run.
+The session that ran it ended at its time limit before the top was routed, and a second session (below) routed the top but did not finish its first ECO round: the top's final layout, its signoff, the views and the own checks on it did not run.
 
 Top constraints before the run
 ------------------------------
@@ -82,6 +82,53 @@ Top
      - setup -3.01 ps (TNS -4.91 ps), hold +10.0 ps, no overflow
 
 The detailed route started at 04:35 and was under way when the session ended, so the top has no routed layout from this run.
+
+Second session: the top's route
+-------------------------------
+
+The build folder survived, and a second session went on with ``make -k -j 4 -f scripts/signoff_all.mk summary SIGNOFF_RECORD=--record`` from 06:12 (UTC, 2026-12-26) at commit 3e6b4b7, whose bank and top inputs are those of f3fb4a4. The bank's steps found their results in place, ``bank_signoff`` ran whole again (06:15 to 06:59, SIGNOFF PASS with the same figures, ``runs/signoff.csv`` unchanged by ``--record``), and the top's flow went on from its unfinished stage, the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - result
+   * - detailed route
+     - 06:12
+     - 07:53
+     - 101 minutes, 0 violations after 8 iterations (19,898 after the first), 1,247,450 um of wire
+   * - fill, extraction (``5_3_fillcell.spef``)
+     - 07:53
+     - 07:55
+     -
+   * - first ECO round: repair on the extracted wires
+     - 07:55
+     - 07:59
+     - before it setup -48.74 ps (TNS -1,144.28 ps) on the bank's budget view, hold +2.71 ps; after it +45.04 ps and +12.01 ps on estimates: 16 bank outputs buffered at their pins, 396 hold buffers, 863 cells new, resized or moved, 3,142 nets to route again
+   * - first ECO round: route session 1
+     - 07:59
+     - 08:57
+     - stopped with DRT-1231 at ``u_return_crossbar/ret_dest[13]`` SE at the start of the router's third iteration (16,230 violations after the first, 1,007 after the second)
+   * - first ECO round: route session 2
+     - 08:57
+     - 09:55
+     - stopped with DRT-1231 at ``u_fill_crossbar/issue_data[119]`` D, again at the start of the third iteration
+   * - first ECO round: route session 3
+     - 09:55
+     - 11:06
+     - stopped with DRT-1231 at ``u_miss_buffer/data[193]`` D, in the third iteration at 90% (1,016 violations after the second, 483 at that point)
+   * - first ECO round: route session 4
+     - 11:06
+     - 
+     - under way with the three pins' nets routed again when the session had to land; stopped at the session's end
+
+The worst setup endpoints on the routed top before the ECO (OpenROAD's timer on ``5_3_fillcell.odb`` with its extraction and the bank's budget view, SS) were the bank fill inputs (``u_bank4/fill_data[125]`` -48.7 ps, ``u_bank0/fill_data[125]`` -35.7 ps) and the centre allocation buffer's ``out_data`` registers (-28.3 ps and better), which the round repairs. On the same extraction the reset's bounded paths had room: ``core_rst_n`` to ``ret1_valid`` +27.6 ps, to ``ret0_valid`` +50.8 ps, to ``alloc_ready`` +57.8 ps (top alone, the port budgets counted); flat timing into the banks' registers was not run on it.
+
+None of the stopped pins lies on a net that the ECO changed, and each had one preferred access point in ``5_4_eco_placed.odb`` as in ``5_3_fillcell.odb`` (the 1,359 pins without one there all lie on new, resized or moved cells); of the first two pins' cells, the first has no changed cell within 2 um and the second a hold buffer two rows away. Each stop cost a whole session of about 58 minutes on this machine, since the router's first two iterations covered the whole top (16,230 violations after the first), against about 25 minutes a session in the closure run. The cause inside the router was not found.
+
+So the top of this run has a detailed route with no violation (``5_3_fillcell.odb``) and the first ECO round's repair, but no ECO route, no final layout, no signoff, no views and no own checks. ``make signoff``'s loop of route sessions starts at its first try and empties its list of stopped pins, so a restart would repeat the three stops; ``make -f flow/top.mk top-eco-resume`` (commit 97dccfa) goes on at the fourth try with the three pins listed, and ``make signoff`` then continues from the routed first round.
 
 Flat timing by interface class at the top's global route
 ---------------------------------------------------------

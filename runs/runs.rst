@@ -446,3 +446,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - -
      - 52,802 instances
      - every bank class at least 0 at every instance (worst queue_report setup +23.3 ps at u_bank7, error_report hold +13.1 ps at SS at u_bank6); allocation_in hold -2.3 ps flat at FF; the reset assertion into the banks +1.4 ps flat at SS; not routed, not signed off
+   * - reset mend layout run, top, second session
+     - the same top going on from its detailed route, the ``top_flow`` step of ``make signoff`` at commit 3e6b4b7 (the inputs of f3fb4a4), 12 threads
+     - detailed route, first ECO round's repair; its route sessions stopped three times on DRT-1231 and the fourth was under way when the session ended
+     - -48.74 (budget view, routed and extracted, before the ECO)
+     - -1,144.28
+     - +2.71
+     - 0
+     - 0 router violations after the detailed route
+     - 53,480 components in the router's count after the ECO's repair
+     - the detailed route takes 101 minutes and each ECO route session about 58 on this machine; no final layout, no signoff (runs/reset_mend_run.rst)

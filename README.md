@@ -6,14 +6,14 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 `rob_top` from the release GDS (525.74 x 203.58 um). The eight banks stand in two rows with their SRAM rows (orange, drawn from the SRAM's LEF outline, since the kit's SRAM layout is empty) along the outer edges. The top's own logic fills the band between them, and the pins (red) lie on the west and east edges.
 
-**Status.** Release 1.0 (commit 9f74d19) is signed off: one `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, every own check passed, and the top's clock pin was then cut to one M6 track, on which the top gave SIGNOFF PASS again (runs/clock_pin_drc.rst). Release 1.1 is in progress: one set of bank port budgets that flat timing confirms at every instance, and the bank reset mend, by which each bank's logic is reset from its `rst_n` pin itself, so that no bank report from before a short core reset survives it (Digenite-ROB specification, section Core reset). In the reset mend layout run (runs/reset_mend_run.rst) the bank with the mend, laid out against the budgets, gives SIGNOFF PASS (setup +10.9 ps at SS, hold +6.8 ps at FF, runs/rob_bank_reset_mend_signoff.txt). The top on that bank reached global route in the same run (setup -3.0 ps on the bank's budget view, hold +10.0 ps, no overflow) and has not been routed or signed off; the own checks have not run on it. At that global route, flat timing by interface class (`make flat-interfaces-stage`), which fails a negative margin at any instance, gives every bank class a margin of at least 0 at every instance in the `func` mode at SS and FF (worst `queue_report` setup +23.3 ps at `u_bank7`, `error_report` hold +13.1 ps at SS at `u_bank6`), and fails on the top's class `allocation_in` in hold at FF (-2.3 ps flat on the wire estimates). The table below is release 1.0's.
+**Status.** Release 1.0 (commit 9f74d19) is signed off: one `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, every own check passed, and the top's clock pin was then cut to one M6 track, on which the top gave SIGNOFF PASS again (runs/clock_pin_drc.rst). Release 1.1 is in progress: one set of bank port budgets that flat timing confirms at every instance, and the bank reset mend, by which each bank's logic is reset from its `rst_n` pin itself, so that no bank report from before a short core reset survives it (Digenite-ROB specification, section Core reset). In the reset mend layout run (runs/reset_mend_run.rst) the bank with the mend, laid out against the budgets, gives SIGNOFF PASS (setup +10.9 ps at SS, hold +6.8 ps at FF, runs/rob_bank_reset_mend_signoff.txt). The top on that bank reached global route in the same run (setup -3.0 ps on the bank's budget view, hold +10.0 ps, no overflow), and a second session gave it a detailed route with no violation and its first ECO round's repair; that round's route sessions stopped three times on DRT-1231, so the top has no final layout, no signoff and no own checks. At that global route, flat timing by interface class (`make flat-interfaces-stage`), which fails a negative margin at any instance, gives every bank class a margin of at least 0 at every instance in the `func` mode at SS and FF (worst `queue_report` setup +23.3 ps at `u_bank7`, `error_report` hold +13.1 ps at SS at `u_bank6`), and fails on the top's class `allocation_in` in hold at FF (-2.3 ps flat on the wire estimates). The table below is release 1.0's.
 
 ## Releases
 
 | release | commit | figures from | state |
 |---|---|---|---|
 | 1.0 | 9f74d19 | the closure run (`make signoff` at commit 7ef7db5) and the top's signoff on its layout with the clock pin cut (flow of commit de5acb2) | signed off at both levels |
-| 1.1 | not yet released | the reset mend layout run (runs/reset_mend_run.rst): the bank's signoff from the steps of `make signoff` at commit f3fb4a4, the top at global route | in progress: the bank is signed off, the top is not routed; the items below are open |
+| 1.1 | not yet released | the reset mend layout run (runs/reset_mend_run.rst): the bank's signoff from the steps of `make signoff` at commit f3fb4a4, the top at its first ECO round | in progress: the bank is signed off, the top has no final layout; the items below are open |
 
 The design of release 1.0 is built by `make signoff` on a checkout of 9f74d19. The repository holds no tags, so a release is named by its commit.
 
@@ -103,8 +103,8 @@ Open (`signoff/pending` lists each with its figure):
 - **SRAM power.** signoff counts each SRAM at about 5.9 mW (its Liberty's 4.7 mW plus the limits' 1.2 mW), so power reads 430.8 mW against the estimate of about 130 mW. With each SRAM at 1.2 mW the same run gives 167.0 mW.
 - **SRAM clock.** The SRAM clock pins are not clocked early as the plan intended. Their hold is met by 17 of the bank's 3,402 hold buffers (+13.8 ps at FF). An early SRAM clock is left for a power and area change after the release.
 - **Bank budgets.** In release 1.0 flat timing closes every interface class, but the top uses more than its share of the bank budget on four classes in setup and on `error_report` in hold at FF, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8, -45.3 and -23.2 ps on `bank_allocation`, `bank_fill`, `release_report`, `queue_report` and `error_report`, runs/flat_interfaces.rst). Release 1.1 made three attempts, each judged at global route with `make flat-interfaces-stage` (runs/budgets_global_route.rst): the causes fixed at the top (centre region, pin limits at the bank pins, budget view), which left `queue_report` at -36.5 ps, `bank_allocation` at -15.1 ps and `bank_fill` at -5.1 ps; the budgets derived again from the measured parts of both levels (700 ps on registered inputs and 860 ps on outputs, Digenite-ROB budgets, section Bank ports), which left `queue_report` at -27.7 ps on the bank laid out against them; and SLVT in the top's repairs (1.2% of the top's cells), which gave every class a margin of at least 0 at every instance. On the layouts of runs/rob_top_release_1_1.rst the report of `make flat-interfaces` showed a margin of at least 0 for every class at every instance in the `func` mode (worst `queue_report` setup +15.8 ps, `error_report` hold +9.6 ps at FF), read off the report, since the check did not then judge margins. The check now fails on a negative margin at any instance, in every class, mode and corner that the budgets cover (Digenite-ROB budgets, section Comparing the levels, says which classes are judged by flat slack alone); on the bank's registered-input budget cut to 200 ps it fails with 32 negative margins at the top's global route (runs/reset_mend_run.rst). On the reset mend layouts, with the top at global route, it passes every bank class in the `func` mode at SS and FF (worst `queue_report` setup +23.3 ps at `u_bank7`, `error_report` hold +13.1 ps at SS and +15.8 ps at FF at `u_bank6`) and fails on the top class `allocation_in` in hold at FF (-2.3 ps, runs/reset_mend_run.rst). In the `shift` mode the scan classes' setup margins read negative by the budgets' own construction, since the top's and the bank's half-period budgets meet on one path (-466.6 ps on `bank_scan_in` and -590.4 ps on `bank_scan_out` at SS in the closure run), so the check fails there until the shift budgets leave the top a share. No sign-off run has judged it yet: the row stays open until it passes on a routed top that signs off, in both modes, with `make flat-timing`.
-- **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the closure run's 331 minutes. From release 1.1 the bank repairs hold to 20 ps before the route, so that its ECO on extracted wires has little or nothing to do, and an ECO that changes nothing skips the route.
-- **Release 1.1 not signed off.** The top on the bank with the reset mend has reached global route and has not been routed, signed off or checked by the own checks, and the release 1.1 flow has not run inside one `make signoff` to its end. On this machine the bank's flow took 218 minutes (detailed route 118 minutes, the hold ECO's two route sessions 76 minutes for 2 hold buffers, the first stopped on DRT-1231) against 116 in the closure run, so a whole `make signoff` takes longer than the closure run's 331 minutes (runs/reset_mend_run.rst). The reset assertion that the mend rests on is timed at the top as one bound from `core_rst_n` through the asynchronous clears into every bank register. At the top's global route its flat slack is +1.4 ps at SS (`core_rst_n` to `u_bank3`), and the same reset's gating of `alloc_ready`, `ret0_valid`, `fill0_ready` and `miss_valid` is the worst path of each of those outputs (+3.2 to +9.3 ps flat): thin margins that only a routed and signed-off top will settle.
+- **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the closure run's 331 minutes. In the reset mend layout run the top's first ECO round stopped three times, each after a session of about 58 minutes on a machine with 2.0 GHz cores, since the router's first iterations cover the whole top (runs/reset_mend_run.rst). `make signoff` repeats every earlier stop on a restart; `make -f flow/top.mk top-eco-resume` goes on from the stops listed. From release 1.1 the bank repairs hold to 20 ps before the route, so that its ECO on extracted wires has little or nothing to do, and an ECO that changes nothing skips the route.
+- **Release 1.1 not signed off.** The top on the bank with the reset mend has a detailed route with no violation (setup -48.7 ps, hold +2.7 ps once extracted, on the bank's budget view) and its first ECO round's repair, but its ECO route has not finished, so it has no final layout and has not been signed off or checked by the own checks, and the release 1.1 flow has not run inside one `make signoff` to its end. On this machine the bank's flow took 218 minutes (detailed route 118 minutes, the hold ECO's two route sessions 76 minutes for 2 hold buffers, the first stopped on DRT-1231) against 116 in the closure run, so a whole `make signoff` takes longer than the closure run's 331 minutes (runs/reset_mend_run.rst); the top's detailed route took 101 minutes. The reset assertion that the mend rests on is timed at the top as one bound from `core_rst_n` through the asynchronous clears into every bank register. At the top's global route its flat slack is +1.4 ps at SS (`core_rst_n` to `u_bank3`), and the same reset's gating of `alloc_ready`, `ret0_valid`, `fill0_ready` and `miss_valid` is the worst path of each of those outputs (+3.2 to +9.3 ps flat): thin margins that only a routed and signed-off top will settle. On the routed top before its ECO, timed alone with the port budgets counted, the reset's path to `ret1_valid` has +27.6 ps; flat timing into the banks has not run on it.
 - **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Six draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
 - **Known weaknesses.** At release 1.0 `make flat-timing` left the top's wire on nets that cross into a bank untimed, because OpenSTA stopped on an assertion with those parasitics; it now reads the same stitched parasitics as `make flat-interfaces`, which ran without the assertion on global-route estimates but has not yet run on extracted parasitics. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure. Read in plain OpenSTA, the bank's `shift` constraints leave the flops behind the entry clock gates untimed (2,697 of 4,985 flops on the release 1.0 bank), because OpenSTA passes no edge through an ICG whose test enable is held at 1; signoff and the project's flat timing time them. The check that a bank's logic is in reset at the first edge at which its `rst_n` is low is a checker on the bank's pins in the Icarus reset-delay test alone: signoff's bench allows no reference into the design, and its ports have no delay, so it cannot see a bank reset one edge late. A mutant that dropped the direct `rst_n` term of the bank's reset would survive signoff's mutant run if drawn; `make reset-delay` fails on that change (`make reset-delay-bad`). The path from `apb_rst_n` through the APB reset synchronizer's clear to the gating of `apb_pready` and `apb_pslverr` is not timed: a maximum delay that ends at an output counts the output's budget (half the APB period) against it, and the limits allow no bound longer than one core period, so the APB reset's bound ends at the registers. That path is 145 to 158 ps on the top's CI synthesis netlist at SS in sta (`make top-synth-ci`, commit 3016a02's constraints). The reset-delay test delays each bank's `rst_n` pin as a whole; the spread of the bank's own reset net is bounded by the bank's constraints (700 ps of the period at the pin) and timed by its sign-off, not simulated.
 
