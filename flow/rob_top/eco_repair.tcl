@@ -37,10 +37,13 @@ global_route -start_incremental
 # estimate of their wire; the extracted values then replace it on every other
 # net. Without it, new nets had no wire at all.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+proc set_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 }
+set_parasitics
 
 puts "Before the repair"
 report_worst_slack -max
@@ -139,10 +142,7 @@ utl::info FLW 971 "[dict size $candidates] ECO clock buffers in front of bank cl
 # repair_design stopped with EST-0104 after these edits, so the parasitics
 # are set again as above.
 if {[dict size $candidates] > 0} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
+  set_parasitics
 }
 
 # CLOCK PIN SLEW
@@ -240,6 +240,11 @@ foreach iterm $rewired {
   odb::dbNet_destroy $inner
 }
 utl::info FLW 970 "[llength $stacked] stacked buffers at bank outputs taken out"
+# As after the clock buffers' removal: without it, repair_design below
+# stopped with EST-0104 once two stacked buffers had been taken out.
+if {[llength $stacked] > 0} {
+  set_parasitics
+}
 
 # BANK OUTPUTS ON LATE PATHS
 # A bank's output drives its routed wire through the bank's own output cell.
