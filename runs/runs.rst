@@ -456,3 +456,13 @@ Every run that decided something, in order. Slack is the worst at SS for setup a
      - 0 router violations after the detailed route
      - 53,480 components in the router's count after the ECO's repair
      - the detailed route takes 101 minutes and each ECO route session about 58 on this machine; no final layout, no signoff (runs/reset_mend_run.rst)
+   * - reset mend layout run, top, third session
+     - the same top: the first ECO round's fourth route try (``make -f flow/top.mk top-eco-resume``, commit a2a4507), then ``make -k -j 4 -f scripts/signoff_all.mk summary SIGNOFF_RECORD=--record`` at commit 339cf8e, 12 threads
+     - second ECO round, GDS, signoff at both levels, views, own checks
+     - +19.5 (signoff)
+     - 0
+     - +11.6 (signoff, FF)
+     - 0
+     - 0 router violations after each ECO route; signoff ``drc`` and ``routing`` pass
+     - 47,244 placed cells, 61.8%
+     - SIGNOFF FAIL at the top on ``electrical`` alone (30 bank output pins over 10 fF at SS, worst 15.77 fF), 28 groups pass; the bank gives SIGNOFF PASS again; flat timing passes in both modes at SS and FF; flat timing by interface passes ``func`` at SS and FF and fails ``shift`` on the scan classes (runs/reset_mend_run.rst, runs/rob_top_reset_mend_signoff.txt)

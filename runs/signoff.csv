@@ -79,16 +79,16 @@ rob_top,bench_same_line_return_gap_max,1
 rob_top,bench_sectors_per_kcycle,1000
 rob_top,bench_steady_end_ns,3287.6
 rob_top,bench_steady_start_ns,879.1
-rob_top,cell_area_um2,5540.02
+rob_top,cell_area_um2,6255.26
 rob_top,core_area_um2,106747
 rob_top,die_area_um2,107031
-rob_top,excepted_endpoints,2706
-rob_top,exceptions,16
-rob_top,hold_slack_ns,0.011581
+rob_top,excepted_endpoints,5949
+rob_top,exceptions,17
+rob_top,hold_slack_ns,0.01156
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,430.754
-rob_top,setup_slack_ns,0.014221
+rob_top,power_mw,432.441
+rob_top,setup_slack_ns,0.019457
 rob_top,synth_cells,32474
 rob_top,timed_endpoints,30812
-rob_top,wire_length_um,1.23555e+06
+rob_top,wire_length_um,1.24868e+06

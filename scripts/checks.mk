@@ -23,10 +23,14 @@ checks-bad: flat-timing-bad flat-interfaces-bad clock-tree-bad scan-shift-bad fo
 # Both levels linked flat, one sta session for each mode and corner, two at
 # a time to stay within memory (about 4 GB each), with the top's wire on the
 # nets that cross into a bank. Those nets are joined to the cell pins that
-# flat-interfaces finds behind each bank port, so it runs first.
+# flat-interfaces finds behind each bank port and writes whatever its
+# verdict, so it runs first: make checks lists it first, and with make -k
+# flat-timing runs after it has failed. A prerequisite would skip flat-timing
+# whenever flat-interfaces fails (the shift mode's scan classes fail it by
+# the budgets' construction). Run alone, flat-timing fails on a missing list.
 FLAT_ENV = FLAT_BANK_DIR=$(CHECK_BANK_DIR) FLAT_TOP_DIR=$(CHECK_TOP_DIR)
 
-flat-timing: flat-interfaces
+flat-timing:
 	@mkdir -p $(CHECKS_OUT)/flat_timing
 	@status=0; \
 	for pair in "func:SS func:FF" "shift:SS shift:FF"; do \

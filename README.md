@@ -6,14 +6,14 @@ Digenite-ROB is the load return reorder buffer of one shader multiprocessor's te
 
 `rob_top` from the release GDS (525.74 x 203.58 um). The eight banks stand in two rows with their SRAM rows (orange, drawn from the SRAM's LEF outline, since the kit's SRAM layout is empty) along the outer edges. The top's own logic fills the band between them, and the pins (red) lie on the west and east edges.
 
-**Status.** Release 1.0 (commit 9f74d19) is signed off: one `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, every own check passed, and the top's clock pin was then cut to one M6 track, on which the top gave SIGNOFF PASS again (runs/clock_pin_drc.rst). Release 1.1 is in progress: one set of bank port budgets that flat timing confirms at every instance, and the bank reset mend, by which each bank's logic is reset from its `rst_n` pin itself, so that no bank report from before a short core reset survives it (Digenite-ROB specification, section Core reset). In the reset mend layout run (runs/reset_mend_run.rst) the bank with the mend, laid out against the budgets, gives SIGNOFF PASS (setup +10.9 ps at SS, hold +6.8 ps at FF, runs/rob_bank_reset_mend_signoff.txt). The top on that bank reached global route in the same run (setup -3.0 ps on the bank's budget view, hold +10.0 ps, no overflow), and a second session gave it a detailed route with no violation and its first ECO round's repair; that round's route sessions stopped three times on DRT-1231, so the top has no final layout, no signoff and no own checks. At that global route, flat timing by interface class (`make flat-interfaces-stage`), which fails a negative margin at any instance, gives every bank class a margin of at least 0 at every instance in the `func` mode at SS and FF (worst `queue_report` setup +23.3 ps at `u_bank7`, `error_report` hold +13.1 ps at SS at `u_bank6`), and fails on the top's class `allocation_in` in hold at FF (-2.3 ps flat on the wire estimates). The table below is release 1.0's.
+**Status.** Release 1.0 (commit 9f74d19) is signed off: one `make signoff` from a clean checkout of commit 7ef7db5 (the closure run) gave SIGNOFF PASS at `rob_bank` and at `rob_top`, every own check passed, and the top's clock pin was then cut to one M6 track, on which the top gave SIGNOFF PASS again (runs/clock_pin_drc.rst). Release 1.1 is in progress: one set of bank port budgets that flat timing confirms at every instance, and the bank reset mend, by which each bank's logic is reset from its `rst_n` pin itself, so that no bank report from before a short core reset survives it (Digenite-ROB specification, section Core reset). In the reset mend layout run (runs/reset_mend_run.rst) the bank with the mend, laid out against the budgets, gives SIGNOFF PASS (setup +10.9 ps at SS, hold +6.8 ps at FF, runs/rob_bank_reset_mend_signoff.txt). The top on that bank was laid out in the same run (three sessions, with two ECO rounds after the detailed route) and its signoff gives **SIGNOFF FAIL** on one group, `electrical`: 30 bank output pins drive more than the bank view's 10 fF (worst `u_bank2/head_lanes[22]`, 15.77 fF at SS). Every other group passes: setup +19.5 ps at SS, hold +11.6 ps at FF, 432.4 mW, drop 1.67%, no router or sampled DRC violation (runs/rob_top_reset_mend_signoff.txt). On the sign-off run's layouts flat timing (`make flat-timing`) passes in both modes at SS and FF (setup +18.6 ps, hold +10.3 ps). Flat timing by interface class (`make flat-interfaces`), which fails a negative margin at any instance, passes the `func` mode at SS and FF with every bank class at a margin of at least 0 at every instance (worst `grant_vector` hold +15.4 ps at FF at `u_bank1`, `error_report` hold +19.6 ps at SS at `u_bank6`, `queue_report` setup +33.2 ps at `u_bank4`) and fails the `shift` mode on the scan classes (down to -481.5 ps on `bank_scan_out` at SS). Both misses are in `signoff/pending`. The table below is release 1.0's.
 
 ## Releases
 
 | release | commit | figures from | state |
 |---|---|---|---|
 | 1.0 | 9f74d19 | the closure run (`make signoff` at commit 7ef7db5) and the top's signoff on its layout with the clock pin cut (flow of commit de5acb2) | signed off at both levels |
-| 1.1 | not yet released | the reset mend layout run (runs/reset_mend_run.rst): the bank's signoff from the steps of `make signoff` at commit f3fb4a4, the top at its first ECO round | in progress: the bank is signed off, the top has no final layout; the items below are open |
+| 1.1 | not yet released | the reset mend layout run (runs/reset_mend_run.rst): the bank's signoff from the steps of `make signoff` at commit f3fb4a4, the top's layout and signoff from the same steps going on at commits a2a4507 and 339cf8e | in progress: the bank is signed off; the top is laid out and fails signoff on `electrical` (bank output capacitance); the items below are open |
 
 The design of release 1.0 is built by `make signoff` on a checkout of 9f74d19. The repository holds no tags, so a release is named by its commit.
 
@@ -72,7 +72,7 @@ It runs signoff's lock, design, bench, mutants and coverage checks on `rob_top`,
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, signoff at each level, the hand-off views and the own checks, side by side within 15 threads and 48 GB; the closure run took 331 minutes (about 5.5 hours) |
 | `make views` | the hand-off views of both levels in `build/views/`, each read back (integration notes, section Hand-off views) |
-| `make checks`, `make checks-bad` | flat timing, flat timing by interface class, clock insertion and skew, scan shift, four-state, reset delay, SLVT share, and their bad inputs |
+| `make checks`, `make checks-bad` | flat timing by interface class, flat timing (after the former, whose bank pin lists it reads, and also when the former fails), clock insertion and skew, scan shift, four-state, reset delay, SLVT share, and their bad inputs |
 | `make reset-delay`, `make reset-delay-bad` | core reset pulses shorter than a cycle at seven phases with each bank's `rst_n` 0, 350 and 600 ps late (Icarus, about a minute), and the same against a bank whose logic is reset only from its registered `rst_n` |
 | `make -f flow/top.mk top-eco-resume` | goes on with a stopped ECO round's route sessions (`TOP_ECO_ROUND` = `5_4_eco` or `5_5_eco2`) from the DRT-1231 stops listed so far, where `make signoff` would repeat each of them |
 | `make flat-interfaces-stage` | flat timing by interface class and bank instance at a stage of the top before the detailed route (`INTERFACE_STAGE`, default `5_1_grt`), on that stage's wire estimates |
@@ -89,24 +89,24 @@ The project needs the `signoff` command (sign-off of both levels; only `SIGNOFF 
 Closed, each from the closure run unless named:
 
 - Both levels give **SIGNOFF PASS** from one `make signoff` on a clean checkout (runs/closure_run.rst), and every own check and bad input passes (runs/rob_top_checks.txt). The top's well item passes since the top places the bank's tap master (design review, row F-1), so the project's own well tap check was removed.
-- The top's clock pin, which broke the M6 width rule in a window that signoff's sample had left out, was cut to one track by a scripted stage in release 1.0, and the top signed off again on that layout (runs/clock_pin_drc.rst). From release 1.1 `flow/rob_top/pins.tcl` places it one track tall and the stage is retired; signoff's DRC has not yet been drawn on a layout with it.
+- The top's clock pin, which broke the M6 width rule in a window that signoff's sample had left out, was cut to one track by a scripted stage in release 1.0, and the top signed off again on that layout (runs/clock_pin_drc.rst). From release 1.1 `flow/rob_top/pins.tcl` places it one track tall and the stage is retired; on the reset mend layout signoff's `drc` passed on its sample of 223 of the top's 1,113 windows, and whether that sample holds the pin's window was not read.
 - The hand-off SDC views read without the signoff installation's `sdc.tcl`, and the views read-back fails on a view SDC that sources a file outside the views folder or whose slack at any port moves by more than 0.1 ps; shown on the release 1.0 bank's final layout, and at the top by a dry run only.
 - Flat timing closes across both levels in both modes at SS and FF. Clock insertion, skew, drop, SLVT and the outlines meet the requirements' targets (table above).
 - Hand-off views of both levels, each read back in 16 reads (runs/views_read.txt). The budgets, with flat timing by interface class, are in the Digenite-ROB budgets document, and the integration notes list the views.
 - Every bank returns in 6 cycles in the sustained workload, on the RTL and on the final netlist.
 - The top's two surviving mutants are backed by proofs (`make mutant-proofs`, runs/mutants.txt). Mutant 29 is proved to change no output of `rob_top` by k-induction. For mutant 28 the bank's output queue is proved equal to its mutated copy while it holds an entry, and that the top reads `head_age` only from a non-empty queue is argued, not checked.
-- A core reset pulse shorter than a cycle leaves no bank report from before it (design review, row R3-1): each bank's logic is reset from its `rst_n` pin itself, and the top's constraints time the assertion from `core_rst_n` through the asynchronous clears into every bank register within one period. `make reset-delay` (core reset pulses at seven phases, each bank's `rst_n` 0, 350 and 600 ps late, 112 trials each) passes, and fails on a bank reset only from its registered `rst_n` (`make reset-delay-bad`: 12 and 16 of 112 trials fail at 350 and 600 ps, with later loads lost and sectors from before the reset returned); both run in CI. The bank with the mend gives SIGNOFF PASS; the top with it is not yet laid out (below).
+- A core reset pulse shorter than a cycle leaves no bank report from before it (design review, row R3-1): each bank's logic is reset from its `rst_n` pin itself, and the top's constraints time the assertion from `core_rst_n` through the asynchronous clears into every bank register within one period. `make reset-delay` (core reset pulses at seven phases, each bank's `rst_n` 0, 350 and 600 ps late, 112 trials each) passes, and fails on a bank reset only from its registered `rst_n` (`make reset-delay-bad`: 12 and 16 of 112 trials fail at 350 and 600 ps, with later loads lost and sectors from before the reset returned); both run in CI. The bank with the mend gives SIGNOFF PASS; the top with it is laid out but not signed off (below).
 
 Open (`signoff/pending` lists each with its figure):
 
 - **Top size.** The top's own logic is 32,474 cells at synthesis against the requirements' estimate of about 16,000. No function was padded or cut. The locked planned sizes are twice the estimates, so signoff's size check is looser than the specification.
 - **SRAM power.** signoff counts each SRAM at about 5.9 mW (its Liberty's 4.7 mW plus the limits' 1.2 mW), so power reads 430.8 mW against the estimate of about 130 mW. With each SRAM at 1.2 mW the same run gives 167.0 mW.
 - **SRAM clock.** The SRAM clock pins are not clocked early as the plan intended. Their hold is met by 17 of the bank's 3,402 hold buffers (+13.8 ps at FF). An early SRAM clock is left for a power and area change after the release.
-- **Bank budgets.** In release 1.0 flat timing closes every interface class, but the top uses more than its share of the bank budget on four classes in setup and on `error_report` in hold at FF, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8, -45.3 and -23.2 ps on `bank_allocation`, `bank_fill`, `release_report`, `queue_report` and `error_report`, runs/flat_interfaces.rst). Release 1.1 made three attempts, each judged at global route with `make flat-interfaces-stage` (runs/budgets_global_route.rst): the causes fixed at the top (centre region, pin limits at the bank pins, budget view), which left `queue_report` at -36.5 ps, `bank_allocation` at -15.1 ps and `bank_fill` at -5.1 ps; the budgets derived again from the measured parts of both levels (700 ps on registered inputs and 860 ps on outputs, Digenite-ROB budgets, section Bank ports), which left `queue_report` at -27.7 ps on the bank laid out against them; and SLVT in the top's repairs (1.2% of the top's cells), which gave every class a margin of at least 0 at every instance. On the layouts of runs/rob_top_release_1_1.rst the report of `make flat-interfaces` showed a margin of at least 0 for every class at every instance in the `func` mode (worst `queue_report` setup +15.8 ps, `error_report` hold +9.6 ps at FF), read off the report, since the check did not then judge margins. The check now fails on a negative margin at any instance, in every class, mode and corner that the budgets cover (Digenite-ROB budgets, section Comparing the levels, says which classes are judged by flat slack alone); on the bank's registered-input budget cut to 200 ps it fails with 32 negative margins at the top's global route (runs/reset_mend_run.rst). On the reset mend layouts, with the top at global route, it passes every bank class in the `func` mode at SS and FF (worst `queue_report` setup +23.3 ps at `u_bank7`, `error_report` hold +13.1 ps at SS and +15.8 ps at FF at `u_bank6`) and fails on the top class `allocation_in` in hold at FF (-2.3 ps, runs/reset_mend_run.rst). In the `shift` mode the scan classes' setup margins read negative by the budgets' own construction, since the top's and the bank's half-period budgets meet on one path (-466.6 ps on `bank_scan_in` and -590.4 ps on `bank_scan_out` at SS in the closure run), so the check fails there until the shift budgets leave the top a share. No sign-off run has judged it yet: the row stays open until it passes on a routed top that signs off, in both modes, with `make flat-timing`.
-- **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the closure run's 331 minutes. In the reset mend layout run the top's first ECO round stopped three times, each after a session of about 58 minutes on a machine with 2.0 GHz cores, since the router's first iterations cover the whole top (runs/reset_mend_run.rst). `make signoff` repeats every earlier stop on a restart; `make -f flow/top.mk top-eco-resume` goes on from the stops listed. From release 1.1 the bank repairs hold to 20 ps before the route, so that its ECO on extracted wires has little or nothing to do, and an ECO that changes nothing skips the route.
-- **Release 1.1 not signed off.** The top on the bank with the reset mend has a detailed route with no violation (setup -48.7 ps, hold +2.7 ps once extracted, on the bank's budget view) and its first ECO round's repair, but its ECO route has not finished, so it has no final layout and has not been signed off or checked by the own checks, and the release 1.1 flow has not run inside one `make signoff` to its end. On this machine the bank's flow took 218 minutes (detailed route 118 minutes, the hold ECO's two route sessions 76 minutes for 2 hold buffers, the first stopped on DRT-1231) against 116 in the closure run, so a whole `make signoff` takes longer than the closure run's 331 minutes (runs/reset_mend_run.rst); the top's detailed route took 101 minutes. The reset assertion that the mend rests on is timed at the top as one bound from `core_rst_n` through the asynchronous clears into every bank register. At the top's global route its flat slack is +1.4 ps at SS (`core_rst_n` to `u_bank3`), and the same reset's gating of `alloc_ready`, `ret0_valid`, `fill0_ready` and `miss_valid` is the worst path of each of those outputs (+3.2 to +9.3 ps flat): thin margins that only a routed and signed-off top will settle. On the routed top before its ECO, timed alone with the port budgets counted, the reset's path to `ret1_valid` has +27.6 ps; flat timing into the banks has not run on it.
+- **Bank budgets.** In release 1.0 flat timing closes every interface class, but the top uses more than its share of the bank budget on four classes in setup and on `error_report` in hold at FF, which the bank's unused inside share absorbs (margins of -119.9, -196.1, -41.8, -45.3 and -23.2 ps on `bank_allocation`, `bank_fill`, `release_report`, `queue_report` and `error_report`, runs/flat_interfaces.rst). Release 1.1 made three attempts, each judged at global route with `make flat-interfaces-stage` (runs/budgets_global_route.rst): the causes fixed at the top (centre region, pin limits at the bank pins, budget view), which left `queue_report` at -36.5 ps, `bank_allocation` at -15.1 ps and `bank_fill` at -5.1 ps; the budgets derived again from the measured parts of both levels (700 ps on registered inputs and 860 ps on outputs, Digenite-ROB budgets, section Bank ports), which left `queue_report` at -27.7 ps on the bank laid out against them; and SLVT in the top's repairs (1.2% of the top's cells), which gave every class a margin of at least 0 at every instance. On the layouts of runs/rob_top_release_1_1.rst the report of `make flat-interfaces` showed a margin of at least 0 for every class at every instance in the `func` mode (worst `queue_report` setup +15.8 ps, `error_report` hold +9.6 ps at FF), read off the report, since the check did not then judge margins. The check now fails on a negative margin at any instance, in every class, mode and corner that the budgets cover (Digenite-ROB budgets, section Comparing the levels, says which classes are judged by flat slack alone); on the bank's registered-input budget cut to 200 ps it fails with 32 negative margins at the top's global route (runs/reset_mend_run.rst). On the sign-off run's layouts of the reset mend layout run it passes the `func` mode at SS and FF, every bank class with a margin of at least 0 at every instance (worst `error_report` hold +19.6 ps at `u_bank6` and `queue_report` setup +33.2 ps at `u_bank4` at SS, `grant_vector` hold +15.4 ps at `u_bank1` at FF), and on the bank's registered-input budget cut to 200 ps it fails there with 32 negative margins (`make flat-interfaces-budget-bad`, down to -409.3 ps). In the `shift` mode it fails on the scan classes at all eight instances (`bank_scan_in` -365.7 ps and `bank_scan_out` -481.5 ps at SS, -263.3 and -331.9 ps at FF), since the top's and the bank's half-period budgets meet on one path by the budgets' own construction, so the check fails there until the shift budgets leave the top a share. The row stays open on that verdict, and because the top it was judged on is not signed off.
+- **ECO route stops.** Each ECO's incremental route stopped twice with DRT-1231 on nets that it had not touched, at both levels, and routed at its third try. The stop was traced into the router's incremental rip-up of nets read with their wires and is not fixed (runs/closure_run.rst). It cost about 80 of the closure run's 331 minutes. In the reset mend layout run the top's first ECO round stopped three times, each after a session of about 58 minutes on a machine with 2.0 GHz cores, since the router's first iterations cover the whole top, and routed at its fourth try (81 minutes); the second round routed at its first (runs/reset_mend_run.rst). `make signoff` repeats every earlier stop on a restart; `make -f flow/top.mk top-eco-resume` goes on from the stops listed. From release 1.1 the bank repairs hold to 20 ps before the route, so that its ECO on extracted wires has little or nothing to do, and an ECO that changes nothing skips the route.
+- **Release 1.1 not signed off.** The top on the bank with the reset mend fails signoff's `electrical` group: 30 bank output pins at SS and TT and 32 at FF, in both modes, drive more than the bank view's 10 fF, all `head_data` or `head_lanes` outputs into the return crossbar, worst `u_bank2/head_lanes[22]` at 15.77 fF at SS and 15.93 fF at FF. Each drives one buffer 13 to 39 um away; `repair_design` in both ECO rounds left these nets as they were, and the rounds buffer a bank output at its pin only for setup slack. A buffer at each such pin is the mend that the cause points to, not yet written or run. Every other group passes, and the reset assertion that the mend rests on is met on that layout: signoff's `constrained` group times it from `core_rst_n` by its maximum delay, and flat timing by interface class reads +41.0 ps at SS on `core_rst_n` to `u_bank0/u_picker.ready_state[14]` (class `bank_control`) and +27.0 to +62.5 ps on the same reset's gating of the port outputs (`ret1_valid`, `fill1_ready`, `miss_valid`, `alloc_ready`). On this machine the bank's flow took 218 minutes against 116 in the closure run, the top's detailed route 101 minutes, its first ECO round's four route sessions about four and a half hours, and its second 60 minutes (runs/reset_mend_run.rst), so the release 1.1 flow has not yet run inside one `make signoff` to its end.
 - **Sampled checks.** signoff's `drc` group runs the deck on a sample of 10 um windows (36 of the bank's 91, 223 of the top's 1,113). Six draws at the top and four at the bank passed on the release layout, but no draw covers every window, and the top's `equiv` group rests 4 of its 21,228 compare points on 20,000 random cycles rather than a proof.
-- **Known weaknesses.** At release 1.0 `make flat-timing` left the top's wire on nets that cross into a bank untimed, because OpenSTA stopped on an assertion with those parasitics; it now reads the same stitched parasitics as `make flat-interfaces`, which ran without the assertion on global-route estimates but has not yet run on extracted parasitics. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure. Read in plain OpenSTA, the bank's `shift` constraints leave the flops behind the entry clock gates untimed (2,697 of 4,985 flops on the release 1.0 bank), because OpenSTA passes no edge through an ICG whose test enable is held at 1; signoff and the project's flat timing time them. The check that a bank's logic is in reset at the first edge at which its `rst_n` is low is a checker on the bank's pins in the Icarus reset-delay test alone: signoff's bench allows no reference into the design, and its ports have no delay, so it cannot see a bank reset one edge late. A mutant that dropped the direct `rst_n` term of the bank's reset would survive signoff's mutant run if drawn; `make reset-delay` fails on that change (`make reset-delay-bad`). The path from `apb_rst_n` through the APB reset synchronizer's clear to the gating of `apb_pready` and `apb_pslverr` is not timed: a maximum delay that ends at an output counts the output's budget (half the APB period) against it, and the limits allow no bound longer than one core period, so the APB reset's bound ends at the registers. That path is 145 to 158 ps on the top's CI synthesis netlist at SS in sta (`make top-synth-ci`, commit 3016a02's constraints). The reset-delay test delays each bank's `rst_n` pin as a whole; the spread of the bank's own reset net is bounded by the bank's constraints (700 ps of the period at the pin) and timed by its sign-off, not simulated.
+- **Known weaknesses.** At release 1.0 `make flat-timing` left the top's wire on nets that cross into a bank untimed, because OpenSTA stopped on an assertion with those parasitics; it now reads the same stitched parasitics as `make flat-interfaces`, and on the reset mend layouts it ran on extracted parasitics and passed in both modes at SS and FF. It needs the bank pin lists that `make flat-interfaces` writes, so `make checks` runs that first; run alone, `make flat-timing` fails on a missing list. The kit has one RC model, so every corner's SPEF is one extraction. The kit's SRAM layout is empty, so the GDS places the SRAMs without a structure. Read in plain OpenSTA, the bank's `shift` constraints leave the flops behind the entry clock gates untimed (2,697 of 4,985 flops on the release 1.0 bank), because OpenSTA passes no edge through an ICG whose test enable is held at 1; signoff and the project's flat timing time them. The check that a bank's logic is in reset at the first edge at which its `rst_n` is low is a checker on the bank's pins in the Icarus reset-delay test alone: signoff's bench allows no reference into the design, and its ports have no delay, so it cannot see a bank reset one edge late. A mutant that dropped the direct `rst_n` term of the bank's reset would survive signoff's mutant run if drawn; `make reset-delay` fails on that change (`make reset-delay-bad`). The path from `apb_rst_n` through the APB reset synchronizer's clear to the gating of `apb_pready` and `apb_pslverr` is not timed: a maximum delay that ends at an output counts the output's budget (half the APB period) against it, and the limits allow no bound longer than one core period, so the APB reset's bound ends at the registers. That path is 145 to 158 ps on the top's CI synthesis netlist at SS in sta (`make top-synth-ci`, commit 3016a02's constraints). The reset-delay test delays each bank's `rst_n` pin as a whole; the spread of the bank's own reset net is bounded by the bank's constraints (700 ps of the period at the pin) and timed by its sign-off, not simulated.
 
 ## Restarting a stopped run
 
