@@ -191,13 +191,13 @@ The build folder of the second session was kept. On 2026-12-26 from 13:06 UTC, a
 
 Beside them on CPUs 12-14, ``bank_signoff`` ran whole from 14:36 to 15:18 and gave SIGNOFF PASS with the same figures as before (setup +10.9 ps at SS, hold +6.8 ps at FF, 50.2 mW), and the mutant proofs and their bad inputs passed.
 
-The top's signoff figures (``--record`` wrote them into runs/signoff.csv): setup +19.5 ps at SS and hold +11.6 ps at FF in ``func``, shift setup +326.0 ps at SS; 432.4 mW; static drop 1.67%; 0 router violations and ``drc`` passed on its sample of 223 of the 1,113 windows; mutants 29 of 30 caught and 20 of 20 in control logic; 47,244 placed cells at 61.8%. The one failed group, ``electrical``, has 30 bank output pins over the bank view's 10 fF limit at SS and TT and 32 at FF, in both modes: worst ``u_bank2/head_lanes[22]`` 15.77 fF at SS (15.93 at FF) and ``u_bank0/head_data[252]`` 15.66 fF. Each is a ``head_data`` or ``head_lanes`` output whose net runs into the return crossbar to one buffer 13 to 39 um from the pin (two AO22 gates for two of them), read from ``6_final.odb``. OpenROAD's timer read the same 15.93 fF on ``u_bank2/head_lanes[22]`` before the first round's repair and after the second round's route: ``repair_design`` in both rounds left these nets as they were, and the rounds buffer a bank output at its pin only when its setup slack is under the margin. The miss is the pending row ``rob_top:electrical:capacitance/*``, added to signoff/pending during the run. A buffer at each such pin, as the rounds place for late outputs, is the mend that the cause points to; it has not been written or run.
+The top's signoff figures (``--record`` wrote them into runs/signoff.csv): setup +19.5 ps at SS and hold +11.6 ps at FF in ``func``, shift setup +326.0 ps at SS; 432.4 mW; static drop 1.67%; 0 router violations and ``drc`` passed on its sample of 223 of the 1,113 windows; mutants 29 of 30 caught and 20 of 20 in control logic; 47,244 placed cells at 61.8%. The one failed group, ``electrical``, has 30 bank output pins over the bank view's 10 fF limit at SS and TT and 32 at FF, in both modes: worst ``u_bank2/head_lanes[22]`` 15.77 fF at SS (15.93 at FF) and ``u_bank0/head_data[252]`` 15.66 fF. Each is a ``head_data`` or ``head_lanes`` output whose net runs into the return crossbar to one buffer 13 to 39 um from the pin (two AO22 gates for two of them), read from ``6_final.odb``. OpenROAD's timer read the same 15.93 fF on ``u_bank2/head_lanes[22]`` before the first round's repair and after the second round's route: ``repair_design`` in both rounds left these nets as they were, and the rounds buffer a bank output at its pin only when its setup slack is under the margin. The miss is the pending row ``rob_top:electrical:capacitance/*``, added to signoff/pending during the run; ``signoff run signoff/rob_top.toml --only electrical`` on the same layout afterwards (17:03 to 17:10, CPUs 9-11, its own ``--out``) marks each of the six failed items with the row and lists the group as open. A buffer at each such pin, as the rounds place for late outputs, is the mend that the cause points to; it has not been written or run.
 
 The own checks on the sign-off run's layouts (``make checks`` with the top's views of ``top_views``, CPUs 12-14):
 
 - ``flat-interfaces``: ``FLAT INTERFACES PASS func SS: 11 flagged`` and ``PASS func FF: 7 flagged``; every bank class has a margin of at least 0 at every instance (worst at SS ``error_report`` hold +19.6 ps at ``u_bank6`` and ``queue_report`` setup +33.2 ps at ``u_bank4``; at FF ``grant_vector`` hold +15.4 ps at ``u_bank1``). In the ``shift`` mode it fails (``FLAT INTERFACES FAIL shift SS: 18 item(s)`` and ``shift FF: 18 item(s)``), every item a setup margin of ``bank_scan_in`` or ``bank_scan_out``: down to -365.7 and -481.5 ps at SS, -263.3 and -331.9 ps at FF, at all eight instances, as the budgets' construction gives.
 - ``flat-timing`` did not run inside ``make checks``: it read the bank pin lists that ``flat-interfaces`` writes by naming that target as a prerequisite, so make skipped it when ``flat-interfaces`` failed. ``scripts/checks.mk`` now drops the prerequisite (``make checks`` lists ``flat-interfaces`` first and runs with ``-k``), and ``make flat-timing`` with the same views ran at 16:48 to 17:00 on CPUs 9-11: ``FLAT TIMING PASS`` in ``func`` and ``shift`` at SS and FF, setup +18.6 ps at SS (``u_alloc_stage/u_centre_buffer/out_data[95]`` to ``u_alloc_stage/bank_alloc_valid[6]``), hold +10.3 ps at FF (``alloc_line[1]`` to ``u_alloc_buffer/spare_data[44]``), shift setup +326.0 ps and hold +10.8 ps. This is the first flat run on extracted parasitics with the top's wire on the nets that cross into the banks.
 - ``clock-tree``: insertion 446.0 to 511.0 ps at SS (skew 65.0 ps) and 286.0 to 343.0 ps at FF (57.0 ps) over 50,721 sinks; ``scan-shift``: 4 chains in the bank and 10 at the top shift; ``four-state``, ``reset-delay`` (112 trials at each of 0, 350 and 600 ps) and ``slvt-share`` (0.0% bank, 1.8% top) pass.
-- ``make flat-interfaces-budget-bad`` on the same final top: ``FLAT INTERFACES FAIL func SS: 32 item(s)``, every one a negative margin (``bank_allocation`` and ``bank_fill`` on their worst paths and at each instance, ``release_vector`` and ``grant_vector`` at seven items each), down to -409.3 ps at ``u_bank3``. ``flat-timing-bad`` fails the 700 ps period (setup -457.4 ps).
+- ``make flat-interfaces-budget-bad`` on the same final top: ``FLAT INTERFACES FAIL func SS: 32 item(s)``, every one a negative margin (``bank_allocation`` and ``bank_fill`` on their worst paths and at each instance, ``release_vector`` and ``grant_vector`` at seven items each), down to -409.3 ps at ``u_bank3``. ``flat-timing-bad`` fails the 700 ps period (setup -457.4 ps). The ``checks_bad`` step (16:40 to 17:20) passed: each of its eight bad inputs was rejected (short period, cut budget, class that matches nothing, clock limit under the measured maximum, cut scan chain, unreset miss buffer, bank with a registered reset, SLVT netlist).
 
 runs/rob_top_reset_mend.png is the final top from its GDS (``make -f flow/top.mk top-gds-picture``): the eight banks in two rows with their SRAM outlines along the outer edges, the band between them covered by wiring, denser upper-layer wires over the band's east end, and the pins on the west and east edges.
