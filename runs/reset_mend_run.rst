@@ -189,6 +189,8 @@ The build folder of the second session was kept. On 2026-12-26 from 13:06 UTC, a
      - 16:40
      - failed on ``flat-interfaces`` in the ``shift`` mode; ``flat-timing`` was skipped (below)
 
+While route session 4 ran, OpenROAD's ``pin_access`` was run alone on ``5_4_eco_placed.odb`` (CPUs 12-14, the flow's routing layers) to test one explanation of the DRT-1231 stops: that access points computed again beside the ECO's new cells no longer meet the old wires of untouched nets. It changed the preferred access point of none of the pins on wired nets, the three stopped pins among them, so the test did not support that explanation, and the cause inside the router is still not found.
+
 Beside them on CPUs 12-14, ``bank_signoff`` ran whole from 14:36 to 15:18 and gave SIGNOFF PASS with the same figures as before (setup +10.9 ps at SS, hold +6.8 ps at FF, 50.2 mW), and the mutant proofs and their bad inputs passed.
 
 The top's signoff figures (``--record`` wrote them into runs/signoff.csv): setup +19.5 ps at SS and hold +11.6 ps at FF in ``func``, shift setup +326.0 ps at SS; 432.4 mW; static drop 1.67%; 0 router violations and ``drc`` passed on its sample of 223 of the 1,113 windows; mutants 29 of 30 caught and 20 of 20 in control logic; 47,244 placed cells at 61.8%. The one failed group, ``electrical``, has 30 bank output pins over the bank view's 10 fF limit at SS and TT and 32 at FF, in both modes: worst ``u_bank2/head_lanes[22]`` 15.77 fF at SS (15.93 at FF) and ``u_bank0/head_data[252]`` 15.66 fF. Each is a ``head_data`` or ``head_lanes`` output whose net runs into the return crossbar to one buffer 13 to 39 um from the pin (two AO22 gates for two of them), read from ``6_final.odb``. OpenROAD's timer read the same 15.93 fF on ``u_bank2/head_lanes[22]`` before the first round's repair and after the second round's route: ``repair_design`` in both rounds left these nets as they were, and the rounds buffer a bank output at its pin only when its setup slack is under the margin. The miss is the pending row ``rob_top:electrical:capacitance/*``, added to signoff/pending during the run; ``signoff run signoff/rob_top.toml --only electrical`` on the same layout afterwards (17:03 to 17:10, CPUs 9-11, its own ``--out``) marks each of the six failed items with the row and lists the group as open. A buffer at each such pin, as the rounds place for late outputs, is the mend that the cause points to; it has not been written or run.
